@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it. A second review of the plan added
+cases S1 to S5. Each row gives the failing case, its severity, the fix
+and the testbench run or flow run that covers it. Runs are named by
+their plusargs (``+test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two pages with headers carry 510 entries, so a search above entry 509 reads a stale word from an older table.
+     - serious
+     - A table takes up to three pages, its header gives the entry count, and every position at or above the count sorts above any key.
+     - ``tables``: 512 entries with bounds at entries 0, 255, 256, 510, 511; a 510-entry table over an older one; a table right after reset.
+   * - R2
+     - A row that is a proper prefix of a bound ties it after zero padding, and a row equal to the first 64 bits of a cut bound ties it, so both get wrong match bits without recheck.
+     - serious
+     - Every bound carries its code length and a cut flag; ties are decided by length, a row ending within 64 bits sorts below a cut bound, and a tie with a longer row raises recheck.
+     - ``ties``, checked against the model's string compare.
+   * - R3
+     - The new chunk's first mini-block swapped the bound sets long before its rebuild ended.
+     - serious
+     - A chunk's first mini-block waits for every slice's rebuild and for every lane to drain, and the sets swap at the chunk marker.
+     - ``chunks``: tables that change the bounds' encodings.
+   * - R4
+     - The table queued behind the old chunk's data and its rebuild ran after it, idling every lane for thousands of cycles at each chunk boundary.
+     - serious
+     - Table pages bypass the buffer onto a table bus, two entries a beat; two searches interleave in each slice; the slices share the bounds.
+     - ``workload`` (``chunk_gap_cycles``, every rebuild against 20 cycles a search plus 8) and ``chunks``.
+   * - R5
+     - A lane idled about five cycles between mini-blocks, giving 14.8 rows a cycle.
+     - serious
+     - Two descriptor slots a lane; the pointer moves to the queued block in the cycle after the last row.
+     - ``workload`` over eight pages a chunk, and an aligner assertion that row-valid has no gap between queued blocks.
+   * - R6
+     - At 16-bit rows both banks are busy every cycle, so a beat read twice or a header read back caps the rate at about 14.2 rows a cycle.
+     - serious
+     - Every beat is read once, shared words go to both lanes, headers are parsed from the write stream. The port's own limit at 16 bits is listed in the README.
+     - ``port16``, which fails if ``in_ready`` falls within a data page; a deliberate fault that drops ``in_ready`` one cycle in five must fail it.
+   * - R7
+     - Egress outputs and ``in_ready`` miss 310 ps when their registers sit at the spine's centre on a tree balanced to the slices.
+     - serious
+     - Output registers beside their pins, one stage from the packer, on a shallow branch balanced within 30 ps of the port registers' mean.
+     - Placed and routed slow-corner timing of ``out_data[0]``, ``out_data[127]``, ``out_valid`` and ``in_ready`` with their launch latency.
+   * - R8
+     - A synchronously reset ``in_ready`` takes a beat at the edge that resets the ingress, and a bound write completes at the edge that clears ``csr_ack``.
+     - serious
+     - Resets sampled on both edges; ``in_ready``, ``csr_ack`` and memory enables cleared one stage ahead of the logic; clock gates enabled in reset.
+     - ``reset_core``, ``reset_reg``, ``reset_both``, and the four-state simulation.
+   * - R9
+     - A zero-length table entry loops the rebuild forever, and a row count above what the bits hold hangs every lane.
+     - serious
+     - Each lane closes at its row count or its end bit; an entry that consumes nothing ends the bound; both set sticky error bits.
+     - ``malformed``, with the malformed pages kept as cases.
+   * - S1
+     - With egress stalled and short chunks, a later chunk's rebuild overwrites shadow bounds that have not been made active.
+     - serious
+     - A rebuild starts only after the previous chunk's marker; a table that finds both buffers waiting holds ``in_ready`` low.
+     - ``chunks``, with ``out_ready`` held low across short chunks.
+   * - S2
+     - Nothing ends a pass, so bound writes are either refused until reset or accepted between chunks of one query.
+     - serious
+     - A page header carries pass end; the core holds pass active from commit until that page's last result has left, and the register side reads it through a synchronizer.
+     - ``csr``: refusals during a pass, and a second pass after the first ends.
+   * - S3
+     - A faulty table either hangs its chunk or gives wrong matches without recheck.
+     - serious
+     - A table error ends the bound, the rebuild still reports done, and the chunk marker carries a bad flag that sets recheck on every row of the chunk.
+     - ``malformed``, with good chunks after the bad one.
+   * - S4
+     - With each table after all of the previous chunk's data, the rebuild cannot overlap the previous chunk's scan.
+     - serious
+     - The table of chunk ``c + 1`` may be sent at any point after the first data page of chunk ``c``.
+     - ``workload`` and ``chunks`` send tables early.
+   * - S5
+     - One long mini-block fills its lane's word buffer and stops the in-order buffer reader, so uneven block lengths averaging 12 bits fall well below 16 rows a cycle.
+     - serious
+     - The lane buffer holds eight words. A reader that leaves the rest of a long block in the buffer is not built; the case is open.
+     - ``uneven`` reports its rate; the miss is listed as open.

@@ -1,0 +1,189 @@
+niteroi-rf specification
+========================
+
+niteroi-rf filters one column of compressed string keys against up to
+``PREDICATES`` range predicates and gives, for every row and in row order,
+a match bit for each of four match groups and a recheck flag. It sits
+behind a column-scan engine, takes that engine's pages on a 256-bit
+stream and returns results on a 128-bit stream. The design is one top
+level, ``rf_top``, with four copies of one hardened partition,
+``rf_slice``, in ASAP7 with a 1.45 GHz core clock (689 ps).
+
+Keys are strings compressed with an order-preserving prefix code, so a
+left-aligned code compares as an unsigned integer in string order. A
+range predicate becomes two integer compares. A row whose 64-bit code
+prefix ties a bound while its code runs longer cannot be decided here
+and goes to the host with recheck set. The formats, ports and registers
+are in the Interface document, and the units and the signals between
+them in the Units document.
+
+Data flow
+---------
+
+Pages arrive at the ingress port, 128 beats of 256 bits each. The header
+of every page is parsed from the write stream. Code-table pages go
+straight onto the table bus to all four slices, two entries a beat, so
+that a table never waits behind the previous chunk's data. Data pages go
+into the ingress buffer, which holds four pages on eight 256x64 SRAMs as
+two banks, even and odd beats. One beat is written and one read each
+cycle, and a read that meets a write on the same bank waits one cycle,
+after which the two stay out of phase.
+
+The dispatch unit reads each stored beat once and hands its 128-bit
+halves to the lanes whose mini-blocks they overlap. Mini-block ``n`` of a
+pass goes to lane ``n % 16``, which is aligner ``lane / 4`` of slice
+``lane % 4``, so neighbouring mini-blocks go to different slices and the
+four 128-bit slice links share the load. Each lane has two descriptor
+slots and an eight-word buffer, and words are sent against credits. The
+queued slot lets a lane start its next mini-block in the cycle after its
+last row.
+
+In each slice an aligner decodes one row a cycle. The 4-bit length
+prefix at the bit pointer sets the next pointer in the same cycle. This
+loop cannot be pipelined and is the slice's critical path. One stage
+later the row's first 64 code bits are extracted from the registered
+pointer, zero-padded, with the code length. The compare bank tests each
+of the four rows against the low and high bound of every predicate
+(``4 x PREDICATES x 2`` compares of 64 bits), and the combiner folds the
+results into the four groups and the recheck flag. Results go up to the
+top without back-pressure: a mini-block is dispatched only when the
+reorder buffer has room for its results.
+
+The merge unit writes each lane's results into the reorder buffer (two
+128x64 register files on ``clk``) and the egress unit reads them back in
+mini-block order, 24 rows to a 128-bit beat. The egress output
+registers and ``in_ready``'s register sit beside their pins on a shallow
+branch of the clock tree.
+
+Throughput
+^^^^^^^^^^
+
+Sixteen lanes decode one row each a cycle, so the filter's limit is 16
+rows a cycle. At 12 bits a row the ingress port offers
+``256 / 12 = 21.3`` rows a beat, and the aligners are the limit. At
+exactly 16 bits a row a data page holds 2,000 rows after a 3-beat header
+(32 mini-blocks), or 15.6 rows a beat, so there the port is the limit, by
+2.3%. The filter takes a beat in every cycle of a data page, so it adds
+no loss of its own. Egress carries 24 rows a beat, above the 16 that the
+lanes make, so a partial beat at a page end costs nothing.
+
+Code tables and the bound rebuild
+---------------------------------
+
+Each slice holds two table buffers, each of 512 entries of 128 bits on
+four 256x64 SRAMs: two deep halves, chosen by entry index bit 0, each two
+macros wide. The two entries of a table beat therefore go into both
+halves in one cycle. The withdrawn 256x128 shape held a buffer in two
+macros; the rebank reads two macros side by side, so each probe still
+costs one macro read.
+
+A rebuild encodes the plain-text bounds of every enabled predicate with
+the chunk's table, the way the host encoded the rows. Each search is a
+binary search of nine probes over the 512 positions, and each probe is
+one macro read and one compare, two cycles, so a search takes 18 cycles
+against a budget of 20. Two bounds are searched interleaved, one reading
+while the other compares. The four slices share the bounds a quarter
+each (slice ``s`` takes bound ``b`` with ``b % 4 = s``), and every
+rebuilt bound is broadcast into all four shadow sets.
+
+A chunk's first mini-block waits until every slice reports that chunk's
+rebuild done and every lane has drained the old chunk. The top then sends
+a chunk marker, at which each slice copies its shadow set into its active
+set. The next chunk's rebuild starts only after that marker, so a rebuilt
+set is never overwritten before it is used.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - ingress buffer
+     - 8 x 256 x 64 bits
+     - 16 KiB, four pages
+   * - table buffers
+     - 2 x 512 entries x 128 bits on 8 x 256 x 64
+     - 128 Kbit a slice
+   * - bound memory
+     - 2 bounds x 20 predicates x 3 words, at most
+     - 120 of 128 words
+   * - reorder buffer
+     - 2 x 128 x 64 bits
+     - 16 Kbit
+   * - rebuild search
+     - 9 probes x 2 cycles
+     - 18 cycles, budget 20
+   * - egress beat
+     - 24 rows x 5 bits + count + page end + pass end
+     - 127 of 128 bits
+   * - egress output window
+     - 689 - 310 - 21 ps, less 5% derate
+     - 341 ps from clock to pin
+   * - macro power, for IR drop
+     - 8 x 1.5 mW a slice; 8 x 1.5 + 3 x 1.0 mW at the top
+     - 12 mW a slice, 15 mW at the top
+
+All SRAM views are typical only, so every figure that depends on them is
+an estimate and carries a 10% derate in timing.
+
+Clocks and resets
+-----------------
+
+Everything runs on ``clk`` except the register handshake, the
+configuration registers and the bound memory's write port, which run on
+``reg_clk``. The host writes bounds and configuration and then commits.
+The commit crosses to ``clk`` through a request and acknowledge
+handshake, each direction through a two-flop synchronizer, and the core
+copies the configuration, which the register side holds unchanged until
+the acknowledge. Status crosses back the same way, as a snapshot. Error
+pulses cross as toggles.
+
+Each reset pin is sampled by a four-flop synchronizer, so the domain
+enters and leaves reset at its own clock edge. The third flop gives the
+early reset, which clears ``in_ready``, ``out_valid``, ``csr_ack`` and
+every memory enable, and the fourth the late reset of the logic behind
+them. No handshake therefore completes, and no memory is written, at an
+edge that resets the logic. Every clock gate is enabled while its domain
+is in reset, so that gated flops see their synchronous reset. The slices
+receive the core reset already synchronized and pipelined by the top.
+
+Test
+----
+
+Every flop but the synchronizers' is a mux-D scan flop (``SDFH*``). Each
+slice has four chains on ``clk``. The top's chains 0 to 3 run through its
+own core flops and the four slices, and chain 4 holds the ``reg_clk``
+flops. No chain mixes clock domains or ends on a synchronizer's first
+stage. Clock gates are ``ICG`` cells behind a wrapper with their test
+enable on ``scan_en``. In shift mode both clocks run at 10 ns, and
+``test_mode`` hands the resets to their pins.
+
+Floorplan
+---------
+
+The die is about 1.7 times as wide as tall. The four slices stand in a
+row across its north part, separated by plain channels of at most 10 um,
+and the top's own logic and its eleven macros form a spine along the
+south edge under them. Each slice's pins sit on its south edge, facing
+the spine. Inside a slice the eight table macros stand in two columns of
+four against the east and west edges with their pins facing inward, and
+the rebuilder sits between them. The comparator bank and the bound
+registers fill the centre, and the aligners and link sit at the south
+edge next to the pins.
+
+The south edge of the die carries the ingress and egress pins in the
+order derived from the scan engine's ports (see the Integration notes),
+so each bus spans the whole width. The ingress macros for bytes ``8q`` to
+``8q+7`` therefore sit in quarter ``q`` of the spine, and the egress
+packing sits at the centre. The register port, clocks, resets and scan
+pins are on the west edge, so the register block and the bound memory
+sit at the west end of the spine.
+
+Slices route on M1 to M5 and carry their supply pins on M5 straps. The
+top routes signals up to M7, over the slices on M6 and M7, and carries
+power on M8 and M9, joined to the slices' M5 pins. The static IR-drop
+limit of 3% a rail is shared as 1% within a slice and 2% at the top,
+since the drops add.
