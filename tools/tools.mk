@@ -1,0 +1,16 @@
+# Tool commands of the flow. Every other make file names only these variables.
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Synthesis script, generic over the levels:
+#   $(SYNTHESIZE) -top T -files LIST -kit DIR -sdc SDC -out NETLIST -stat REPORT ...
+SYNTHESIZE = $(SYNTH) tools/synth.tcl
+
+# One layout stage: $(LAYOUT) LOG SCRIPT
+LAYOUT = $(PNR) -no_init -no_splash -exit -log
+
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
