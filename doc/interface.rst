@@ -150,7 +150,7 @@ Code-table page header:
 Entry ``F + 2b - 1 + h`` of the page stands in half ``h`` (bits
 ``[128h+127:128h]``) of beat ``b`` for ``b`` from 1. A table is sent as
 one to three pages in rising order of ``F``, all with the same chunk
-number and ``N``. It is complete when ``N`` entries have arrived. Beats
+number and ``N``. Code bits past an entry's code length are taken as 0. It is complete when ``N`` entries have arrived. Beats
 after the page's last entry are taken and dropped.
 
 Table entry (128 bits):
@@ -200,11 +200,13 @@ finds the greatest index ``i`` below ``N`` whose boundary key is at most
 ``s``, appends entry ``i``'s code to the bound's code, and skips the
 entry's consumed bytes. It repeats until the bound's bytes are all
 consumed or 64 code bits are filled. The result is a 64-bit left-aligned
-code prefix, a code length ``Lb`` (0 to 64) and a cut flag, which is set
-when the code would be longer than 64 bits or bytes remain after 64 bits
-are filled. A table error met during the rebuild ends that bound where it
-stands, sets ``table_error`` and makes the chunk a bad chunk, every row of
-which is given with recheck set and no match bit.
+code prefix, a code length ``Lb`` (0 to 64) and a cut flag. When the code
+would run past 64 bits, the prefix is the first 64 bits of the whole
+code, ``Lb`` is 64 and cut is set; cut is also set when bytes remain
+after exactly 64 bits are filled. A table error met during the rebuild
+ends that bound where it stands (its code so far, cut 0), sets
+``table_error`` and makes the chunk a bad chunk, every row of which is
+given with recheck set and no match bit.
 
 A rebuild of chunk ``c`` starts when its table is complete and the bound
 set of the chunk before ``c`` has been made active, and each slice counts
@@ -359,12 +361,15 @@ edge.
      - register-port registers: ``predicate`` registers to 0, a commit in progress, ``errors``
      - the core and its pass, the bound memory's contents
 
-While ``rst_n`` is low and for 3 ``clk`` cycles after it rises,
-``in_ready`` and ``out_valid`` are 0. While ``reg_rst_n`` is low and for 3
-``reg_clk`` cycles after it rises, ``csr_ack`` is 0. ``in_ready`` falls at
-least one ``clk`` edge before the core registers are reset, so that no beat
-is taken at a resetting edge, and the same holds for ``csr_ack`` and
-register writes.
+The synchronizer takes the pin at a rising edge and passes it through
+four flops. From the third edge after ``rst_n`` is taken low, ``in_ready``
+and ``out_valid`` are 0, and the core registers are reset from the fourth
+edge on, so no beat moves at an edge that resets the logic behind it.
+After ``rst_n`` rises they stay 0 until the core has left reset, at least 4
+``clk`` cycles. ``reg_rst_n`` does the same on ``reg_clk`` for ``csr_ack``
+and for writes into the register-port registers and the bound memory.
+Up to the third edge a transfer can still complete, and it is then part
+of the state that the reset clears.
 
 With ``rst_n`` alone, the pass ends without results and the register
 side sees pass active fall within 4 ``reg_clk`` cycles; ``status.core in
@@ -477,7 +482,14 @@ top sends a word only with a credit for that lane. Each lane's word buffer
 holds 8 words, and each lane has two descriptor slots; the top holds a
 third descriptor back until the lane's results show a last row. A chunk
 marker is sent only when every lane has given its last result and at
-least 4 cycles after the last ``cbi`` broadcast of the chunk. Slice ``s``
+least 4 cycles after the last ``cbi`` broadcast of the chunk.
+
+On the table bus, half ``h`` of ``tbl_data`` holds entry ``tbl_index + h``
+where ``tbl_mask[h]`` is 1. The header beat of a table page carries entry
+``F`` in half 1 with ``tbl_index = F - 1`` (511 for ``F = 0``).
+``sts_rebuild_done`` stays 1 from the end of a rebuild until the next one
+starts, so a new rebuild is seen by its chunk number. A slice with no
+bound to rebuild is done at its start, with 0 cycles. Slice ``s``
 rebuilds bound ``b`` where ``b % 4 = s``, of enabled predicates only, and
 raises ``sts_rebuild_done`` for that chunk when its last ``cbo`` has been
 taken. It starts a chunk's rebuild only after the previous chunk's marker.
