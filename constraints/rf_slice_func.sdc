@@ -29,11 +29,6 @@ if {![info exists ::rf_views]} {
 }
 set_load 10 $slice_outputs
 
-# slice_id is tied to a constant at the top and never switches, so no path
-# from it is timed. Its value differs between the four copies, so it can't be
-# held by case analysis here.
-set_false_path -from [get_ports slice_id*]
-
 # Slice port budgets
 # Every slice pin is registered inside the slice, and the other end of each
 # pin is a top register in the spine just south of the slice. Outside the

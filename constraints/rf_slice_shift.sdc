@@ -27,11 +27,6 @@ if {![info exists ::rf_views]} {
 }
 set_load 10 $slice_outputs
 
-# slice_id is tied to a constant at the top and never switches, so no path
-# from it is timed. Its value differs between the four copies, so it can't be
-# held by case analysis here.
-set_false_path -from [get_ports slice_id*]
-
 # Shift budgets
 # The scan chains join the top's chains in the spine, on the same short
 # routes as the mission budgets. At 10 ns a fifth of the period is given to

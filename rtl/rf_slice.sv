@@ -190,13 +190,20 @@ module rf_slice
     end
   end
 
+  // Slice number, tied at the top; registered so that it times as a plain input
+  logic [1:0] slice_id_q;
+
+  always_ff @(posedge clk) begin
+    slice_id_q <= slice_id;
+  end
+
   // Table buffers and bound rebuild
   rf_rebuild #(
     .PREDICATES(PREDICATES)
   ) u_rebuild (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .slice_id            (slice_id),
+    .slice_id            (slice_id_q),
     .tbl_valid           (tbl_valid),
     .tbl_start           (tbl_start),
     .tbl_chunk           (tbl_chunk),
