@@ -39,7 +39,12 @@ module rf_top
 );
 
   // Scan chains are stitched in the netlist
-  assign scan_out = 5'd0;
+  // Scan chains 0 to 3 run through the four slices; the flow stitches the
+  // top's own flops of chain k between u_slice3 and scan_out[k], and chain 4
+  // (the reg_clk flops) from scan_in[4] to scan_out[4].
+  logic [3:0] slice_scan_out [4];
+
+  assign scan_out = {1'b0, slice_scan_out[3]};
 
   // Reset synchronizers
   logic rst_early_n;
@@ -401,8 +406,8 @@ module rf_top
     .rst_n               (slice_rst_n),
     .slice_id            (2'd0),
     .scan_en             (scan_en),
-    .scan_in             (4'd0),
-    .scan_out            (),
+    .scan_in             (scan_in[3:0]),
+    .scan_out            (slice_scan_out[0]),
     .dn_valid            (dn_valid[0]),
     .dn_kind             (dn_kind[1:0]),
     .dn_lane             (dn_lane[1:0]),
@@ -448,8 +453,8 @@ module rf_top
     .rst_n               (slice_rst_n),
     .slice_id            (2'd1),
     .scan_en             (scan_en),
-    .scan_in             (4'd0),
-    .scan_out            (),
+    .scan_in             (slice_scan_out[0]),
+    .scan_out            (slice_scan_out[1]),
     .dn_valid            (dn_valid[1]),
     .dn_kind             (dn_kind[3:2]),
     .dn_lane             (dn_lane[3:2]),
@@ -495,8 +500,8 @@ module rf_top
     .rst_n               (slice_rst_n),
     .slice_id            (2'd2),
     .scan_en             (scan_en),
-    .scan_in             (4'd0),
-    .scan_out            (),
+    .scan_in             (slice_scan_out[1]),
+    .scan_out            (slice_scan_out[2]),
     .dn_valid            (dn_valid[2]),
     .dn_kind             (dn_kind[5:4]),
     .dn_lane             (dn_lane[5:4]),
@@ -542,8 +547,8 @@ module rf_top
     .rst_n               (slice_rst_n),
     .slice_id            (2'd3),
     .scan_en             (scan_en),
-    .scan_in             (4'd0),
-    .scan_out            (),
+    .scan_in             (slice_scan_out[2]),
+    .scan_out            (slice_scan_out[3]),
     .dn_valid            (dn_valid[3]),
     .dn_kind             (dn_kind[7:6]),
     .dn_lane             (dn_lane[7:6]),
