@@ -314,8 +314,9 @@ hold nothing and from the write-only bound memory.
 Refused accesses (``csr_err`` = 1, nothing changed):
 
 - a write to the bound memory, a ``predicate`` register or ``commit`` while
-  a pass is active, while the core is in reset, or with a bound length of 0
-  or above 24;
+  a pass is active or while the core is in reset;
+- a ``predicate`` write that sets enable with a bound length of 0 or above
+  24;
 - an address that names nothing, a write to a read-only register;
 - a commit while a pass is active or the core is in reset.
 

@@ -166,8 +166,11 @@ module rf_csr
 
   assign write_low_length = csr_wdata[12:8];
   assign write_high_length = csr_wdata[20:16];
-  assign length_bad = (write_low_length == 5'd0) || ({27'd0, write_low_length} > BOUND_BYTES) ||
-                      (write_high_length == 5'd0) || ({27'd0, write_high_length} > BOUND_BYTES);
+  // Lengths are checked only when the write enables the predicate, so that a
+  // predicate can always be written back to 0.
+  assign length_bad = csr_wdata[0] &&
+                      ((write_low_length == 5'd0) || ({27'd0, write_low_length} > BOUND_BYTES) ||
+                       (write_high_length == 5'd0) || ({27'd0, write_high_length} > BOUND_BYTES));
   assign write_refused = !(is_bound || is_predicate || is_commit || is_errors) ||
                          ((is_bound || is_predicate || is_commit) && core_busy) ||
                          (is_predicate && length_bad);
