@@ -1,0 +1,33 @@
+include = "signoff/rf_slice.limits.toml"
+design = "designs/rf_slice.json"
+
+[files]
+synth = "build/slice/rf_slice.v"
+def = "build/slice/route.def"
+gds = "build/slice/rf_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rf_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first placement"
+
+# Slice port budgets, derived from the top's floorplan in the slice's
+# constraints: each pin meets a top register in the spine south of the slice.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.020, 0.200]
+output_ns = [0.0, 0.230]
