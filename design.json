@@ -89,7 +89,8 @@
   "model": "model/rf_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rf_slice"
   ],
   "platform": "asap7",
   "flow": {
