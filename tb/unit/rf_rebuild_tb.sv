@@ -7,10 +7,22 @@ module rf_rebuild_tb;
   parameter int PREDICATES = 16;
   parameter int CHUNKS = 40;
   parameter int LATENCY = 3;
+  // 1 starts the second pass with the first pass's configuration and new
+  // bounds, a case that only a top that changes the configuration at every
+  // commit keeps correct
+  parameter int SAME_CONFIG = 0;
 
   localparam int BOUNDS = 2 * PREDICATES;
   localparam int SLICES = 4;
   localparam int MAX_BEATS = 300;
+  localparam int MAX_CHUNKS = 64;
+
+  // Bound server and sink behaviour, chosen for each rebuild
+  localparam int MODE_FAST = 0;
+  localparam int MODE_SLOW = 1;
+  localparam int MODE_SHARED = 2;
+  localparam int MODES = 3;
+  localparam int SLOW_LATENCY = 12;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -108,20 +120,32 @@ module rf_rebuild_tb;
   int chunk_serial;
   int overlap_beats;
   int gated_starts;
+  int env_mode;
+  int passes;
 
   // Tables by slot (table t in slot t % 2)
   logic [127:0] entry [2][512];
   int           entry_count [2];
   logic [7:0]   entry_chunk [2];
 
-  // Bounds and configuration prepared with each table, live from its marker
-  logic [7:0]            prep_byte [2][BOUNDS][24];
-  logic [PREDICATES-1:0] prep_enable [2];
-  logic [4:0]            prep_low [2][PREDICATES];
-  logic [4:0]            prep_high [2][PREDICATES];
+  // Passes: configuration, bound memory and table keys, live from the pass's
+  // configuration load
+  logic                  pass_first [MAX_CHUNKS];
+  logic [95:0]           pass_key [512];
+  logic [7:0]            prep_byte [BOUNDS][24];
+  logic [PREDICATES-1:0] prep_enable;
+  logic [4:0]            prep_low [PREDICATES];
+  logic [4:0]            prep_high [PREDICATES];
   logic [7:0]            live_byte [BOUNDS][24];
-  logic                  live_timed;
-  logic                  prep_timed [2];
+  int                    config_step;
+  int                    table_hold;
+  logic                  pass_loaded;
+  logic                  stale_mark;
+  logic                  stale_count;
+  logic                  reload_pending;
+  logic                  pass_reloaded;
+  logic                  chunk_reloaded [MAX_CHUNKS];
+  int                    reloads;
 
   // Table sender
   int           tables_sent;
@@ -140,14 +164,19 @@ module rf_rebuild_tb;
   logic marker_armed;
   int   marker_cycle;
   int   long_waits;
+  int   last_cbo_cycle;
 
   // Per-slice monitors
   int          done_count [SLICES];
   logic        in_rebuild [SLICES];
   logic        start_allowed [SLICES];
   int          start_cycle [SLICES];
+  int          start_mode [SLICES];
+  logic        start_first [SLICES];
+  logic        start_reloaded [SLICES];
   logic        seen [SLICES][BOUNDS];
   int          last_request [SLICES];
+  logic        stale_request [SLICES];
   int          model_searches [SLICES];
   logic        model_bad [SLICES];
   logic        last_done [SLICES];
@@ -166,18 +195,25 @@ module rf_rebuild_tb;
   int server_head [SLICES];
   int server_tail [SLICES];
   int server_word [SLICES];
+  int shared_slice;
+  int sink_pointer;
 
   // Figures
   int total_bounds;
   int total_searches;
   int total_cut;
   int total_errors;
-  int timed_rebuilds;
-  int worst_margin;
-  int worst_start;
   int checked_budget;
+  int mode_rebuilds [MODES];
+  int mode_margin [MODES];
+  int first_rebuilds;
+  int first_margin;
+  int reloaded_rebuilds;
+  int reloaded_margin;
+  int worst_start;
   int no_bound_rebuilds;
   int stale_hits;
+  int dropped_requests;
   int table_sizes_seen [513];
 
   // Model of one bound's rebuild
@@ -282,7 +318,7 @@ module rf_rebuild_tb;
     endcase
   endfunction
 
-  // New table t with its bounds and configuration
+  // New table t on the keys of its pass
   function automatic void make_table(input int t);
     int slot;
     int count;
@@ -299,14 +335,11 @@ module rf_rebuild_tb;
     entry_count[slot] = count;
     entry_chunk[slot] = 8'(5 + 37 * chunk_serial);
     chunk_serial++;
-    key = 96'd0;
     for (int i = 0; i < count; i++) begin
       logic [15:0] code;
       int code_length;
       int consumed;
-      if (i > 0) begin
-        key = key + random_key_step();
-      end
+      key = pass_key[i];
       code_length = random_range(1, 16);
       consumed = ($urandom % 5 < 3) ? random_range(1, 3) : random_range(4, 12);
       code = 16'($urandom);
@@ -356,31 +389,77 @@ module rf_rebuild_tb;
       first += page_entries;
     end
     send_beats = beats;
+  endfunction
 
-    // Bounds for this table's chunk
-    prep_timed[slot] = (t % 2 == 0);
-    for (int p = 0; p < PREDICATES; p++) begin
-      case (t % 7)
-        3: prep_enable[slot][p] = (p == 0);
-        5: prep_enable[slot][p] = 1'b0;
-        6: prep_enable[slot][p] = 1'b1;
-        default: prep_enable[slot][p] = ($urandom % 5 != 0);
-      endcase
-      prep_low[slot][p] = 5'(random_range(1, 24));
-      prep_high[slot][p] = 5'(random_range(1, 24));
-      if ($urandom % 6 == 0) begin
-        prep_low[slot][p] = 5'd24;
+  // Bounds and configuration of a new pass
+  function automatic logic [4:0] slice_length(input int s, input int j, input logic from_live);
+    int b;
+    b = 4 * j + s;
+    if (from_live) begin
+      return (b % 2 == 0) ? cfg_low_length[5 * (b / 2) +: 5] : cfg_high_length[5 * (b / 2) +: 5];
+    end
+    return (b % 2 == 0) ? prep_low[b / 2] : prep_high[b / 2];
+  endfunction
+
+  // Every slice that has a bound to rebuild sees its configuration change
+  function automatic logic config_differs();
+    for (int s = 0; s < SLICES; s++) begin
+      logic any_enabled;
+      logic differs;
+      any_enabled = 1'b0;
+      differs = 1'b0;
+      for (int b = s; b < BOUNDS; b += 4) begin
+        any_enabled |= prep_enable[b / 2];
+        differs |= prep_enable[b / 2] != cfg_enable[b / 2];
+        differs |= slice_length(s, b / 4, 1'b0) != slice_length(s, b / 4, 1'b1);
       end
-      if ($urandom % 6 == 0) begin
-        prep_high[slot][p] = 5'd1;
+      if (any_enabled && !differs) begin
+        return 1'b0;
       end
     end
+    return 1'b1;
+  endfunction
+
+  function automatic void make_pass();
+    int shape;
+    logic [95:0] key;
+    shape = passes % 7;
+    key = 96'd0;
+    for (int i = 0; i < 512; i++) begin
+      if (i > 0) begin
+        key = key + random_key_step();
+      end
+      pass_key[i] = key;
+    end
+    do begin
+      for (int p = 0; p < PREDICATES; p++) begin
+        case (shape)
+          3: prep_enable[p] = (p == 0);
+          5: prep_enable[p] = 1'b0;
+          6: prep_enable[p] = 1'b1;
+          default: prep_enable[p] = ($urandom % 5 != 0);
+        endcase
+        prep_low[p] = 5'(random_range(1, 24));
+        prep_high[p] = 5'(random_range(1, 24));
+        if ($urandom % 6 == 0) begin
+          prep_low[p] = 5'd24;
+        end
+        if ($urandom % 6 == 0) begin
+          prep_high[p] = 5'd1;
+        end
+        if (SAME_CONFIG != 0 && passes == 1) begin
+          prep_enable[p] = cfg_enable[p];
+          prep_low[p] = cfg_low_length[5 * p +: 5];
+          prep_high[p] = cfg_high_length[5 * p +: 5];
+        end
+      end
+    end while (!(SAME_CONFIG != 0 && passes == 1) && !config_differs());
     for (int b = 0; b < BOUNDS; b++) begin
       int kind;
       int target;
       kind = int'($urandom % 8);
       for (int k = 0; k < 24; k++) begin
-        prep_byte[slot][b][k] = 8'($urandom);
+        prep_byte[b][k] = 8'($urandom);
       end
       if (kind <= 2) begin
         case ($urandom % 8)
@@ -389,49 +468,27 @@ module rf_rebuild_tb;
           2: target = 256;
           3: target = 510;
           4: target = 511;
-          5: target = count - 1;
-          6: target = count - 2;
+          5: target = random_range(0, 8);
+          6: target = random_range(250, 260);
           default: target = random_range(0, 511);
         endcase
-        if (target < 0) begin
-          target = 0;
-        end
-        if (target >= count) begin
-          target = count - 1;
-        end
         for (int k = 0; k < 12; k++) begin
-          prep_byte[slot][b][k] = entry[slot][target][95 - 8 * k -: 8];
+          prep_byte[b][k] = pass_key[target][95 - 8 * k -: 8];
         end
         if (kind == 2) begin
-          prep_byte[slot][b][11] = prep_byte[slot][b][11] - 8'd1;
+          prep_byte[b][11] = prep_byte[b][11] - 8'd1;
         end
       end else if (kind == 3) begin
         for (int k = 0; k < 24; k++) begin
-          prep_byte[slot][b][k] = 8'hff;
+          prep_byte[b][k] = 8'hff;
         end
       end else if (kind == 4) begin
         for (int k = 0; k < 24; k++) begin
-          prep_byte[slot][b][k] = 8'h00;
+          prep_byte[b][k] = 8'h00;
         end
       end
     end
-  endfunction
-
-  // Bounds and configuration of table t go live
-  function automatic void apply_bounds(input int t);
-    int slot;
-    slot = t % 2;
-    live_timed = prep_timed[slot];
-    cfg_enable = prep_enable[slot];
-    for (int p = 0; p < PREDICATES; p++) begin
-      cfg_low_length[5 * p +: 5] = prep_low[slot][p];
-      cfg_high_length[5 * p +: 5] = prep_high[slot][p];
-    end
-    for (int b = 0; b < BOUNDS; b++) begin
-      for (int k = 0; k < 24; k++) begin
-        live_byte[b][k] = prep_byte[slot][b][k];
-      end
-    end
+    passes++;
   endfunction
 
   // Bench state for a new sequence of chunks, and after a reset what the
@@ -443,8 +500,24 @@ module rf_rebuild_tb;
     marker_chunk = 0;
     marker_armed = 1'b0;
     marker_cycle = -1;
+    last_cbo_cycle = -100;
+    config_step = 0;
+    table_hold = 0;
+    pass_loaded = 1'b0;
+    stale_mark = 1'b0;
+    stale_count = 1'b0;
+    reload_pending = 1'b0;
+    pass_reloaded = 1'b0;
+    shared_slice = 0;
     table_last_cycle[0] = 1 << 30;
     table_last_cycle[1] = 1 << 30;
+    pass_first[0] = 1'b1;
+    for (int t = 1; t < MAX_CHUNKS; t++) begin
+      pass_first[t] = ($urandom % 3 == 0);
+    end
+    for (int t = 0; t < MAX_CHUNKS; t++) begin
+      chunk_reloaded[t] = 1'b0;
+    end
     for (int s = 0; s < SLICES; s++) begin
       done_count[s] = 0;
       in_rebuild[s] = 1'b0;
@@ -452,12 +525,13 @@ module rf_rebuild_tb;
       if (in_reset) begin
         last_done[s] = 1'b0;
         last_chunk[s] = 8'd0;
+        stale_request[s] = 1'b0;
+        hold_valid[s] = 1'b0;
+        request_wait[s] = 1'b0;
+        server_head[s] = 0;
+        server_tail[s] = 0;
+        server_word[s] = 0;
       end
-      hold_valid[s] = 1'b0;
-      request_wait[s] = 1'b0;
-      server_head[s] = 0;
-      server_tail[s] = 0;
-      server_word[s] = 0;
       model_searches[s] = 0;
       model_bad[s] = 1'b0;
       last_request[s] = -1;
@@ -478,11 +552,21 @@ module rf_rebuild_tb;
     return m;
   endfunction
 
+  function automatic int lowest_bound(input int s);
+    for (int b = s; b < BOUNDS; b += 4) begin
+      if (cfg_enable[b / 2]) begin
+        return b;
+      end
+    end
+    return -1;
+  endfunction
+
   // Start of the run
   initial begin
     errors = 0;
     cycle = 0;
     episode = 0;
+    passes = 0;
     chunks_in_episode = CHUNKS;
     reset_left = 16;
     reset_at = -1;
@@ -491,12 +575,21 @@ module rf_rebuild_tb;
     total_searches = 0;
     total_cut = 0;
     total_errors = 0;
-    timed_rebuilds = 0;
-    worst_margin = 1 << 30;
-    worst_start = 0;
     checked_budget = 0;
+    for (int m = 0; m < MODES; m++) begin
+      mode_rebuilds[m] = 0;
+      mode_margin[m] = 1 << 30;
+    end
+    first_rebuilds = 0;
+    first_margin = 1 << 30;
+    reloaded_rebuilds = 0;
+    reloaded_margin = 1 << 30;
+    worst_start = 0;
     no_bound_rebuilds = 0;
     stale_hits = 0;
+    dropped_requests = 0;
+    reloads = 0;
+    sink_pointer = 0;
     for (int n = 0; n <= 512; n++) begin
       table_sizes_seen[n] = 0;
     end
@@ -511,7 +604,7 @@ module rf_rebuild_tb;
     cfg_low_length = '0;
     cfg_high_length = '0;
     marker = 1'b0;
-    live_timed = 1'b1;
+    env_mode = MODE_FAST;
     chunk_serial = 0;
     overlap_beats = 0;
     gated_starts = 0;
@@ -529,12 +622,15 @@ module rf_rebuild_tb;
   always @(posedge clk) begin
     cycle++;
 
-    // Reset sequencing
+    // Reset sequencing, the configuration registers clear with the slice
     if (reset_left > 0) begin
       reset_left--;
       rst_n <= 1'b0;
       tbl_valid <= 1'b0;
       marker <= 1'b0;
+      cfg_enable <= '0;
+      cfg_low_length <= '0;
+      cfg_high_length <= '0;
       for (int s = 0; s < SLICES; s++) begin
         bnd_rsp_valid[s] <= 1'b0;
         bnd_req_ready[s] <= 1'b0;
@@ -546,7 +642,7 @@ module rf_rebuild_tb;
       end
       clear_bench(1'b1);
       if (reset_left == 0) begin
-        // The first table beat goes out in the first cycle after reset
+        // The configuration load starts in the first cycle after reset
         rst_n <= 1'b1;
         step();
       end
@@ -554,7 +650,7 @@ module rf_rebuild_tb;
       step();
     end
 
-    if (cycle > 400000) begin
+    if (cycle > 600000) begin
       $error("run did not end");
       errors++;
       finish_run();
@@ -592,17 +688,81 @@ module rf_rebuild_tb;
     drive_servers();
   endtask
 
+  // Configuration load of a pass, one part a cycle as the slice link writes it
+  task automatic drive_config();
+    if (config_step == 1) begin
+      cfg_enable <= prep_enable;
+      for (int b = 0; b < BOUNDS; b++) begin
+        for (int k = 0; k < 24; k++) begin
+          live_byte[b][k] = prep_byte[b][k];
+        end
+      end
+    end else if (config_step == 2) begin
+      for (int p = 0; p < PREDICATES; p++) begin
+        cfg_low_length[5 * p +: 5] <= prep_low[p];
+      end
+    end else if (config_step == 3) begin
+      for (int p = 0; p < PREDICATES; p++) begin
+        cfg_high_length[5 * p +: 5] <= prep_high[p];
+      end
+    end
+    stale_mark = 1'b1;
+    stale_count = (config_step == 1);
+    config_step++;
+    if (config_step == 4) begin
+      config_step = 0;
+      pass_loaded = 1'b1;
+      env_mode = int'($urandom % MODES);
+      // The top sends the pass's first table some cycles after the
+      // configuration items. Now and then a second configuration follows
+      // while the first one's bounds are still on their way.
+      if (!reload_pending && $urandom % 4 == 0) begin
+        reload_pending = 1'b1;
+        table_hold = random_range(0, 16);
+      end else begin
+        reload_pending = 1'b0;
+        table_hold = ($urandom % 4 == 0) ? random_range(30, 120) : random_range(2, 12);
+      end
+    end
+  endtask
+
   // Table bus
   task automatic drive_table();
     tbl_valid <= 1'b0;
     tbl_start <= 1'b0;
+    if (config_step != 0) begin
+      drive_config();
+      return;
+    end
+    if (table_hold > 0) begin
+      table_hold--;
+      return;
+    end
+    if (reload_pending && config_step == 0 && pass_loaded) begin
+      reloads++;
+      pass_reloaded = 1'b1;
+      make_pass();
+      config_step = 1;
+      drive_config();
+      return;
+    end
     if (!sending && tables_sent < chunks_in_episode && min_done() >= tables_sent - 1) begin
+      // A new pass loads its configuration once the last one's chunks are
+      // all rebuilt and marked
+      if (pass_first[tables_sent] && !pass_loaded) begin
+        if (marker_chunk >= tables_sent && !marker_armed) begin
+          make_pass();
+          config_step = 1;
+          drive_config();
+        end
+        return;
+      end
       // A buffer is free once every slice has rebuilt the table two back
       make_table(tables_sent);
       table_generated = tables_sent;
-      if (tables_sent == 0) begin
-        apply_bounds(0);
-      end
+      chunk_reloaded[tables_sent] = pass_reloaded;
+      pass_reloaded = 1'b0;
+      pass_loaded = 1'b0;
       table_last_cycle[tables_sent % 2] = 1 << 30;
       sending = 1'b1;
       send_beat = 0;
@@ -632,11 +792,15 @@ module rf_rebuild_tb;
     end
   endtask
 
-  // Chunk markers, once every slice is done and the next table is under way
+  // Chunk markers, once every slice is done and the next table is under way.
+  // The top broadcasts a rebuilt bound one cycle after it takes it and sends
+  // the marker at least four cycles after the last broadcast, and the slice
+  // link adds a register, so a marker comes six or more cycles after the last
+  // rebuilt bound was taken.
   task automatic drive_marker();
     marker <= 1'b0;
     if (!marker_armed && marker_chunk < chunks_in_episode && min_done() > marker_chunk &&
-        (table_generated > marker_chunk || marker_chunk == chunks_in_episode - 1)) begin
+        (table_generated > marker_chunk || marker_chunk == chunks_in_episode - 1 || pass_first[marker_chunk + 1])) begin
       marker_armed = 1'b1;
       if ($urandom % 4 == 0) begin
         marker_wait = random_range(100, 250);
@@ -648,13 +812,11 @@ module rf_rebuild_tb;
     if (marker_armed) begin
       if (marker_wait > 0) begin
         marker_wait--;
-      end else begin
+      end else if (cycle >= last_cbo_cycle + 6) begin
         marker_armed = 1'b0;
-        if (marker_chunk + 1 < chunks_in_episode) begin
-          apply_bounds(marker_chunk + 1);
-        end
         marker <= 1'b1;
         marker_cycle = cycle;
+        env_mode = int'($urandom % MODES);
         for (int s = 0; s < SLICES; s++) begin
           start_allowed[s] = 1'b1;
         end
@@ -663,30 +825,87 @@ module rf_rebuild_tb;
     end
   endtask
 
-  // Bound servers and sinks
+  // Bound servers and the rebuilt-bound sink. Fast servers answer each
+  // slice after a fixed latency, slow ones after up to twelve cycles with
+  // gaps between words, and the shared server gives one word a cycle to the
+  // four slices in turn, one bound at a time.
+  task automatic send_word(input int s);
+    int b;
+    b = server_index[s][server_head[s] % 8];
+    bnd_rsp_valid[s] <= 1'b1;
+    bnd_rsp_word[s] <= 2'(server_word[s]);
+    for (int k = 0; k < 8; k++) begin
+      bnd_rsp_data[s][63 - 8 * k -: 8] <= live_byte[b][8 * server_word[s] + k];
+    end
+    server_word[s]++;
+    if (server_word[s] == 3) begin
+      server_word[s] = 0;
+      server_head[s]++;
+    end
+  endtask
+
+  function automatic logic word_due(input int s);
+    return server_head[s] != server_tail[s] && cycle >= server_time[s][server_head[s] % 8];
+  endfunction
+
   task automatic drive_servers();
+    int grant;
     for (int s = 0; s < SLICES; s++) begin
-      bnd_req_ready[s] <= live_timed ? 1'b1 : ($urandom % 4 != 0);
-      cbo_ready[s] <= live_timed ? 1'b1 : ($urandom % 3 != 0);
       bnd_rsp_valid[s] <= 1'b0;
-      if (server_head[s] != server_tail[s]) begin
-        int slot;
-        slot = server_head[s] % 8;
-        if (cycle >= server_time[s][slot] && (live_timed || $urandom % 3 != 0)) begin
-          int b;
-          b = server_index[s][slot];
-          bnd_rsp_valid[s] <= 1'b1;
-          bnd_rsp_word[s] <= 2'(server_word[s]);
-          for (int k = 0; k < 8; k++) begin
-            bnd_rsp_data[s][63 - 8 * k -: 8] <= live_byte[b][8 * server_word[s] + k];
-          end
-          server_word[s]++;
-          if (server_word[s] == 3) begin
-            server_word[s] = 0;
-            server_head[s]++;
-          end
+      if (env_mode == MODE_SLOW) begin
+        bnd_req_ready[s] <= ($urandom % 4 != 0);
+      end else if (env_mode == MODE_SHARED) begin
+        bnd_req_ready[s] <= (server_tail[s] - server_head[s]) < 2;
+      end else begin
+        bnd_req_ready[s] <= 1'b1;
+      end
+    end
+
+    // Responses
+    if (env_mode == MODE_SHARED) begin
+      int pick;
+      pick = -1;
+      if (server_word[shared_slice] != 0) begin
+        pick = shared_slice;
+      end
+      for (int s = 0; s < SLICES && pick < 0; s++) begin
+        if (server_word[s] != 0) begin
+          pick = s;
         end
       end
+      for (int k = 1; k <= SLICES && pick < 0; k++) begin
+        if (word_due((shared_slice + k) % SLICES)) begin
+          pick = (shared_slice + k) % SLICES;
+        end
+      end
+      if (pick >= 0) begin
+        shared_slice = pick;
+        send_word(pick);
+      end
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (word_due(s) && (env_mode == MODE_FAST || server_word[s] == 0 || $urandom % 4 != 0)) begin
+          send_word(s);
+        end
+      end
+    end
+
+    // Rebuilt bounds, one a cycle in turn outside the fast mode
+    grant = -1;
+    if (env_mode != MODE_FAST && !(env_mode == MODE_SLOW && $urandom % 4 == 0)) begin
+      for (int k = 0; k < SLICES && grant < 0; k++) begin
+        int s;
+        s = (sink_pointer + k) % SLICES;
+        if (cbo_valid[s] === 1'b1 && !cbo_ready[s]) begin
+          grant = s;
+        end
+      end
+    end
+    if (grant >= 0) begin
+      sink_pointer = (grant + 1) % SLICES;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      cbo_ready[s] <= (env_mode == MODE_FAST) ? 1'b1 : (s == grant);
     end
   endtask
 
@@ -698,6 +917,15 @@ module rf_rebuild_tb;
       rebuild = done_count[s];
       slot = rebuild % 2;
 
+      // A request on the pins while the configuration changes belongs to
+      // the old configuration
+      if (stale_mark && bnd_req_valid[s] === 1'b1) begin
+        stale_request[s] = 1'b1;
+      end
+      if (stale_count) begin
+        dropped_requests += server_tail[s] - server_head[s] + int'(bnd_req_valid[s] === 1'b1 && !stale_request[s]);
+      end
+
       // Request held until taken
       if (request_wait[s] && (bnd_req_valid[s] !== 1'b1 || bnd_req_index[s] !== request_hold[s])) begin
         $error("slice %0d: bound request dropped or changed before it was taken", s);
@@ -706,11 +934,14 @@ module rf_rebuild_tb;
       request_wait[s] = bnd_req_valid[s] && !bnd_req_ready[s];
       request_hold[s] = bnd_req_index[s];
 
-      // Rebuild start, seen at its first request
-      if (bnd_req_valid[s] === 1'b1 && !in_rebuild[s]) begin
+      // Rebuild start, seen at the status pins
+      if (sts_rebuild_done[s] === 1'b0 && !in_rebuild[s] && (last_done[s] || sts_rebuild_chunk[s] !== last_chunk[s])) begin
         int ready_cycle;
         in_rebuild[s] = 1'b1;
         start_cycle[s] = cycle;
+        start_mode[s] = env_mode;
+        start_first[s] = pass_first[rebuild];
+        start_reloaded[s] = chunk_reloaded[rebuild];
         if (!start_allowed[s]) begin
           $error("slice %0d: rebuild %0d started before the chunk marker", s, rebuild);
           errors++;
@@ -723,8 +954,8 @@ module rf_rebuild_tb;
         if (marker_cycle > table_last_cycle[slot]) begin
           gated_starts++;
         end
-        // Table beat register, table complete, start: the first request is
-        // seen four cycles after the last beat, three after the marker
+        // Table beat register, table complete, start: the new status is seen
+        // four cycles after the last beat, three after the marker
         if (cycle - ready_cycle > 4) begin
           $error("slice %0d: rebuild %0d started %0d cycles after its table and marker", s, rebuild, cycle - ready_cycle);
           errors++;
@@ -735,21 +966,36 @@ module rf_rebuild_tb;
         start_allowed[s] = 1'b0;
       end
 
-      // Request accepted
+      // Request accepted. Bounds are fetched in rising order, and a new
+      // round (ahead of a rebuild, or after a configuration change) begins
+      // again at the slice's lowest enabled bound.
       if (bnd_req_valid[s] === 1'b1 && bnd_req_ready[s]) begin
         int b;
+        int latency;
         b = int'(bnd_req_index[s]);
         if (server_tail[s] - server_head[s] >= 2) begin
           $error("slice %0d: third bound request outstanding", s);
           errors++;
         end
-        if (b % 4 != s || b >= BOUNDS || !bound_enabled(b) || b <= last_request[s]) begin
-          $error("slice %0d: unexpected bound request %0d", s, b);
-          errors++;
+        if (stale_request[s]) begin
+          stale_request[s] = 1'b0;
+        end else begin
+          if (b % 4 != s || b >= BOUNDS || !bound_enabled(b) || (b <= last_request[s] && b != lowest_bound(s))) begin
+            $error("slice %0d: unexpected bound request %0d", s, b);
+            errors++;
+          end
+          last_request[s] = b;
         end
-        last_request[s] = b;
+        case (env_mode)
+          MODE_FAST: latency = LATENCY;
+          MODE_SLOW: latency = random_range(1, SLOW_LATENCY);
+          default: latency = 2;
+        endcase
         server_index[s][server_tail[s] % 8] = b;
-        server_time[s][server_tail[s] % 8] = cycle + (live_timed ? LATENCY : random_range(1, 8));
+        server_time[s][server_tail[s] % 8] = cycle + latency;
+        if (server_tail[s] != server_head[s] && server_time[s][(server_tail[s] - 1) % 8] > cycle + latency) begin
+          server_time[s][server_tail[s] % 8] = server_time[s][(server_tail[s] - 1) % 8];
+        end
         server_tail[s]++;
       end
 
@@ -775,6 +1021,7 @@ module rf_rebuild_tb;
         logic error;
         int last_entry;
         b = int'(cbo_index[s]);
+        last_cbo_cycle = cycle;
         if (b % 4 != s || b >= BOUNDS || !bound_enabled(b) || seen[s][b]) begin
           $error("slice %0d: unexpected rebuilt bound %0d", s, b);
           errors++;
@@ -802,6 +1049,7 @@ module rf_rebuild_tb;
       if (sts_rebuild_done[s] === 1'b1 && (!last_done[s] || sts_rebuild_chunk[s] !== last_chunk[s])) begin
         int expected_bounds;
         int budget;
+        int margin;
         expected_bounds = 0;
         for (int b = s; b < BOUNDS; b += 4) begin
           if (bound_enabled(b)) begin
@@ -839,24 +1087,42 @@ module rf_rebuild_tb;
           $error("slice %0d chunk %0d: bad %0d, model %0d", s, rebuild, sts_rebuild_bad[s], model_bad[s]);
           errors++;
         end
+
+        // Budget of every rebuild. A configuration loaded twice within a few
+        // cycles leaves the dropped requests in the server and cannot come
+        // from the top, where a pass lasts at least a page, so the first
+        // rebuild after it is only measured.
         budget = 20 * model_searches[s] + 8;
-        if (live_timed) begin
-          timed_rebuilds++;
+        margin = budget - int'(sts_rebuild_cycles[s]);
+        if (expected_bounds > 0 && start_reloaded[s]) begin
+          reloaded_rebuilds++;
+          if (margin < reloaded_margin) begin
+            reloaded_margin = margin;
+          end
+        end else if (expected_bounds > 0) begin
           checked_budget++;
-          if (budget - int'(sts_rebuild_cycles[s]) < worst_margin) begin
-            worst_margin = budget - int'(sts_rebuild_cycles[s]);
+          mode_rebuilds[start_mode[s]]++;
+          if (margin < mode_margin[start_mode[s]]) begin
+            mode_margin[start_mode[s]] = margin;
           end
-          if (int'(sts_rebuild_cycles[s]) > budget) begin
-            $error("slice %0d chunk %0d: %0d cycles for %0d searches, budget %0d", s, rebuild, sts_rebuild_cycles[s],
-                   model_searches[s], budget);
-            errors++;
+          if (start_first[s]) begin
+            first_rebuilds++;
+            if (margin < first_margin) begin
+              first_margin = margin;
+            end
           end
+        end
+        if (margin < 0 && !start_reloaded[s]) begin
+          string mode_name;
+          mode_name = (start_mode[s] == MODE_FAST) ? "fast" : (start_mode[s] == MODE_SLOW) ? "slow" : "shared";
+          $error("slice %0d chunk %0d: %0d cycles for %0d searches, budget %0d (%s server, first chunk of a pass %0d)", s, rebuild,
+                 sts_rebuild_cycles[s], model_searches[s], budget, mode_name, start_first[s]);
+          errors++;
         end
         done_count[s]++;
         in_rebuild[s] = 1'b0;
         model_searches[s] = 0;
         model_bad[s] = 1'b0;
-        last_request[s] = -1;
         for (int b = 0; b < BOUNDS; b++) begin
           seen[s][b] = 1'b0;
         end
@@ -870,6 +1136,8 @@ module rf_rebuild_tb;
         errors++;
       end
     end
+    stale_mark = 1'b0;
+    stale_count = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -878,13 +1146,18 @@ module rf_rebuild_tb;
     for (int n = 0; n <= 512; n++) begin
       sizes += int'(table_sizes_seen[n] != 0);
     end
-    $display("rf_rebuild_tb: PREDICATES %0d, %0d bounds, %0d searches, %0d cut, %0d table errors",
-             PREDICATES, total_bounds, total_searches, total_cut, total_errors);
+    $display("rf_rebuild_tb: PREDICATES %0d, %0d passes, %0d bounds, %0d searches, %0d cut, %0d table errors",
+             PREDICATES, passes, total_bounds, total_searches, total_cut, total_errors);
     $display("rf_rebuild_tb: %0d table sizes (512: %0d, 511: %0d, 510: %0d, 256: %0d, 1: %0d), %0d empty rebuilds, %0d long marker waits, %0d bounds at entries 510 or 511",
              sizes, table_sizes_seen[512], table_sizes_seen[511], table_sizes_seen[510], table_sizes_seen[256],
              table_sizes_seen[1], no_bound_rebuilds, long_waits, stale_hits);
-    $display("rf_rebuild_tb: %0d rebuilds held to 20 S + 8, least margin %0d cycles, latest start %0d cycles after table and marker",
-             checked_budget, worst_margin, worst_start);
+    $display("rf_rebuild_tb: %0d rebuilds held to 20 S + 8, least margin fast %0d (%0d), slow %0d (%0d), shared %0d (%0d), first of a pass %0d (%0d)",
+             checked_budget, mode_margin[MODE_FAST], mode_rebuilds[MODE_FAST], mode_margin[MODE_SLOW], mode_rebuilds[MODE_SLOW],
+             mode_margin[MODE_SHARED], mode_rebuilds[MODE_SHARED], first_margin, first_rebuilds);
+    $display("rf_rebuild_tb: latest start %0d cycles after table and marker, %0d configurations loaded twice, %0d requests in flight at a configuration change",
+             worst_start, reloads, dropped_requests);
+    $display("rf_rebuild_tb: %0d rebuilds after a configuration loaded twice, not held to the budget, least margin %0d",
+             reloaded_rebuilds, reloaded_margin);
     $display("rf_rebuild_tb: %0d table beats during the previous table's rebuild, %0d rebuilds that waited for their marker",
              overlap_beats, gated_starts);
     if (errors == 0 && total_bounds > 0 && checked_budget > 0) begin
