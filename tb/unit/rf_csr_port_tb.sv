@@ -1,5 +1,6 @@
 // Unit testbench of rf_csr: register accesses, refusals, the commit and status
-// crossings, and each reset alone and together at random points of a commit
+// crossings, each reset alone and together at random points of a commit, and a
+// sweep of the register-port reset over every phase of a commit
 `timescale 1ps / 100fs
 
 module rf_csr_port_tb;
@@ -163,6 +164,31 @@ module rf_csr_port_tb;
     end
   end
 
+  // Whole-or-none check of the core configuration
+  // While a sweep step runs, the core's copy may only hold the configuration
+  // from before the commit, the whole written set, or 0 once a core reset has
+  // cleared it. The watch stops at the first torn value to keep the log short.
+  logic [207:0] cfg_now;
+  logic [207:0] cfg_last;
+  logic [207:0] cfg_prior;
+  logic [207:0] cfg_written;
+  bit           sweep_watch = 1'b0;
+  bit           sweep_zero_allowed = 1'b0;
+
+  assign cfg_now = {cfg_enable, cfg_group, cfg_low_length, cfg_high_length};
+
+  always @(posedge clk) begin
+    if (sweep_watch && cfg_now !== cfg_prior && cfg_now !== cfg_written
+        && !(sweep_zero_allowed && cfg_now === '0)) begin
+      fail($sformatf("torn core configuration %h, before %h, written %h", cfg_now, cfg_prior, cfg_written));
+      sweep_watch = 1'b0;
+    end
+    if (sweep_watch && cfg_now !== cfg_last && !cfg_commit && !(sweep_zero_allowed && cfg_now === '0)) begin
+      fail("core configuration changed without cfg_commit");
+    end
+    cfg_last = cfg_now;
+  end
+
   // A core reset while the commit request is up cuts that commit
   always @(posedge dut.commit_request) begin
     core_reset_since_watch = 1'b0;
@@ -227,10 +253,12 @@ module rf_csr_port_tb;
     end
   end
 
-  // Host access, aborted when reg_rst_n falls before the acknowledge
+  // Host access, aborted when reg_rst_n falls before the acknowledge. With
+  // abort_first the host drops the request at the first falling edge that
+  // sees reg_rst_n low even if csr_ack is already up.
   task automatic access(input bit we, input logic [8:0] addr, input logic [63:0] wdata,
                         output bit done, output bit err, output logic [63:0] rdata,
-                        input bit hold_through_reset = 1'b0);
+                        input bit hold_through_reset = 1'b0, input bit abort_first = 1'b0);
     done = 1'b0;
     err = 1'b0;
     rdata = 'x;
@@ -241,6 +269,9 @@ module rf_csr_port_tb;
     csr_wdata = wdata;
     forever begin
       @(negedge reg_clk);
+      if (abort_first && !reg_rst_n) begin
+        break;
+      end
       if (csr_ack) begin
         done = 1'b1;
         err = csr_err;
@@ -305,6 +336,34 @@ module rf_csr_port_tb;
       write_expect(9'h100 + 9'(p), predicate_model[p], 1'b0, "predicate write");
     end
   endtask
+
+  // Two predicate sets that differ in group and both lengths of every
+  // predicate, so that any mixture of them is seen
+  function automatic logic [63:0] sweep_predicate(input int p, input int pattern);
+    logic [63:0] word;
+    word = 64'd0;
+    word[0] = 1'b1;
+    word[5:4] = 2'(p + 2 * pattern);
+    word[12:8] = pattern == 0 ? 5'(p + 1) : 5'(24 - p);
+    word[20:16] = pattern == 0 ? 5'(24 - p) : 5'(p + 1);
+    return word;
+  endfunction
+
+  function automatic logic [207:0] packed_set(input int pattern);
+    logic [PREDICATES-1:0]   enable;
+    logic [2*PREDICATES-1:0] group;
+    logic [5*PREDICATES-1:0] low;
+    logic [5*PREDICATES-1:0] high;
+    logic [63:0]             word;
+    for (int p = 0; p < PREDICATES; p++) begin
+      word = sweep_predicate(p, pattern);
+      enable[p] = word[0];
+      group[2*p +: 2] = word[5:4];
+      low[5*p +: 5] = word[12:8];
+      high[5*p +: 5] = word[20:16];
+    end
+    return {enable, group, low, high};
+  endfunction
 
   task automatic check_predicates(input string what);
     for (int p = 0; p < PREDICATES; p++) begin
@@ -408,6 +467,7 @@ module rf_csr_port_tb;
   bit          err;
   int          expected_count;
   int          outcome [3][3];
+  int          sweep_outcome [2][4];
   logic [15:0] cycles [4];
   logic [15:0] searches [4];
   logic [15:0] worst [4];
@@ -775,6 +835,114 @@ module rf_csr_port_tb;
       commit_expect_taken($sformatf("round %0d fresh commit", round));
       end_pass();
       wait_reg(4);
+    end
+
+    // Register-port reset at every phase of a commit
+    // reg_rst_n falls at offsets from 25 ns before to 48 ns after csr_req
+    // rises, in steps of an eighth of a reg_clk cycle with a random part so
+    // that the clk phase moves too. Kind 0 is reg_rst_n alone, kind 1 both
+    // resets together, each at its minimum length.
+    for (int kind = 0; kind < 2; kind++) begin
+      int pattern;
+      int prior_pattern;
+      pattern = 0;
+      prior_pattern = -1;
+      if (model_pass) begin
+        end_pass();
+        wait_reg(4);
+      end
+      for (int step = 0; step < 117; step++) begin
+        int  count_before;
+        int  offset;
+        bit  taken;
+        bit  accepted;
+        offset = -25000 + 625 * step + int'($urandom_range(0, 624));
+        pattern = (prior_pattern == 0) ? 1 : 0;
+        for (int p = 0; p < PREDICATES; p++) begin
+          predicate_model[p] = sweep_predicate(p, pattern);
+          committed_model[p] = predicate_model[p];
+          write_expect(9'h100 + 9'(p), predicate_model[p], 1'b0, "sweep predicate write");
+        end
+        cfg_prior = cfg_now;
+        cfg_written = packed_set(pattern);
+        sweep_zero_allowed = kind == 1;
+        count_before = commits_seen;
+        watch_late_commit = 1'b1;
+        sweep_watch = 1'b1;
+        // The request rises at the fifth falling reg_clk edge from here
+        @(negedge reg_clk);
+        fork
+          begin
+            wait_reg(4);
+            access(1'b1, 9'h140, 64'd1, done, err, rdata, 1'b0, 1'b1);
+          end
+          begin
+            #(real'(offset + 25000));
+            if (kind == 1) begin
+              fork
+                core_reset_pulse(16);
+                reg_reset_pulse(8);
+              join
+            end else begin
+              reg_reset_pulse(8);
+            end
+          end
+        join
+        wait_reg(20);
+        sweep_watch = 1'b0;
+        watch_late_commit = 1'b0;
+        taken = commits_seen != count_before;
+        accepted = done && !err;
+        sweep_outcome[kind][2 * int'(done) + int'(taken)]++;
+        if (commits_seen - count_before > 1) begin
+          fail($sformatf("sweep kind %0d offset %0d: commit taken %0d times", kind, offset,
+                         commits_seen - count_before));
+        end
+        if (done && err) begin
+          fail($sformatf("sweep kind %0d offset %0d: commit refused on an idle core", kind, offset));
+        end
+        if (kind == 0 && accepted && !taken) begin
+          fail($sformatf("sweep offset %0d: acknowledged commit not taken", offset));
+        end
+        if (kind == 1 && commits_after_core_reset != 0) begin
+          fail($sformatf("sweep offset %0d: commit taken after the core reset", offset));
+          commits_after_core_reset = 0;
+        end
+
+        // Whole set or none, and pass active to match
+        if (kind == 0) begin
+          if (cfg_now !== (taken ? cfg_written : cfg_prior)) begin
+            fail($sformatf("sweep offset %0d: core configuration %h, expected the %s set", offset,
+                           cfg_now, taken ? "written" : "earlier"));
+          end
+          if (dut.pass_active !== taken) begin
+            fail($sformatf("sweep offset %0d: core pass active %b, commit taken %b", offset,
+                           dut.pass_active, taken));
+          end
+        end else begin
+          if (cfg_now !== '0 || dut.pass_active !== 1'b0) begin
+            fail($sformatf("sweep offset %0d: core configuration or pass kept through the core reset", offset));
+          end
+        end
+        status_expect(kind == 0 && taken, 1'b0, $sformatf("sweep kind %0d offset %0d status", kind, offset));
+        for (int p = 0; p < PREDICATES; p++) begin
+          predicate_model[p] = 64'd0;
+        end
+        check_predicates($sformatf("sweep kind %0d offset %0d predicates", kind, offset));
+        if (kind == 0 && taken) begin
+          prior_pattern = pattern;
+          end_pass();
+          wait_reg(4);
+        end else if (kind == 1) begin
+          prior_pattern = -1;
+        end
+      end
+      $display("reset sweep kind %0d: cut and dropped %0d, cut and taken %0d, answered and dropped %0d, answered and taken %0d",
+               kind, sweep_outcome[kind][0], sweep_outcome[kind][1], sweep_outcome[kind][2],
+               sweep_outcome[kind][3]);
+      if (sweep_outcome[kind][0] == 0 || sweep_outcome[kind][1] == 0 || sweep_outcome[kind][3] == 0) begin
+        fail($sformatf("reset sweep kind %0d did not reach both outcomes", kind));
+      end
     end
 
     // Summary
