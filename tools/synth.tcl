@@ -1,11 +1,12 @@
 # gatesyn synthesis for either level
 # gatesyn tools/synth.tcl -top T -files LIST -kit DIR -sdc SDC -out NETLIST -stat REPORT
-#   [-blackbox MODULE].. [-extra_lib LIB].. [-param NAME=VALUE].. [-threads N]
+#   [-blackbox MODULE].. [-extra_lib LIB].. [-param NAME=VALUE].. [-threads N] [-effort LEVEL]
 
 set blackboxes {}
 set extra_libs {}
 set parameters {}
 set threads 4
+set effort medium
 foreach {key value} $argv {
   switch -- $key {
     -top { set top $value }
@@ -18,6 +19,7 @@ foreach {key value} $argv {
     -extra_lib { lappend extra_libs $value }
     -param { lappend parameters $value }
     -threads { set threads $value }
+    -effort { set effort $value }
     default { error "synth.tcl: unknown argument $key" }
   }
 }
@@ -80,7 +82,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+synthesize -effort $effort
 report_results
 write_netlist -flat $out
 

@@ -14,3 +14,6 @@ LAYOUT = $(PNR) -no_init -no_splash -exit -log
 
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
+
+# Layout settings of the router's own, called by step from the layout scripts
+LAYOUT_HOOKS = tools/layout_hooks.tcl
