@@ -1,4 +1,4 @@
-# Stage report at the slow corner: slack, area, Vt mix, scan and clock gates
+# Stage report: slack at the corners loaded, area, Vt mix, scan and clock gates
 
 set stage $::env(STAGE)
 set prefix $::env(OUT)/$stage
@@ -6,6 +6,15 @@ set prefix $::env(OUT)/$stage
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+
+# Hold at each corner of a session that has several
+set corner_holds {}
+if {[info exists ::corners] && [llength $::corners] > 1} {
+  foreach name $::corners {
+    report_checks -path_delay min -corner $name -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${prefix}_hold_$name.rpt
+    lappend corner_holds $name [sta::worst_slack -min -corner $name]
+  }
+}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -39,6 +48,9 @@ puts $summary [format "stage %s" $stage]
 puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+foreach {name slack} $corner_holds {
+  puts $summary [format "hold_wns_ps_%s %.1f" $name $slack]
+}
 puts $summary [format "cells %d" [dict get $counts cells]]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]

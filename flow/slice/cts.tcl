@@ -8,6 +8,7 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # Table macros off the tree builder's net
 # The builder would put them on a macro tree of their own, clocked well ahead
@@ -16,16 +17,15 @@ set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend macro_pins $pin [$pin getNet]
+    lappend macro_pins $pin
     $pin disconnect
   }
 }
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Each macro joins the leaf net of its nearest flop on an ungated branch.
+# Leaf buffers of ungated branches
 proc ungated_clock {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -44,40 +44,68 @@ proc ungated_clock {net} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $leaves [$net getName]]} {
-      dict set leaves [$net getName] [list [ungated_clock $net] $inst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]] && ![dict exists $leaves [$driver getName]]} {
+        dict set leaves [$driver getName] [ungated_clock $net]
+      }
     }
   }
 }
-foreach {pin root} $macro_pins {
-  lassign [[$pin getInst] getLocation] macro_x macro_y
+
+# Each macro gets a leaf buffer of its own
+# The macro's clock pin takes 25 fF, as much as a whole leaf of flops, and
+# on a shared leaf net its edge slowed to over 100 ps. A copy of the nearest ungated
+# leaf buffer, fed from that buffer's own input, gives the macro the flops'
+# insertion delay with a sharp edge.
+set index 0
+foreach pin $macro_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  dict for {name entry} $leaves {
-    lassign $entry free inst
+  dict for {name free} $leaves {
     if {!$free} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    lassign [[$block findInst $name] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
       set best_distance $distance
     }
   }
-  $pin connect [$block findNet $best]
-  puts "cts: [[$pin getInst] getName] on $best"
+  set leaf [$block findInst $best]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_box [[$pin getInst] getBBox]
+  set step [expr {round(3.0 * $micron)}]
+  set x [expr {$pin_x < [$macro_box xCenter] ? $pin_x - $step : $pin_x + $step}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName] on its own copy of $best"
+  incr index
 }
+global_connect
+detailed_placement
 
 # Constraints again with the built tree, so that the port budgets count from
 # the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup
+# Setup at the slow corner, hold at every corner
+hook repair
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

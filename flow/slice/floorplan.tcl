@@ -10,13 +10,13 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set micron [$block getDbUnitsPerMicron]
 
-# Outline
-# The width is fixed by the top's row of four slices. The height gives 63%
-# utilization of the core by standard cells and macros together.
-set utilization 0.63
-set die_width 100.008
-set margin 1.08
+# Outline from outline.py, which sizes the slice for the top's aspect ratio
+source $::env(OUT)/outline.tcl
 set row_height 0.27
+set margin [lindex $outline_core 0]
+set die_width [lindex $outline_die 0]
+set die_height [lindex $outline_die 1]
+set core_height [expr {[lindex $outline_core 3] - $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,22 +29,10 @@ foreach inst [$block getInsts] {
   }
 }
 set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-
-# A small netlist still needs room for both macro stacks and the south strip.
-set stack_least [expr {4 * 42.0 + 3 * 8 * $row_height + 20.0}]
-if {$core_height < $stack_least} {
-  puts [format "floorplan: core raised from %.1f to %.1f um for the macro columns" $core_height $stack_least]
-  set core_height $stack_least
-}
-set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area $outline_core
 source $kit/tracks.tcl
 
 # Table macros
@@ -122,5 +110,5 @@ tapcell -distance 25 \
 # Pins on the south edge, in the order that pins.py derives
 source $::env(OUT)/pins.tcl
 
-puts [format "floorplan: utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: utilization %.1f%% before the scan swap" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 write_stage floorplan

@@ -2,6 +2,7 @@
 """Write the slice's pin placement: every pin on the south edge, grouped by bus."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -48,11 +49,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="rf_slice")
-    parser.add_argument("--width", type=float, required=True)
+    parser.add_argument("--outline", required=True, help="outline.json of outline.py")
     parser.add_argument("--margin", type=float, default=2.0)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    die_width = json.load(open(arguments.outline))["die"][0]
     ports = read_ports(arguments.netlist, arguments.top)
     ordered = []
     for group, names in GROUPS:
@@ -66,7 +68,7 @@ def main():
         sys.exit(f"pins.py: ports without a group: {', '.join(sorted(ports))}")
 
     total = sum(len(bits) for _, bits in ordered)
-    span = arguments.width - 2 * arguments.margin - GROUP_GAP * (len(ordered) - 1)
+    span = die_width - 2 * arguments.margin - GROUP_GAP * (len(ordered) - 1)
     pitch = span / total
     if pitch < 0.1:
         sys.exit(f"pins.py: {total} pins leave {pitch:.3f} um each")

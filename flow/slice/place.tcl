@@ -39,6 +39,7 @@ estimate_parasitics -placement
 # The scan enable reaches every flop: a fan-out limit makes repair build its tree.
 set_max_fanout 24 [current_design]
 repair_design
+hook repair
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
