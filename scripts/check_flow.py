@@ -1,0 +1,115 @@
+"""Hold a level's last flow stage to the CI rules.
+
+Run with the layout tool's Python:
+  openroad -python -exit scripts/check_flow.py --level rf_slice --kit build/kit --out build/slice --stage route
+It fails on negative setup or hold slack at either corner, on router DRC markers and on unrouted signal
+nets, unless signoff/pending lists the item under the key flow-LEVEL-ITEM. A missing report fails.
+Prints one line a check and FLOW PASS or FLOW FAIL last.
+"""
+
+import argparse
+import glob
+import os
+import sys
+
+import odb
+
+
+failures = []
+
+
+def pending_keys(path):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    return keys
+
+
+def report(ok, level, item, detail, pending):
+    key = "flow-%s-%s" % (level, item)
+    if ok:
+        print("PASS  %s: %s" % (key, detail))
+    elif key in pending:
+        print("OPEN  %s: %s (listed in signoff/pending)" % (key, detail))
+    else:
+        print("FAIL  %s: %s" % (key, detail))
+        failures.append(key)
+
+
+def read_summary(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = words[1]
+    return figures
+
+
+def unrouted_nets(kit, extra_lefs, def_path):
+    db = odb.dbDatabase.create()
+    lefs = sorted(glob.glob(os.path.join(kit, "lef", "*.lef")))
+    tech = [f for f in lefs if "tech" in os.path.basename(f)]
+    for path in tech + [f for f in lefs if f not in tech] + extra_lefs:
+        odb.read_lef(db, path)
+    odb.read_def(db.getTech(), def_path)
+    block = db.getChip().getBlock()
+    missing = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        terminals = len(net.getITerms()) + len(net.getBTerms())
+        if terminals >= 2 and net.getWire() is None:
+            missing.append(net.getName())
+    return missing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--extra-lef", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args(sys.argv[1:])
+    pending = pending_keys(args.pending)
+
+    summary = os.path.join(args.out, args.stage + "_summary.rpt")
+    if not os.path.exists(summary):
+        report(False, args.level, "summary", summary + " is missing", pending)
+    else:
+        figures = read_summary(summary)
+        for name in ("setup_wns_ps", "hold_wns_ps_slow", "hold_wns_ps_fast"):
+            if name not in figures:
+                report(False, args.level, name, "not in " + summary, pending)
+                continue
+            value = float(figures[name])
+            item = "setup" if name == "setup_wns_ps" else "hold-" + name.rsplit("_", 1)[1]
+            report(value >= 0.0, args.level, item, "%s %.1f ps at %s" % (name, value, args.stage), pending)
+
+    if args.stage == "route":
+        drc = os.path.join(args.out, "route_drc.rpt")
+        if not os.path.exists(drc):
+            report(False, args.level, "drc", drc + " is missing", pending)
+        else:
+            with open(drc) as handle:
+                markers = sum(1 for line in handle if line.lower().startswith("violation type"))
+            report(markers == 0, args.level, "drc", "%d router DRC markers" % markers, pending)
+        routed = os.path.join(args.out, "route.def")
+        if not os.path.exists(routed):
+            report(False, args.level, "unrouted", routed + " is missing", pending)
+        else:
+            missing = unrouted_nets(args.kit, args.extra_lef, routed)
+            report(not missing, args.level, "unrouted", "%d unrouted signal nets%s" % (
+                len(missing), ": " + ", ".join(missing[:5]) if missing else ""), pending)
+
+    print("FLOW " + ("FAIL " + ", ".join(failures) if failures else "PASS"))
+    sys.exit(1 if failures else 0)
+
+
+main()
