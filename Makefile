@@ -138,3 +138,6 @@ slice: slice-route slice-gds slice-views
 
 .PHONY: all
 all: kit slice $(TOP_TARGETS)
+
+# Continuous integration and project checks
+include ci.mk
