@@ -1,11 +1,14 @@
-# rf_top: synthesis with the slices as black boxes, floorplan, placement
+# rf_top: synthesis with the slices as black boxes, floorplan, placement,
+# clock tree, routing and the merged GDS
 
 TOP := $(BUILD)/top
-TOP_TARGETS := top-place
+TOP_TARGETS := top
 
-# Slice abstract from the slice flow
+# Slice views from the slice flow
 SLICE_LEF ?= $(SLICE)/rf_slice.lef
 SLICE_LIB ?= $(SLICE)/rf_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE)/rf_slice_fast.lib
+SLICE_GDS ?= $(SLICE)/rf_slice.gds
 
 TOP_FILES ?= rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_MACROS := fakeram_256x64 fakeregfile_128x64
@@ -15,33 +18,45 @@ TOP_SDC := constraints/rf_top_func.sdc
 TOP_CHANNEL ?= 6.9
 TOP_EDGE ?= 4.3
 TOP_CORE_MARGIN ?= 1.08
-TOP_SPINE ?= 45.36
+TOP_SPINE_DENSITY ?= 0.65
+TOP_SPINE_GROWTH ?= 0.15
 TOP_SPINE_GAP ?= 1.08
 TOP_PIN_KEEPOUT ?= 4.0
-TOP_MACRO_LIFT ?= 0
+TOP_MACRO_LIFT ?= 8.1
+TOP_MACRO_GAP ?= 6.0
 TOP_MACRO_HALO ?= 2.0
 TOP_BOUND_X ?= 12.096
-TOP_WEST_PINS ?= 2-44
-TOP_INGRESS_PATTERN ?= quarter\D*([0-3]).*bank\D*([01])
-TOP_REORDER_PATTERN ?= reorder
-TOP_BOUND_PATTERN ?= bound
+TOP_WEST_PINS ?= 2-60
+TOP_INGRESS_PATTERN ?= u_ingress\D+g_bank\D*([01])\D+g_macro\D*([0-3])
+TOP_REORDER_PATTERN ?= u_merge
+TOP_BOUND_PATTERN ?= u_bound_server
 
 # Placement and scan settings
-TOP_DENSITY ?= 0.55
+TOP_DENSITY_MARGIN ?= 0.12
 TOP_MAX_FANOUT ?= 24
 TOP_SCAN_COLUMN ?= 10
 TOP_SCAN_CHAINS ?= clk {0 1 2 3} reg_clk {4}
 TOP_SYNC_STAGE ?= (^|[./])stage[0-9]+([.$$\[]|$$)
-TOP_OUTPUT_REGISTERS ?= out_data* out_valid in_ready
+TOP_PORT_REGISTERS ?= out_data* out_valid in_ready in_data* in_valid out_ready
+
+# Clock tree and routing settings
+TOP_MAX_SKEW ?= 25
+TOP_HOLD_MARGIN ?= 5
+TOP_ROUTE_THREADS ?= 8
+TOP_LAYER_ADJUSTMENT ?= 0.1
 
 TOP_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) THREADS=$(THREADS) MACROS="$(TOP_MACROS)" SDC=$(TOP_SDC) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) NETLIST=$(TOP)/rf_top.v
+  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) NETLIST=$(TOP)/rf_top.v
 
-.PHONY: top-synth top-floorplan top-place top-pin-order
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-pin-order
 top-synth: $(TOP)/rf_top.v
 top-floorplan: $(TOP)/floorplan.odb $(TOP)/floorplan.png
 top-place: $(TOP)/place.odb $(TOP)/place.png
+top-cts: $(TOP)/cts.odb $(TOP)/cts.png
+top-route: $(TOP)/route.odb $(TOP)/route.png
+top-gds: $(TOP)/rf_top.gds
 top-pin-order: $(TOP)/pins.txt
+top: top-floorplan top-place top-cts top-route top-gds
 
 # Synthesis
 $(TOP)/sources.sum: FORCE
@@ -61,15 +76,20 @@ $(TOP)/rf_top.v: $(TOP)/sources.sum $(KIT).sum tools/synth.tcl $(TOP_SDC)
 $(TOP)/rf_top.v.sum: $(TOP)/rf_top.v
 	$(call update_sum,$<)
 
-# Outline from the slice abstract, and the south-edge pin order on it
+# Outline from the slice abstract and the top's cell area, and the south-edge
+# pin order on it
 $(TOP)/slice_lef.sum: FORCE
 	@mkdir -p $(TOP)
-	$(call update_sum,$(SLICE_LEF) $(SLICE_LIB))
+	$(call update_sum,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB))
 
-$(TOP)/outline.json: $(TOP)/slice_lef.sum $(KIT).sum flow/top/outline.py
+$(TOP)/outline.json: $(TOP)/slice_lef.sum $(TOP)/rf_top.v.sum $(KIT).sum flow/top/outline.py
 	python3 flow/top/outline.py --slice-lef $(SLICE_LEF) --ram-lef $(KIT)/lef/fakeram_256x64.lef \
-	  --channel $(TOP_CHANNEL) --edge $(TOP_EDGE) --core-margin $(TOP_CORE_MARGIN) --spine $(TOP_SPINE) \
-	  --pin-keepout $(TOP_PIN_KEEPOUT) --json $@ --tcl $(TOP)/outline.tcl
+	  --file-lef $(KIT)/lef/fakeregfile_128x64.lef --cell-lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --cells $(TOP)/synth_cells.rpt --channel $(TOP_CHANNEL) --edge $(TOP_EDGE) --core-margin $(TOP_CORE_MARGIN) \
+	  --spine-density $(TOP_SPINE_DENSITY) --growth $(TOP_SPINE_GROWTH) --macro-lift $(TOP_MACRO_LIFT) \
+	  --macro-gap $(TOP_MACRO_GAP) --halo $(TOP_MACRO_HALO) --pin-keepout $(TOP_PIN_KEEPOUT) \
+	  --json $@.new --tcl $(TOP)/outline.tcl
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/pins.txt: $(TOP)/outline.json scripts/pin_order.py
 	python3 scripts/pin_order.py --outline $< --pins $@ --doc doc/pin_order.rst
@@ -77,7 +97,7 @@ $(TOP)/pins.txt: $(TOP)/outline.json scripts/pin_order.py
 # Floorplan, power grid and scan swap
 $(TOP)/floorplan.odb: $(TOP)/rf_top.v.sum $(TOP)/slice_lef.sum $(TOP)/outline.json $(TOP)/pins.txt \
   flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/setup.tcl flow/top/rc.tcl flow/common/setup.tcl \
-  flow/common/scan_swap.tcl $(TOP_SDC)
+  flow/top/scan_swap.tcl $(TOP_SDC)
 	$(TOP_ENV) TOP_OUTLINE=$(TOP)/outline.tcl TOP_PIN_ORDER=$(TOP)/pins.txt TOP_SPINE_GAP=$(TOP_SPINE_GAP) \
 	  TOP_MACRO_LIFT=$(TOP_MACRO_LIFT) TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_BOUND_X=$(TOP_BOUND_X) \
 	  TOP_WEST_PINS=$(TOP_WEST_PINS) TOP_INGRESS_PATTERN='$(TOP_INGRESS_PATTERN)' \
@@ -86,13 +106,40 @@ $(TOP)/floorplan.odb: $(TOP)/rf_top.v.sum $(TOP)/slice_lef.sum $(TOP)/outline.js
 	python3 scripts/check_withdrawn.py $(TOP)/floorplan.def
 
 # Placement, scan stitch and the placed timing reports
-$(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/port_registers.tcl flow/top/port_paths.tcl \
-  flow/common/report.tcl
-	$(TOP_ENV) STAGE=place TOP_DENSITY=$(TOP_DENSITY) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
+$(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/port_registers.tcl \
+  flow/top/port_paths.tcl flow/common/report.tcl
+	$(TOP_ENV) STAGE=place TOP_DENSITY_MARGIN=$(TOP_DENSITY_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
 	  TOP_SCAN_COLUMN=$(TOP_SCAN_COLUMN) TOP_SCAN_CHAINS='$(TOP_SCAN_CHAINS)' TOP_SYNC_STAGE='$(TOP_SYNC_STAGE)' \
-	  TOP_OUTPUT_REGISTERS='$(TOP_OUTPUT_REGISTERS)' $(LAYOUT) $(TOP)/place.log flow/top/place.tcl > /dev/null
+	  TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' $(LAYOUT) $(TOP)/place.log flow/top/place.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/place.def
 	@cat $(TOP)/place_summary.rpt
+
+# Clock tree, SRAM clocks on the register tree, setup and hold repair at the
+# slow and fast corners
+$(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
+  flow/top/port_paths.tcl flow/common/report.tcl
+	$(TOP_ENV) STAGE=cts TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(LAYOUT) $(TOP)/cts.log flow/top/cts.tcl > /dev/null
+	python3 scripts/check_withdrawn.py $(TOP)/cts.def
+	@cat $(TOP)/cts_summary.rpt
+
+# Routing up to M7, fill, extraction and the routed reports at both corners
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
+  flow/top/port_paths.tcl flow/common/report.tcl
+	$(TOP_ENV) STAGE=route TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) $(LAYOUT) $(TOP)/route.log flow/top/route.tcl > /dev/null
+	python3 scripts/check_withdrawn.py $(TOP)/route.def
+	@cat $(TOP)/route_summary.rpt
+
+# GDS: the routed DEF with the kit's cells and the slice's own GDS. The
+# SRAM abstracts have no layout in the kit, so they stay empty cells.
+$(TOP)/rf_top.gds: $(TOP)/route.odb flow/top/gds.py $(SLICE_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(TOP)/route.def -rd out=$@ -rd kit=$(KIT) \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(SLICE_LEF)" \
+	  -rd gds="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_GDS)" \
+	  -rd empty="$(TOP_MACROS)" -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	@tail -3 $(TOP)/gds.log
 
 # Pictures from each stage's DEF
 $(TOP)/%.png: $(TOP)/%.odb flow/top/image.tcl

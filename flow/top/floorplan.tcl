@@ -53,10 +53,12 @@ foreach row [$block getRows] {
 
 # Spine macros
 # Ingress SRAMs are found by their hierarchy name, whose two numbers give the
-# quarter (bytes 8q to 8q+7) and the bank. Each quarter's pair stands back to
-# back under its slice, pins facing out, so both banks face the logic beside
-# them. The reorder buffer stands at the centre and the bound memory at the
-# west end, next to the register port.
+# bank (even or odd beats) and the macro, which holds bytes 8q to 8q+7 and so
+# serves quarter q. Each quarter's pair stands back to back under its slice,
+# pins facing out, so both banks face the logic beside them. The reorder
+# buffer stands at the centre and the bound memory at the west end, next to
+# the register port. All stand above the south rows, which are kept for the
+# port registers under every pin.
 set core_y [lindex $outline_core 1]
 set macro_y [expr {$core_y + $::env(TOP_MACRO_LIFT)}]
 set pairs [dict create]
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq "fakeram_256x64"} {
-    if {![regexp $::env(TOP_INGRESS_PATTERN) $name -> quarter bank]} {
+    if {![regexp $::env(TOP_INGRESS_PATTERN) $name -> bank quarter]} {
       error "floorplan: $name does not match the ingress pattern"
     }
     dict set pairs $quarter $bank $inst
@@ -84,11 +86,13 @@ if {[dict size $pairs] != 4 || [llength $reorder] != 2 || [llength $bound] != 1}
   error "floorplan: expected 4 SRAM pairs, 2 reorder and 1 bound register file"
 }
 
+# place_macro snaps the macro so that its pins sit on the routing tracks,
+# which the router needs to reach them.
 proc place_macro_at {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [dbu $x] [dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts "floorplan: [$inst getName] at $x $y $orient"
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] [expr {$placed_x / double($::dbu)}] [expr {$placed_y / double($::dbu)}] $orient]
 }
 
 set slice_width [expr {[[[lindex $slices 0 1] getMaster] getWidth] / double($dbu)}]
@@ -137,7 +141,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 source $::env(FLOW)/top/pdn.tcl
 
 # Scan swap before placement
-source $::env(FLOW)/common/scan_swap.tcl
+source $::env(FLOW)/top/scan_swap.tcl
 global_connect
 
 write_stage floorplan

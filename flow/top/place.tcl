@@ -4,21 +4,41 @@ source $::env(FLOW)/top/setup.tcl
 load_stage $::env(OUT)/floorplan.odb
 source $::env(FLOW)/top/rc.tcl
 
+# Target density from the spine's free rows, with room kept for the tree,
+# the scan_en tree and repair
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $micron / $micron}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  }
+}
+set density [expr {min(0.85, $cell_area / $row_area + $::env(TOP_DENSITY_MARGIN))}]
+puts [format "place: cells %.1f um2 in %.1f um2 of rows, density %.2f" $cell_area $row_area $density]
+
 # First placement, for the stitch
-global_placement -density $::env(TOP_DENSITY) -pad_left 1 -pad_right 1
+global_placement -density $density -pad_left 1 -pad_right 1
 source $::env(FLOW)/top/scan_stitch.tcl
+global_connect
 
 # scan_en reaches every scan flop and the four slices, so a fan-out bound here
 # has the repair build it a buffer tree.
 set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 
 # Timing-driven placement of the stitched netlist
-global_placement -density $::env(TOP_DENSITY) -pad_left 1 -pad_right 1 -timing_driven -incremental
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -incremental
 source $::env(FLOW)/top/port_registers.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup -skip_pin_swap -setup_margin 0
+repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,7 +1,8 @@
-# South-edge output registers beside their pins. Each output's register (and
-# the inverter that SDFH's QN needs) is moved to just inside the die above the
-# pin, so the output wire is short and only the packer's wire is long, which
-# has a whole cycle. Detailed placement then legalizes them where they stand.
+# South-edge port registers beside their pins. Each output's register (with
+# the gate that loads it and the inverter that SDFH's QN needs) and each
+# input's register (with its enable multiplexer) are moved to just inside the die above the pin, so the
+# wire to the pin is short and only the wire into the core logic is long,
+# which has a whole cycle. Detailed placement then legalizes them there.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,30 +18,99 @@ proc driver_of {net} {
   return NULL
 }
 
-set moved 0
-foreach port $::env(TOP_OUTPUT_REGISTERS) {
-  foreach bterm [lsort [lmap term [$block getBTerms] {expr {[string match $port [$term getName]] ? $term : [continue]}}]] {
-    set pin [lindex [$bterm getBPins] 0]
-    set x [[$pin getBBox] xCenter]
-    set chain {}
-    set inst [driver_of [$bterm getNet]]
-    while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      lappend chain $inst
-      set inst [driver_of [[$inst findITerm A] getNet]]
+# Output pins: the register behind the buffers and inverters
+proc output_cells {bterm} {
+  set chain {}
+  set inst [driver_of [$bterm getNet]]
+  while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    lappend chain $inst
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set cells [linsert [lreverse $chain] 0 $inst]
+
+  # The gate that holds or loads the register goes with it, with any
+  # buffers or inverters between, so that the ready's wide fan-out ends at
+  # the pins and not at the core.
+  set data [[$inst findITerm D] getNet]
+  while {[llength [$data getITerms]] == 2} {
+    set gate [driver_of $data]
+    if {$gate eq "NULL" || [[$gate getMaster] isBlock] || [string match SDFH* [[$gate getMaster] getName]]} break
+    set cells [linsert $cells 0 $gate]
+    if {![regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]]} break
+    set data [[$gate findITerm A] getNet]
+  }
+  return $cells
+}
+
+# Input pins: the register that the pin feeds, directly or through one gate
+# (the enable multiplexer of a held register), with that gate
+proc register_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
     }
-    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-      puts "port registers: $port has no register behind it"
-      continue
+  }
+  return NULL
+}
+
+proc input_cells {bterm} {
+  set net [$bterm getNet]
+  set flop [register_load $net]
+  if {$flop ne "NULL"} {
+    return [list $flop]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set gate [$iterm getInst]
+    set output [$gate getFirstOutput]
+    if {[[$gate getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set flop [register_load [$output getNet]]
+    if {$flop ne "NULL"} {
+      return [list $flop $gate]
     }
-    # Alternate rows so that neighbouring pins' registers do not pile up.
-    set row [expr {2 + 3 * ($moved % 3)}]
-    foreach cell [linsert $chain 0 $inst] {
-      set width [[$cell getMaster] getWidth]
-      $cell setLocation [expr {$x - $width / 2}] [expr {$core_y + $row * $row_height}]
-      $cell setPlacementStatus PLACED
-      incr row
+  }
+  return {}
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $::env(TOP_PORT_REGISTERS) {
+    if {[string match $pattern [$bterm getName]] && [llength [$bterm getBPins]]} {
+      set pin [lindex [$bterm getBPins] 0]
+      lappend ports [list [[$pin getBBox] xCenter] $bterm]
+      break
     }
-    incr moved
   }
 }
-puts "port registers: $moved output registers beside their pins"
+
+set moved 0
+set missing {}
+foreach entry [lsort -integer -index 0 $ports] {
+  lassign $entry x bterm
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set cells [output_cells $bterm]
+  } else {
+    set cells [input_cells $bterm]
+  }
+  if {![llength $cells]} {
+    lappend missing [$bterm getName]
+    continue
+  }
+  # Three staggered rows, since a flop is wider than the pin pitch.
+  set row [expr {2 + 3 * ($moved % 3)}]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    $cell setLocation [expr {$x - $width / 2}] [expr {$core_y + $row * $row_height}]
+    $cell setPlacementStatus PLACED
+    incr row
+  }
+  incr moved
+}
+puts "port registers: $moved port registers beside their pins"
+if {[llength $missing]} {
+  puts "port registers: no single register behind [llength $missing] ports: [lrange $missing 0 9]"
+}

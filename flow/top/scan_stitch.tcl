@@ -1,8 +1,8 @@
-# Scan stitch by location after the first global placement. Each domain's
-# flops are ordered in columns across the spine, up one column and down the
-# next, and cut into that domain's chains. A chain that already passes through
-# the slices goes on from their last scan output, and one that does not starts
-# at its scan_in pin.
+# Scan stitch by location after the first global placement. Chains 0 to 3 on
+# clk run from scan_in[k] through the four slices in their order and then
+# through the top's own flops to scan_out[k]. Each of those four takes one
+# horizontal band of the spine and runs east to west, from slice 3's pins
+# back to the west edge. The reg_clk chain runs west to east from its pin.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -34,6 +34,47 @@ proc clock_source {net} {
   return ""
 }
 
+# Removes a net that nothing reads any more, with the tie, buffer or
+# inverter behind it, so a tie-off that the chain replaced leaves nothing.
+proc remove_unread {net} {
+  global block
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set upstream NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set upstream [[$driver findITerm A] getNet]
+      } elseif {![string match TIE* $master]} {
+        return
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc port_net {name} {
+  global block
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# Scan flops by clock domain, with their place
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -42,51 +83,74 @@ foreach inst [$block getInsts] {
     error "scan stitch: no clock port found behind [$inst getName]"
   }
   set box [$inst getBBox]
-  set column [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $::env(TOP_SCAN_COLUMN))}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$column % 2} {
-    set y [expr {-$y}]
-  }
-  dict lappend domains $clock [list $column $y $inst]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend domains $clock [list $x $y $inst]
 }
 
-proc chain_head {index} {
-  global block
-  set port [$block findBTerm "scan_out\[$index\]"]
-  set net [$port getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        $port disconnect
-        return $net
-      }
-    }
-    foreach iterm [$net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    $port disconnect
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rf_slice"} {
+    regexp {(\d+)$} [$inst getName] -> number
+    lappend slices [list $number $inst]
   }
-  set input [$block findBTerm "scan_in\[$index\]"]
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $input connect $net
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+
+# Columns of TOP_SCAN_COLUMN um, taken in the given direction, up one column
+# and down the next
+proc snake {flops direction} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set column [expr {int($x / $::env(TOP_SCAN_COLUMN))}]
+    if {$direction eq "west"} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
-  return $net
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
 }
 
 dict for {clock chains} $::env(TOP_SCAN_CHAINS) {
-  set ordered [lsort -command {apply {{a b} {
-    if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
-    return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1])}]
-  }}} [dict get $domains $clock]]
-  set flops [lmap entry $ordered {lindex $entry 2}]
+  if {![dict exists $domains $clock]} {
+    error "scan stitch: no scan flops on $clock"
+  }
+  set flops [lsort -real -index 1 [dict get $domains $clock]]
   set count [llength $flops]
   set start 0
   foreach index $chains position [lsearch -all $chains *] {
     set end [expr {($position + 1) * $count / [llength $chains]}]
-    set members [lrange $flops $start [expr {$end - 1}]]
+    set band [lrange $flops $start [expr {$end - 1}]]
     set start $end
+
+    # Through the slices first, where the slices carry this chain
+    set net [port_net "scan_in\[$index\]"]
+    set direction east
+    if {$clock eq "clk" && $index < 4} {
+      foreach slice $slices {
+        set input [$slice findITerm "scan_in\[$index\]"]
+        set old [$input getNet]
+        if {$old ne $net} {
+          $input disconnect
+          $input connect $net
+          remove_unread $old
+        }
+        set output [$slice findITerm "scan_out\[$index\]"]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$slice getName]_scan_out$index"]
+          $output connect $net
+        } elseif {[$net getName] eq "scan_out\[$index\]"} {
+          # The slice drove the port straight; its net gives up the port's name.
+          $net rename "[$slice getName]_scan_out$index"
+        }
+      }
+      set direction west
+    }
+    set members [snake $band $direction]
 
     # A chain must not end on a synchronizer's stage, whose input may be
     # metastable, so such a flop moves to the chain's head.
@@ -94,7 +158,13 @@ dict for {clock chains} $::env(TOP_SCAN_CHAINS) {
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
 
-    set net [chain_head $index]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set old [$port getNet]
+    $port disconnect
+    if {$old ne "NULL" && $old ne $net} {
+      remove_unread $old
+    }
+
     foreach flop $members {
       [$flop findITerm SI] connect $net
       set output [$flop findITerm QN]
@@ -107,12 +177,12 @@ dict for {clock chains} $::env(TOP_SCAN_CHAINS) {
 
     # The pin is driven through its own buffer, placed by the last flop.
     set pin [odb::dbNet_create $block "scan_out${index}_pin"]
-    [$block findBTerm "scan_out\[$index\]"] connect $pin
+    $port connect $pin
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out${index}_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pin
     $buffer setLocation {*}[[lindex $members end] getLocation]
     $buffer setPlacementStatus PLACED
-    puts "scan stitch: chain $index on $clock, [llength $members] flops, last [[lindex $members end] getName]"
+    puts "scan stitch: chain $index on $clock, [llength $members] top flops, first [[lindex $members 0] getName], last [[lindex $members end] getName]"
   }
 }

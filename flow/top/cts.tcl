@@ -1,0 +1,125 @@
+# rf_top clock tree: registers balanced to the slices' insertion delay, SRAM
+# clocks hung on the register tree, then setup and hold repair at both corners
+
+source $::env(FLOW)/top/corners.tcl
+read_db $::env(OUT)/place.odb
+read_sdc $::env(SDC)
+source $kit/rc/setRC.tcl
+source $::env(FLOW)/top/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# SRAM clocks off the tree builder's nets
+# Left on, the builder would give the SRAMs a macro tree of their own,
+# clocked well ahead of the flops, and hold into them would take many
+# buffers. They join the register tree of their own clock once it is built.
+# The slices stay on, so the builder balances the spine's registers against
+# the insertion delay in the slices' Liberty views.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "rf_slice"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    set clock [lindex [$net getBTerms] 0]
+    if {$clock eq ""} {
+      error "cts: [$inst getName] has a clock pin that no clock port drives"
+    }
+    lappend macro_pins [list $iterm [$clock getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree builder's nets"
+
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew $::env(TOP_MAX_SKEW)
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock port behind a net, or empty behind a clock gate
+proc ungated_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc rising_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Leaf nets of the ungated tree that clock registers, with their driver
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set clock [ungated_clock $net]
+  set registers [lmap iterm [$net getITerms] {expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]
+  if {$driver eq "" || $clock eq "" || ![llength $registers]} continue
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves $clock [list $net $x $y [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+# Each SRAM clock pin joins the leaf net whose driver is nearest, so it is
+# clocked with the registers around it.
+set micron [$block getDbUnitsPerMicron]
+foreach entry $macro_pins {
+  lassign $entry pin clock
+  set box [$pin getBBox]
+  set best ""
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net x y driver
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($micron)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_driver $driver
+    }
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f ps at its driver %.0f um away" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$best getName] [rising_arrival $best_driver slow] $best_distance]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW)/top/clock_report.tcl
+
+# Repair at both corners; hold keeps a small margin for the routed wires.
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW)/common/report.tcl
+source $::env(FLOW)/top/corner_summary.tcl
+source $::env(FLOW)/top/port_paths.tcl
+source $::env(FLOW)/top/clock_report.tcl
+
+write_stage cts
