@@ -67,7 +67,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Scan ports
-# scan_in and scan_out carry data only while scan_en is 1, which this mode
-# holds at 0, so their paths are not timed here. The shift mode times them.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# With scan_en held at 0 the scan inputs reach no register in this mode, but
+# they keep a budget, and so do the scan outputs, which the last flop of each
+# chain drives. The ingress and egress figures are used.
+set_input_delay {*}$core_outside -max 275 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 310 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

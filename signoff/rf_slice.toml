@@ -31,3 +31,17 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.020, 0.200]
 output_ns = [0.0, 0.230]
+
+# Scan shift at 10 ns: the project's budgets
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [0.0, 2.0]
+
+# The top drives every slice input from a register through a buffer, and each
+# output sees the top's wire and register
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -28,6 +28,20 @@ lef = "build/slice/rf_slice.lef"
 gds = "build/slice/rf_slice.gds"
 lib = { slow = "build/slice/rf_slice_slow.lib", typical = "build/slice/rf_slice_typical.lib", fast = "build/slice/rf_slice_fast.lib" }
 
+# Scan ports in mission mode, with the ingress and egress figures
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.310]
+
+# Scan shift at 10 ns: the project's budgets, no easier than mission mode's
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.310]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
