@@ -1,0 +1,92 @@
+Runs
+====
+
+One row a run that decided something. Figures are the flow's own timing
+(slow corner setup, fast corner hold, with 5% OCV, the 10% derate on the
+typical-only SRAM views and the locked uncertainties) unless the row says
+sign-off. SRAM-dependent figures are estimates, since every SRAM view is
+typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - slice-1
+     - ``rf_slice``
+     - detailed route
+     - -43.3
+     - -3,034
+     - +9.7
+     - 0
+     - 0
+     - 12,565 cells
+     - slice_closure
+   * - slice-2
+     - ``rf_slice``
+     - detailed route, GDS, views
+     - +19.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,725 cells
+     - slice_closure
+   * - top-1
+     - ``rf_top``
+     - placement
+     - -28.3
+     - -122
+     - +11.8
+     -
+     -
+     - 12,518 cells
+     - top_first_route
+   * - top-2
+     - ``rf_top``
+     - detailed route (unclean)
+     - -29.2 (after the tree)
+     - -524
+     - +5.0
+     - 2,900
+     - 9,346
+     - 13,519 cells
+     - top_first_route
+   * - bench-1
+     - ``rf_top``
+     - testbench, 11 runs
+     - 
+     -
+     -
+     -
+     -
+     -
+     - bench_resets
+   * - rate-1
+     - ``rf_top``
+     - workload run, instrumented copy
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - mutants-1
+     - ``rf_top``
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_baseline
