@@ -42,6 +42,7 @@ module rf_rebuild #(
   input  logic [PREDICATES-1:0]   cfg_enable,
   input  logic [5*PREDICATES-1:0] cfg_low_length,
   input  logic [5*PREDICATES-1:0] cfg_high_length,
+  input  logic                    cfg_load,
   input  logic                    marker
 );
 
@@ -111,6 +112,7 @@ module rf_rebuild #(
     .cfg_enable           (cfg_enable),
     .cfg_low_length       (cfg_low_length),
     .cfg_high_length      (cfg_high_length),
+    .cfg_load             (cfg_load),
     .marker               (marker)
   );
 

@@ -2,10 +2,11 @@
 // table. Bound b (b % 4 = slice_id, enabled predicates only, rising b) is
 // fetched from the top, and two bounds run at once in two search contexts that
 // take turns at the table's read port. The first two bounds of a rebuild are
-// fetched before it starts, after a configuration change and again once the
+// fetched before it starts, after a configuration load and again once the
 // rebuild before has requested its last bound, so that its first searches do
-// not wait for the top. Rebuilt bounds leave on cbo in the order they finish,
-// and the figures of the rebuild stay on sts until the next one starts.
+// not wait for the top. Rebuilt bounds leave on cbo in the order they finish.
+// The done flag falls at every start and at a configuration load, and the
+// figures of the last rebuild stay on sts until the next one starts.
 module rf_rebuilder
   import rf_pkg::*;
 #(
@@ -53,6 +54,7 @@ module rf_rebuilder
   input  logic [PREDICATES-1:0]   cfg_enable,
   input  logic [5*PREDICATES-1:0] cfg_low_length,
   input  logic [5*PREDICATES-1:0] cfg_high_length,
+  input  logic                    cfg_load,
   input  logic                    marker
 );
 
@@ -76,47 +78,6 @@ module rf_rebuilder
     end
   end
 
-  // Configuration as last seen
-  // The slice's configuration registers are written one part a cycle, so
-  // bounds are requested only once they have been quiet for two cycles, and
-  // any change outside a rebuild drops what was fetched ahead.
-  logic [SLOTS-1:0] seen_enable;
-  logic [4:0]       seen_length [SLOTS];
-  logic             changed;
-  logic [1:0]       quiet;
-  logic             settled;
-
-  always_comb begin
-    changed = slot_enable != seen_enable;
-    for (int j = 0; j < SLOTS; j++) begin
-      if (slot_length[j] != seen_length[j]) begin
-        changed = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seen_enable <= '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        seen_length[j] <= 5'd0;
-      end
-      quiet <= 2'd2;
-    end else begin
-      seen_enable <= slot_enable;
-      for (int j = 0; j < SLOTS; j++) begin
-        seen_length[j] <= slot_length[j];
-      end
-      if (changed) begin
-        quiet <= 2'd0;
-      end else if (quiet != 2'd2) begin
-        quiet <= quiet + 2'd1;
-      end
-    end
-  end
-
-  assign settled = ~changed & (quiet == 2'd2);
-
   // Rebuild control
   // pending holds the slots not yet requested for the rebuild being fetched.
   // Once the running rebuild has requested its last bound, fetch_ahead is set
@@ -130,9 +91,18 @@ module rf_rebuilder
   logic             nothing_left;
   logic             drop;
   logic             ahead_begin;
+  logic             empty_start;
+  logic             empty_done;
 
+  // Configuration load
+  // cfg_load comes with each of the three parts, in the cycle where that part
+  // is first seen. Every pulse drops the bounds fetched or on their way,
+  // because the host may have rewritten the bound memory under an unchanged
+  // configuration. The last pulse sees the whole configuration, so fetching
+  // starts again in the cycle after it.
+  assign drop = cfg_load & ~rebuilding;
   assign start = ~rebuilding & ~shadow_busy & table_ready;
-  assign drop = changed & ~rebuilding;
+  assign empty_start = start & ~(|slot_enable);
   assign ahead_begin = rebuilding & ~fetch_ahead & ~(|pending);
 
   // First pending slot
@@ -196,7 +166,7 @@ module rf_rebuilder
     end
   end
 
-  assign issue = settled & (|pending) & request_free & (outstanding != 2'd2) & destination;
+  assign issue = ~cfg_load & (|pending) & request_free & (outstanding != 2'd2) & destination;
   assign issue_ahead = rebuilding & fetch_ahead & ~finished;
 
   always_ff @(posedge clk) begin
@@ -218,7 +188,7 @@ module rf_rebuilder
   // Response register and routing
   // Words come back in request order, so a two-entry queue of the requests'
   // destinations routes them. An entry is taken off with its word 2, and the
-  // words of an entry dropped by a configuration change are thrown away.
+  // words of an entry dropped by a configuration load are thrown away.
   logic        response_valid;
   logic [1:0]  response_word;
   logic [63:0] response_data;
@@ -385,7 +355,7 @@ module rf_rebuilder
   assign rebuild_requests = (outstanding != 2'd0) & ~route_ahead[0];
   assign nothing_left = (fetch_ahead | ~(|pending)) & ~rebuild_requests & ~(|busy);
   assign finished = rebuilding & nothing_left & cbo_valid & cbo_ready;
-  assign table_release = finished | (start & ~(|slot_enable));
+  assign table_release = finished | empty_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,7 +363,10 @@ module rf_rebuilder
       shadow_busy <= 1'b0;
       pending <= '0;
       fetch_ahead <= 1'b0;
+      empty_done <= 1'b0;
     end else begin
+      empty_done <= empty_start;
+
       if (start) begin
         rebuilding <= |slot_enable;
       end else if (finished) begin
@@ -422,11 +395,14 @@ module rf_rebuilder
   end
 
   // The core's configuration is held for a pass, and a pass's rebuilds never
-  // see it change
+  // see it loaded
   a_config_held : assert property (@(posedge clk) disable iff (!rst_n)
-    rebuilding |-> !changed);
+    rebuilding |-> !cfg_load);
 
   // Status
+  // Done falls for at least one cycle at every start, so the top sees each
+  // rebuild as a rising edge even when the chunk number repeats. A slice with
+  // no bound is done one cycle after its start, and that cycle is counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_rebuild_done <= 1'b0;
@@ -435,19 +411,21 @@ module rf_rebuilder
       sts_rebuild_cycles <= 16'd0;
       sts_rebuild_searches <= 16'd0;
     end else if (start) begin
-      sts_rebuild_done <= ~(|slot_enable);
+      sts_rebuild_done <= 1'b0;
       sts_rebuild_chunk <= table_chunk;
       sts_rebuild_bad <= 1'b0;
       sts_rebuild_cycles <= 16'd0;
       sts_rebuild_searches <= 16'd0;
+    end else if (cfg_load) begin
+      sts_rebuild_done <= 1'b0;
     end else begin
-      if (finished) begin
+      if (finished | empty_done) begin
         sts_rebuild_done <= 1'b1;
       end
       if (|table_error) begin
         sts_rebuild_bad <= 1'b1;
       end
-      if (rebuilding && sts_rebuild_cycles != 16'hffff) begin
+      if ((rebuilding | empty_done) && sts_rebuild_cycles != 16'hffff) begin
         sts_rebuild_cycles <= sts_rebuild_cycles + 16'd1;
       end
       if ((|search_done) && sts_rebuild_searches != 16'hffff) begin

@@ -72,6 +72,7 @@ module rf_slice
   logic [2*PREDICATES-1:0] cfg_group;
   logic [5*PREDICATES-1:0] cfg_low_length;
   logic [5*PREDICATES-1:0] cfg_high_length;
+  logic                    cfg_load;
 
   rf_slice_link #(
     .PREDICATES(PREDICATES)
@@ -92,7 +93,8 @@ module rf_slice
     .cfg_enable           (cfg_enable),
     .cfg_group            (cfg_group),
     .cfg_low_length       (cfg_low_length),
-    .cfg_high_length      (cfg_high_length)
+    .cfg_high_length      (cfg_high_length),
+    .cfg_load             (cfg_load)
   );
 
   // Aligners
@@ -231,6 +233,7 @@ module rf_slice
     .cfg_enable          (cfg_enable),
     .cfg_low_length      (cfg_low_length),
     .cfg_high_length     (cfg_high_length),
+    .cfg_load            (cfg_load),
     .marker              (marker)
   );
 

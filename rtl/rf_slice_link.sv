@@ -24,7 +24,8 @@ module rf_slice_link
   output logic [PREDICATES-1:0]   cfg_enable,
   output logic [2*PREDICATES-1:0] cfg_group,
   output logic [5*PREDICATES-1:0] cfg_low_length,
-  output logic [5*PREDICATES-1:0] cfg_high_length
+  output logic [5*PREDICATES-1:0] cfg_high_length,
+  output logic                    cfg_load
 );
 
   // Input register
@@ -94,6 +95,15 @@ module rf_slice_link
         default: begin
         end
       endcase
+    end
+  end
+
+  // Configuration load, in the cycle where the new part is seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_load <= 1'b0;
+    end else begin
+      cfg_load <= config_item;
     end
   end
 

@@ -7,10 +7,6 @@ module rf_rebuild_tb;
   parameter int PREDICATES = 16;
   parameter int CHUNKS = 40;
   parameter int LATENCY = 3;
-  // 1 starts the second pass with the first pass's configuration and new
-  // bounds, a case that only a top that changes the configuration at every
-  // commit keeps correct
-  parameter int SAME_CONFIG = 0;
 
   localparam int BOUNDS = 2 * PREDICATES;
   localparam int SLICES = 4;
@@ -41,6 +37,7 @@ module rf_rebuild_tb;
   logic [PREDICATES-1:0]   cfg_enable;
   logic [5*PREDICATES-1:0] cfg_low_length;
   logic [5*PREDICATES-1:0] cfg_high_length;
+  logic                    cfg_load;
   logic                    marker;
 
   // Slice pins
@@ -96,6 +93,7 @@ module rf_rebuild_tb;
       .cfg_enable           (cfg_enable),
       .cfg_low_length       (cfg_low_length),
       .cfg_high_length      (cfg_high_length),
+      .cfg_load             (cfg_load),
       .marker               (marker)
     );
 
@@ -146,6 +144,10 @@ module rf_rebuild_tb;
   logic                  pass_reloaded;
   logic                  chunk_reloaded [MAX_CHUNKS];
   int                    reloads;
+  int                    load_age;
+  int                    same_passes;
+  int                    repeated_chunks;
+  int                    last_table_chunk;
 
   // Table sender
   int           tables_sent;
@@ -181,6 +183,16 @@ module rf_rebuild_tb;
   logic        model_bad [SLICES];
   logic        last_done [SLICES];
   logic [7:0]  last_chunk [SLICES];
+  logic        last_bad [SLICES];
+  logic [15:0] last_cycles [SLICES];
+  logic [15:0] last_searches [SLICES];
+  logic        load_low [SLICES];
+  logic        start_visible [SLICES];
+  logic        late_reported [SLICES];
+  logic [7:0]  held_chunk [SLICES];
+  logic        held_bad [SLICES];
+  logic [15:0] held_cycles [SLICES];
+  logic [15:0] held_searches [SLICES];
   logic        hold_valid [SLICES];
   logic [5:0]  hold_index [SLICES];
   logic [63:0] hold_code [SLICES];
@@ -212,6 +224,8 @@ module rf_rebuild_tb;
   int reloaded_margin;
   int worst_start;
   int no_bound_rebuilds;
+  int load_falls;
+  int hidden_starts;
   int stale_hits;
   int dropped_requests;
   int table_sizes_seen [513];
@@ -333,8 +347,15 @@ module rf_rebuild_tb;
     table_sizes_seen[count]++;
     with_errors = (t % 5 == 4);
     entry_count[slot] = count;
-    entry_chunk[slot] = 8'(5 + 37 * chunk_serial);
-    chunk_serial++;
+    // The first chunk of a pass may take the number of the chunk before it
+    if (pass_first[t] && chunk_serial > 0 && $urandom % 2 == 0) begin
+      entry_chunk[slot] = 8'(last_table_chunk);
+      repeated_chunks++;
+    end else begin
+      entry_chunk[slot] = 8'(5 + 37 * chunk_serial);
+      chunk_serial++;
+    end
+    last_table_chunk = int'(entry_chunk[slot]);
     for (int i = 0; i < count; i++) begin
       logic [15:0] code;
       int code_length;
@@ -391,39 +412,15 @@ module rf_rebuild_tb;
     send_beats = beats;
   endfunction
 
-  // Bounds and configuration of a new pass
-  function automatic logic [4:0] slice_length(input int s, input int j, input logic from_live);
-    int b;
-    b = 4 * j + s;
-    if (from_live) begin
-      return (b % 2 == 0) ? cfg_low_length[5 * (b / 2) +: 5] : cfg_high_length[5 * (b / 2) +: 5];
-    end
-    return (b % 2 == 0) ? prep_low[b / 2] : prep_high[b / 2];
-  endfunction
-
-  // Every slice that has a bound to rebuild sees its configuration change
-  function automatic logic config_differs();
-    for (int s = 0; s < SLICES; s++) begin
-      logic any_enabled;
-      logic differs;
-      any_enabled = 1'b0;
-      differs = 1'b0;
-      for (int b = s; b < BOUNDS; b += 4) begin
-        any_enabled |= prep_enable[b / 2];
-        differs |= prep_enable[b / 2] != cfg_enable[b / 2];
-        differs |= slice_length(s, b / 4, 1'b0) != slice_length(s, b / 4, 1'b1);
-      end
-      if (any_enabled && !differs) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
+  // Bounds and configuration of a new pass. A quarter of the passes keep the
+  // configuration of the pass before and only rewrite the bound memory.
   function automatic void make_pass();
     int shape;
     logic [95:0] key;
+    logic same;
     shape = passes % 7;
+    same = passes > 0 && $urandom % 4 == 0;
+    same_passes += int'(same);
     key = 96'd0;
     for (int i = 0; i < 512; i++) begin
       if (i > 0) begin
@@ -431,29 +428,22 @@ module rf_rebuild_tb;
       end
       pass_key[i] = key;
     end
-    do begin
-      for (int p = 0; p < PREDICATES; p++) begin
-        case (shape)
-          3: prep_enable[p] = (p == 0);
-          5: prep_enable[p] = 1'b0;
-          6: prep_enable[p] = 1'b1;
-          default: prep_enable[p] = ($urandom % 5 != 0);
-        endcase
-        prep_low[p] = 5'(random_range(1, 24));
-        prep_high[p] = 5'(random_range(1, 24));
-        if ($urandom % 6 == 0) begin
-          prep_low[p] = 5'd24;
-        end
-        if ($urandom % 6 == 0) begin
-          prep_high[p] = 5'd1;
-        end
-        if (SAME_CONFIG != 0 && passes == 1) begin
-          prep_enable[p] = cfg_enable[p];
-          prep_low[p] = cfg_low_length[5 * p +: 5];
-          prep_high[p] = cfg_high_length[5 * p +: 5];
-        end
+    for (int p = 0; p < PREDICATES && !same; p++) begin
+      case (shape)
+        3: prep_enable[p] = (p == 0);
+        5: prep_enable[p] = 1'b0;
+        6: prep_enable[p] = 1'b1;
+        default: prep_enable[p] = ($urandom % 5 != 0);
+      endcase
+      prep_low[p] = 5'(random_range(1, 24));
+      prep_high[p] = 5'(random_range(1, 24));
+      if ($urandom % 6 == 0) begin
+        prep_low[p] = 5'd24;
       end
-    end while (!(SAME_CONFIG != 0 && passes == 1) && !config_differs());
+      if ($urandom % 6 == 0) begin
+        prep_high[p] = 5'd1;
+      end
+    end
     for (int b = 0; b < BOUNDS; b++) begin
       int kind;
       int target;
@@ -525,6 +515,13 @@ module rf_rebuild_tb;
       if (in_reset) begin
         last_done[s] = 1'b0;
         last_chunk[s] = 8'd0;
+        last_bad[s] = 1'b0;
+        last_cycles[s] = 16'd0;
+        last_searches[s] = 16'd0;
+        load_low[s] = 1'b1;
+        start_visible[s] = 1'b0;
+        late_reported[s] = 1'b0;
+        load_age = 1 << 20;
         stale_request[s] = 1'b0;
         hold_valid[s] = 1'b0;
         request_wait[s] = 1'b0;
@@ -586,6 +583,11 @@ module rf_rebuild_tb;
     reloaded_margin = 1 << 30;
     worst_start = 0;
     no_bound_rebuilds = 0;
+    load_falls = 0;
+    hidden_starts = 0;
+    same_passes = 0;
+    repeated_chunks = 0;
+    last_table_chunk = 0;
     stale_hits = 0;
     dropped_requests = 0;
     reloads = 0;
@@ -603,6 +605,7 @@ module rf_rebuild_tb;
     cfg_enable = '0;
     cfg_low_length = '0;
     cfg_high_length = '0;
+    cfg_load = 1'b0;
     marker = 1'b0;
     env_mode = MODE_FAST;
     chunk_serial = 0;
@@ -631,6 +634,7 @@ module rf_rebuild_tb;
       cfg_enable <= '0;
       cfg_low_length <= '0;
       cfg_high_length <= '0;
+      cfg_load <= 1'b0;
       for (int s = 0; s < SLICES; s++) begin
         bnd_rsp_valid[s] <= 1'b0;
         bnd_req_ready[s] <= 1'b0;
@@ -679,6 +683,7 @@ module rf_rebuild_tb;
       reset_left = 16;
       rst_n <= 1'b0;
       tbl_valid <= 1'b0;
+      cfg_load <= 1'b0;
       return;
     end
 
@@ -688,9 +693,18 @@ module rf_rebuild_tb;
     drive_servers();
   endtask
 
-  // Configuration load of a pass, one part a cycle as the slice link writes it
+  // Configuration load of a pass, one part a cycle as the slice link writes
+  // it, each part with its load pulse
   task automatic drive_config();
+    cfg_load <= 1'b1;
     if (config_step == 1) begin
+      load_age = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        held_chunk[s] = last_chunk[s];
+        held_bad[s] = last_bad[s];
+        held_cycles[s] = last_cycles[s];
+        held_searches[s] = last_searches[s];
+      end
       cfg_enable <= prep_enable;
       for (int b = 0; b < BOUNDS; b++) begin
         for (int k = 0; k < 24; k++) begin
@@ -730,6 +744,7 @@ module rf_rebuild_tb;
   task automatic drive_table();
     tbl_valid <= 1'b0;
     tbl_start <= 1'b0;
+    cfg_load <= 1'b0;
     if (config_step != 0) begin
       drive_config();
       return;
@@ -934,36 +949,58 @@ module rf_rebuild_tb;
       request_wait[s] = bnd_req_valid[s] && !bnd_req_ready[s];
       request_hold[s] = bnd_req_index[s];
 
-      // Rebuild start, seen at the status pins
-      if (sts_rebuild_done[s] === 1'b0 && !in_rebuild[s] && (last_done[s] || sts_rebuild_chunk[s] !== last_chunk[s])) begin
-        int ready_cycle;
+      // A configuration load lowers done two cycles after its first part and
+      // leaves the figures of the last rebuild as they were
+      if (load_age == 1) begin
+        if (sts_rebuild_done[s] !== 1'b0) begin
+          $error("slice %0d: done still high after a configuration load", s);
+          errors++;
+        end
+        if (sts_rebuild_chunk[s] !== held_chunk[s] || sts_rebuild_bad[s] !== held_bad[s] ||
+            sts_rebuild_cycles[s] !== held_cycles[s] || sts_rebuild_searches[s] !== held_searches[s]) begin
+          $error("slice %0d: figures changed at a configuration load", s);
+          errors++;
+        end
+        if (in_rebuild[s]) begin
+          $error("slice %0d: configuration load during a rebuild", s);
+          errors++;
+        end
+        load_falls += int'(last_done[s]);
+        load_low[s] = 1'b1;
+      end
+
+      // Figures stay while done stays high
+      if (last_done[s] && sts_rebuild_done[s] === 1'b1 && (sts_rebuild_chunk[s] !== last_chunk[s] ||
+          sts_rebuild_bad[s] !== last_bad[s] || sts_rebuild_cycles[s] !== last_cycles[s] ||
+          sts_rebuild_searches[s] !== last_searches[s])) begin
+        $error("slice %0d: figures changed while done stayed high", s);
+        errors++;
+      end
+
+      // A rebuild whose table and marker are in must lower done within a few
+      // cycles, so that the top sees a new rising edge
+      if (last_done[s] && sts_rebuild_done[s] === 1'b1 && !in_rebuild[s] && !late_reported[s] && start_allowed[s] &&
+          tables_sent > done_count[s] && cycle > table_last_cycle[slot] + 6 && cycle > marker_cycle + 6) begin
+        $error("slice %0d: done did not fall for rebuild %0d", s, rebuild);
+        errors++;
+        late_reported[s] = 1'b1;
+      end
+
+      // Rebuild start. Done falls at the start, unless a configuration load
+      // or a reset has lowered it already. The start is then not seen, the
+      // rebuild is taken to run from its table's arrival, and its start is
+      // found from the cycle count when it is done.
+      if (sts_rebuild_done[s] === 1'b0 && !in_rebuild[s] && load_age != 1 &&
+          (last_done[s] || (load_low[s] && start_allowed[s] && tables_sent > rebuild && cycle > table_last_cycle[slot]))) begin
         in_rebuild[s] = 1'b1;
+        start_visible[s] = last_done[s];
         start_cycle[s] = cycle;
         start_mode[s] = env_mode;
         start_first[s] = pass_first[rebuild];
         start_reloaded[s] = chunk_reloaded[rebuild];
-        if (!start_allowed[s]) begin
-          $error("slice %0d: rebuild %0d started before the chunk marker", s, rebuild);
-          errors++;
+        if (last_done[s]) begin
+          check_start(s, rebuild, cycle);
         end
-        if (cycle <= table_last_cycle[slot]) begin
-          $error("slice %0d: rebuild %0d started before its table was complete", s, rebuild);
-          errors++;
-        end
-        ready_cycle = (table_last_cycle[slot] > marker_cycle) ? table_last_cycle[slot] : marker_cycle;
-        if (marker_cycle > table_last_cycle[slot]) begin
-          gated_starts++;
-        end
-        // Table beat register, table complete, start: the new status is seen
-        // four cycles after the last beat, three after the marker
-        if (cycle - ready_cycle > 4) begin
-          $error("slice %0d: rebuild %0d started %0d cycles after its table and marker", s, rebuild, cycle - ready_cycle);
-          errors++;
-        end
-        if (cycle - ready_cycle > worst_start) begin
-          worst_start = cycle - ready_cycle;
-        end
-        start_allowed[s] = 1'b0;
       end
 
       // Request accepted. Bounds are fetched in rising order, and a new
@@ -1046,7 +1083,7 @@ module rf_rebuild_tb;
       end
 
       // Rebuild done
-      if (sts_rebuild_done[s] === 1'b1 && (!last_done[s] || sts_rebuild_chunk[s] !== last_chunk[s])) begin
+      if (sts_rebuild_done[s] === 1'b1 && !last_done[s]) begin
         int expected_bounds;
         int budget;
         int margin;
@@ -1060,20 +1097,19 @@ module rf_rebuild_tb;
             end
           end
         end
-        if (expected_bounds == 0) begin
-          no_bound_rebuilds++;
-          if (!start_allowed[s] || cycle <= table_last_cycle[slot]) begin
-            $error("slice %0d: empty rebuild %0d started early", s, rebuild);
-            errors++;
-          end
-          start_allowed[s] = 1'b0;
-          if (sts_rebuild_cycles[s] !== 16'd0) begin
-            $error("slice %0d: empty rebuild took %0d cycles", s, sts_rebuild_cycles[s]);
-            errors++;
-          end
+        if (!start_visible[s]) begin
+          hidden_starts++;
+          check_start(s, rebuild, cycle - int'(sts_rebuild_cycles[s]));
         end else if (int'(sts_rebuild_cycles[s]) != cycle - start_cycle[s]) begin
           $error("slice %0d chunk %0d: rebuild_cycles %0d, measured %0d", s, rebuild, sts_rebuild_cycles[s], cycle - start_cycle[s]);
           errors++;
+        end
+        if (expected_bounds == 0) begin
+          no_bound_rebuilds++;
+          if (sts_rebuild_cycles[s] !== 16'd1) begin
+            $error("slice %0d: empty rebuild took %0d cycles", s, sts_rebuild_cycles[s]);
+            errors++;
+          end
         end
         if (sts_rebuild_chunk[s] !== entry_chunk[slot]) begin
           $error("slice %0d: done for chunk %0d, expected %0d", s, sts_rebuild_chunk[s], entry_chunk[slot]);
@@ -1121,6 +1157,9 @@ module rf_rebuild_tb;
         end
         done_count[s]++;
         in_rebuild[s] = 1'b0;
+        load_low[s] = 1'b0;
+        start_visible[s] = 1'b0;
+        late_reported[s] = 1'b0;
         model_searches[s] = 0;
         model_bad[s] = 1'b0;
         for (int b = 0; b < BOUNDS; b++) begin
@@ -1129,6 +1168,9 @@ module rf_rebuild_tb;
       end
       last_done[s] = (sts_rebuild_done[s] === 1'b1);
       last_chunk[s] = sts_rebuild_chunk[s];
+      last_bad[s] = sts_rebuild_bad[s];
+      last_cycles[s] = sts_rebuild_cycles[s];
+      last_searches[s] = sts_rebuild_searches[s];
 
       // Nothing may leave while the slice is not rebuilding
       if (!in_rebuild[s] && cbo_valid[s] === 1'b1) begin
@@ -1138,6 +1180,38 @@ module rf_rebuild_tb;
     end
     stale_mark = 1'b0;
     stale_count = 1'b0;
+    if (load_age < (1 << 20)) begin
+      load_age++;
+    end
+  endtask
+
+  // Start of a rebuild, seen at the pins or found from its cycle count: after
+  // the marker and the table, and at most four cycles after the later of them
+  // (table beat register, table complete, start)
+  task automatic check_start(input int s, input int rebuild, input int at);
+    int slot;
+    int ready_cycle;
+    slot = rebuild % 2;
+    if (!start_allowed[s]) begin
+      $error("slice %0d: rebuild %0d started before the chunk marker", s, rebuild);
+      errors++;
+    end
+    if (at <= table_last_cycle[slot]) begin
+      $error("slice %0d: rebuild %0d started before its table was complete", s, rebuild);
+      errors++;
+    end
+    ready_cycle = (table_last_cycle[slot] > marker_cycle) ? table_last_cycle[slot] : marker_cycle;
+    if (marker_cycle > table_last_cycle[slot]) begin
+      gated_starts++;
+    end
+    if (at - ready_cycle > 4) begin
+      $error("slice %0d: rebuild %0d started %0d cycles after its table and marker", s, rebuild, at - ready_cycle);
+      errors++;
+    end
+    if (at - ready_cycle > worst_start) begin
+      worst_start = at - ready_cycle;
+    end
+    start_allowed[s] = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -1160,6 +1234,8 @@ module rf_rebuild_tb;
              reloaded_rebuilds, reloaded_margin);
     $display("rf_rebuild_tb: %0d table beats during the previous table's rebuild, %0d rebuilds that waited for their marker",
              overlap_beats, gated_starts);
+    $display("rf_rebuild_tb: %0d passes with the configuration before, %0d first chunks numbered as the chunk before, %0d done falls at a configuration load, %0d starts found from the count",
+             same_passes, repeated_chunks, load_falls, hidden_starts);
     if (errors == 0 && total_bounds > 0 && checked_budget > 0) begin
       $display("rf_rebuild_tb: 1 passed, 0 failed");
     end else begin
