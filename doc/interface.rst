@@ -488,9 +488,15 @@ least 4 cycles after the last ``cbi`` broadcast of the chunk.
 On the table bus, half ``h`` of ``tbl_data`` holds entry ``tbl_index + h``
 where ``tbl_mask[h]`` is 1. The header beat of a table page carries entry
 ``F`` in half 1 with ``tbl_index = F - 1`` (511 for ``F = 0``).
-``sts_rebuild_done`` stays 1 from the end of a rebuild until the next one
-starts, so a new rebuild is seen by its chunk number. A slice with no
-bound to rebuild is done at its start, with 0 cycles. Slice ``s``
+``sts_rebuild_done`` rises when the slice's rebuild of a chunk is done. It
+falls for at least one cycle at the start of every rebuild and when a
+configuration item is loaded, so the top counts each rebuild at its rising
+edge, even when chunk numbers repeat across passes. The other
+``sts_rebuild_*`` pins change only at a rebuild's start and end. A slice
+with no bound to rebuild is done one cycle after its start, with 1 cycle
+and 0 searches. Every configuration item drops the bounds that the slice
+has fetched ahead, so each commit makes the slices read the bound memory
+again, even under an unchanged configuration. Slice ``s``
 rebuilds bound ``b`` where ``b % 4 = s``, of enabled predicates only, and
 raises ``sts_rebuild_done`` for that chunk when its last ``cbo`` has been
 taken. It starts a chunk's rebuild only after the previous chunk's marker.

@@ -109,3 +109,6 @@ drives or takes directly:
    * - ``marker``
      - in
      - one-cycle pulse: a chunk marker arrived, so the shadow set is free again
+   * - ``cfg_load``
+     - in
+     - one-cycle pulse with each configuration item; drops every bound fetched ahead or in flight and clears ``sts_rebuild_done``
