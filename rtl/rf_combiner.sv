@@ -2,7 +2,7 @@
 module rf_combiner
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,

@@ -7,7 +7,7 @@
 module rf_compare_bank
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,

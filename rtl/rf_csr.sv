@@ -7,7 +7,7 @@
 module rf_csr
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   // Register port
   input  logic                    reg_clk,

@@ -6,7 +6,7 @@
 // figures and error events go back to the register side as one snapshot word
 // that is sent again whenever the previous one has been acknowledged.
 module rf_csr_core #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   input  logic                    clk,
   input  logic                    rst_early_n,

@@ -8,7 +8,7 @@
 module rf_dispatch
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 16,
+  parameter int PREDICATES = 13,
   parameter int QUEUE_DEPTH = 5
 ) (
   // Clock, reset and scan

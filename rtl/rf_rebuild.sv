@@ -1,6 +1,6 @@
 // Code-table buffers and the bound rebuilder of one slice
 module rf_rebuild #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

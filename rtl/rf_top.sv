@@ -4,7 +4,7 @@
 module rf_top
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 16
+  parameter int PREDICATES = 13
 ) (
   // Clocks and resets
   input  logic         clk,
