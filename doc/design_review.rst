@@ -86,3 +86,50 @@ their plusargs (``+test=NAME``) in the top-level testbench.
      - serious
      - The lane buffer holds eight words. A reader that leaves the rest of a long block in the buffer is not built; the case is open.
      - ``uneven`` reports its rate; the miss is listed as open.
+
+Results
+-------
+
+The testbench runs below are from the sign-off command's bench check at
+``PREDICATES`` 13 (run bench-2 of the run table), and the port figures
+from the top's placement and clock tree (run top-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ids
+     - run
+     - result
+   * - R1
+     - ``tables``
+     - pass
+   * - R2
+     - ``ties``
+     - pass, every row without recheck agrees with the model's string compare
+   * - R3, S1
+     - ``chunks``
+     - pass
+   * - R4, S4
+     - ``workload``
+     - pass; every rebuild within its budget; chunk gap 87 cycles
+   * - R5
+     - ``workload``
+     - 15.87 rows a cycle, below 16: open (see the run record on throughput)
+   * - R6
+     - ``port16``
+     - pass; fails with the deliberate fault that drops ``in_ready`` one cycle in five
+   * - R7
+     - top after the clock tree
+     - all four ports meet, the least ``in_ready`` at +95 ps; no routed figure yet
+   * - R8
+     - ``reset_core``, ``reset_reg``, ``reset_both``, four-state check
+     - pass
+   * - R9, S3
+     - ``malformed``
+     - pass
+   * - S2
+     - ``csr``
+     - pass
+   * - S5
+     - ``uneven``
+     - 8.78 rows a cycle: open

@@ -62,8 +62,18 @@ typical only.
      - top_first_route
    * - bench-1
      - ``rf_top``
-     - testbench, 11 runs
-     - 
+     - testbench, 11 runs: 8 pass, 3 fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_resets
+   * - bench-2
+     - ``rf_top``
+     - testbench, 11 runs at PREDICATES 13: all pass
+     -
      -
      -
      -
