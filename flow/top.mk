@@ -18,7 +18,7 @@ TOP_SDC := constraints/rf_top_func.sdc
 TOP_CHANNEL ?= 6.9
 TOP_EDGE ?= 4.3
 TOP_CORE_MARGIN ?= 1.08
-TOP_SPINE_DENSITY ?= 0.65
+TOP_SPINE_DENSITY ?= 0.42
 TOP_SPINE_GROWTH ?= 0.15
 TOP_SPINE_GAP ?= 1.08
 TOP_PIN_KEEPOUT ?= 4.0
@@ -43,6 +43,7 @@ TOP_PORT_REGISTERS ?= out_data* out_valid in_ready in_data* in_valid out_ready
 TOP_MAX_SKEW ?= 25
 TOP_HOLD_MARGIN ?= 5
 TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
 
 TOP_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) THREADS=$(THREADS) MACROS="$(TOP_MACROS)" SDC=$(TOP_SDC) \
@@ -123,11 +124,12 @@ $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/
 	python3 scripts/check_withdrawn.py $(TOP)/cts.def
 	@cat $(TOP)/cts_summary.rpt
 
-# Routing up to M7, fill, extraction and the routed reports at both corners
+# Routing up to M7 within a time limit, fill, parasitics and the routed
+# reports at both corners. A layout with markers still gives its reports.
 $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
 	$(TOP_ENV) STAGE=route TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) $(LAYOUT) $(TOP)/route.log flow/top/route.tcl > /dev/null
+	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) $(LAYOUT) $(TOP)/route.log flow/top/route.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/route.def
 	@cat $(TOP)/route_summary.rpt
 

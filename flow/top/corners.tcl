@@ -14,7 +14,8 @@ read_lef $::env(SLICE_LEF)
 
 # The SRAM views are typical only, so both corners read the same one and the
 # SDC derates it.
-define_corners slow fast
+set corners {slow fast}
+define_corners {*}$corners
 foreach {corner kit_corner slice_view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_FAST_LIB)] {
   foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120 SEQ_%s_%s_nldm_220123} {

@@ -118,13 +118,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $::env(TOP_MACRO_HALO) -halo_width_y $::env(TOP_MACRO_HALO)
 
 # South edge, in the derived pin order
-set pin_height 0.5
+# Each pin has the size that place_pins gives the west edge (M5 at its
+# minimum width). A wider or longer pin leaves metal that the router's wire
+# does not cover, which fails the width table and minimum area once the
+# ports are taken away.
+set pin_size {0.024 0.084}
 set handle [open $::env(TOP_PIN_ORDER)]
 foreach line [split [read $handle] "\n"] {
   if {[llength $line] < 3} continue
   lassign $line pin layer x
-  place_pin -pin_name $pin -layer $layer -location [list $x [expr {$pin_height / 2}]] \
-    -pin_size [list 0.048 $pin_height]
+  place_pin -pin_name $pin -layer $layer -location [list $x [expr {[lindex $pin_size 1] / 2}]] -pin_size $pin_size
 }
 close $handle
 
