@@ -14,10 +14,8 @@ ci-function:
 	signoff run signoff/rf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/rf_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
 
-# The flow at full size: the slice to routing and views. The top goes through
-# its clock tree: its detailed route does not yet finish cleanly (the pending
-# list and the README say why), so it runs outside CI with make top-route.
-ci-flow: slice top-cts
+# The flow at full size: both levels to routing, the slice's views and GDS
+ci-flow: slice top
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
@@ -36,7 +34,7 @@ check-floorplan: ci-flow
 check-flow: ci-flow
 	openroad -python -exit scripts/check_flow.py --level rf_slice --kit $(KIT) --out $(SLICE) --stage route
 	openroad -python -exit scripts/check_flow.py --level rf_top --kit $(KIT) --out $(TOP) \
-	  --extra-lef $(SLICE)/rf_slice.lef --stage cts
+	  --extra-lef $(SLICE)/rf_slice.lef --stage route
 
 # Four-state simulation: no control output unknown after reset
 xprop:

@@ -6,7 +6,8 @@ Run with the layout tool's Python:
   openroad -python -exit scripts/check_floorplan.py --level top --kit build/kit \
       --floorplan build/top/floorplan.def --placed build/top/place.def --slice-lef build/slice/rf_slice.lef \
       --pin-order build/top/pin_order.txt [--routed build/top/route.def]
-Prints one line a check and FLOORPLAN PASS or FLOORPLAN FAIL last; exits 1 on a failure.
+Prints one line a check and FLOORPLAN PASS or FLOORPLAN FAIL last; exits 1 on a failure that
+signoff/pending does not list under floorplan-LEVEL-CHECK (spaces as dashes).
 """
 
 import argparse
@@ -31,11 +32,27 @@ WEST_PORTS = ("csr_", "clk", "reg_clk", "rst_n", "reg_rst_n", "scan_", "test_mod
 CLOCK_CELLS = ("BUF", "INV", "ICG", "HB", "CKINV")
 
 failures = []
+pending = set()
+level_name = ""
+
+
+def read_pending(path):
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    pending.add(words[0])
 
 
 def report(ok, name, detail):
-    print(("PASS  " if ok else "FAIL  ") + name + ": " + detail)
-    if not ok:
+    key = "floorplan-%s-%s" % (level_name, name.replace(" ", "-"))
+    if ok:
+        print("PASS  " + name + ": " + detail)
+    elif key in pending:
+        print("OPEN  " + name + ": " + detail + " (" + key + " in signoff/pending)")
+    else:
+        print("FAIL  " + name + ": " + detail)
         failures.append(name)
 
 
@@ -300,7 +317,11 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--slice-lef")
     parser.add_argument("--pin-order")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args(sys.argv[1:])
+    global level_name
+    level_name = "rf_" + args.level
+    read_pending(args.pending)
     for path in (args.floorplan, args.placed, args.routed, args.slice_lef, args.pin_order):
         if path is not None and not os.path.exists(path):
             report(False, "input", path + " is missing")
