@@ -60,6 +60,16 @@ typical only.
      - 9,346
      - 13,519 cells
      - top_first_route
+   * - top-3
+     - ``rf_top``
+     - detailed route, GDS
+     - -20.6
+     - -45.9
+     - +1.7
+     - 6
+     - 0
+     - 15,057 cells
+     - top_first_route
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail

@@ -39,3 +39,53 @@ The worst placed paths come from the RTL (``u_merge`` lane pending to
 write data, about 19 levels, and ``u_page_parser.check_bad``, about 20),
 and after the tree from ``out_ready``, which reaches all 128 ``out_data``
 hold multiplexers from the centre of the south edge in one cycle.
+
+Third run
+---------
+
+The congestion map showed horizontal overflow between x = 150 and 325 um
+in two bands: along the south pins, where the ingress and egress wires
+fan out from the central merge and egress logic, and under the slices'
+south edges, where the slice outputs converge on the centre. Since the
+slices block M1 to M5, those layers exist only in the spine. The spine's
+density went from 0.65 to 0.42 (81.3 um tall), and the south pins took
+the west pins' size, which removed 388 width and 388 minimum-area markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top-2
+     - run top-3
+   * - global-route overflow
+     - 2,900
+     - 6
+   * - router markers
+     - 9,346
+     - 0
+   * - detailed route time
+     - 19 min
+     - under 3 min
+   * - routed setup WNS, slow (ps)
+     - not timed
+     - -20.6
+   * - routed hold WNS, fast (ps)
+     - not timed
+     - +1.7
+   * - outline
+     - 1.63:1
+     - 1.52:1
+   * - hold buffers
+     - 11,663
+     - about 26,900
+
+The longer spine wires cost setup, and hold buffers more than doubled:
+the spine's registers sit at about 384 ps of clock latency against 146 to
+154 ps at the slices' clock pins, and paths from slice outputs into spine
+registers (``u_dispatch.cbo_code_q``, -40 ps before repair) and short
+scan hops need them. Clocking the spine's slice-facing registers earlier
+and longer scan hops are the next changes; neither was tried. The route
+stage now always writes its summary, timing with global-route parasitics
+if extraction refuses, and the run before this one, on an earlier
+netlist, used that fallback after ending with 7 markers.
+
