@@ -26,7 +26,7 @@ ci-checks: check-floorplan check-flow xprop
 
 check-floorplan: ci-flow
 	openroad -python -exit scripts/check_floorplan.py --level slice --kit $(KIT) \
-	  --floorplan $(SLICE)/floorplan.def --placed $(SLICE)/place.def --routed $(SLICE)/route.def
+	  --floorplan $(SLICE)/scan.def --placed $(SLICE)/place.def --routed $(SLICE)/route.def
 	openroad -python -exit scripts/check_floorplan.py --level top --kit $(KIT) \
 	  --floorplan $(TOP)/floorplan.def --placed $(TOP)/place.def --slice-lef $(SLICE)/rf_slice.lef \
 	  --pin-order $(TOP)/pins.txt $(if $(wildcard $(TOP)/route.def),--routed $(TOP)/route.def)

@@ -2,12 +2,16 @@
 
 Run with the layout tool's Python:
   openroad -python -exit scripts/check_floorplan.py --level slice --kit build/kit \
-      --floorplan build/slice/floorplan.def --placed build/slice/place.def [--routed build/slice/route.def]
+      --floorplan build/slice/scan.def --placed build/slice/place.def [--routed build/slice/route.def]
   openroad -python -exit scripts/check_floorplan.py --level top --kit build/kit \
       --floorplan build/top/floorplan.def --placed build/top/place.def --slice-lef build/slice/rf_slice.lef \
       --pin-order build/top/pin_order.txt [--routed build/top/route.def]
 Prints one line a check and FLOORPLAN PASS or FLOORPLAN FAIL last; exits 1 on a failure that
 signoff/pending does not list under floorplan-LEVEL-CHECK (spaces as dashes).
+
+The slice's starting utilization is read from --floorplan as placement
+starts, with the scan flops already swapped in, since those are the cells
+that the core must hold.
 """
 
 import argparse
