@@ -32,7 +32,9 @@ $(KIT).sum: $(KIT)/manifest.json
 # Slice
 
 SLICE := $(BUILD)/slice
-SLICE_FILES ?= rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The slice's own sources, as its design file lists them, so that a change
+# to the top's RTL leaves the hardened slice alone
+SLICE_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rf_slice.json"))["files"]))')
 SLICE_MACROS := fakeram_256x64
 SLICE_VIEWS := $(SLICE)/rf_slice_slow.lib $(SLICE)/rf_slice_fast.lib $(SLICE)/rf_slice_typical.lib
 SLICE_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \

@@ -2,8 +2,8 @@
 
 Run with the layout tool's Python:
   openroad -python -exit scripts/check_flow.py --level rf_slice --kit build/kit --out build/slice --stage route
-It fails on negative setup or hold slack at either corner, on router DRC markers and on unrouted signal
-nets, unless signoff/pending lists the item under the key flow-LEVEL-ITEM. A missing report fails.
+It fails on negative setup or hold slack at either corner, on an SLVT share above the specification's
+32% of cells, on router DRC markers and on unrouted signal nets, unless signoff/pending lists the item under the key flow-LEVEL-ITEM. A missing report fails.
 Prints one line a check and FLOW PASS or FLOW FAIL last.
 """
 
@@ -14,6 +14,8 @@ import sys
 
 import odb
 
+
+SLVT_MAX_PCT = 32.0
 
 failures = []
 
@@ -91,6 +93,14 @@ def main():
             value = float(figures[name])
             item = "setup" if name == "setup_wns_ps" else "hold-" + name.rsplit("_", 1)[1]
             report(value >= 0.0, args.level, item, "%s %.1f ps at %s" % (name, value, args.stage), pending)
+
+        # SLVT share of the logic cells, against the specification's 32%
+        if "slvt_pct" not in figures:
+            report(False, args.level, "slvt", "slvt_pct not in " + summary, pending)
+        else:
+            share = float(figures["slvt_pct"])
+            report(share <= SLVT_MAX_PCT, args.level, "slvt", "%.1f%% of cells are SLVT at %s (at most %.0f%%)" % (
+                share, args.stage, SLVT_MAX_PCT), pending)
 
     if args.stage == "route":
         drc = os.path.join(args.out, "route_drc.rpt")
