@@ -69,8 +69,15 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Scan ports
 # With scan_en held at 0 the scan inputs reach no register in this mode, but
 # they keep a budget, and so do the scan outputs, which the last flop of each
-# chain drives. The ingress and egress figures are used.
-set_input_delay {*}$core_outside -max 275 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 310 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# chain drives. The ingress and egress figures are used. Chain 4 holds the
+# reg_clk flops, so its ports count from that clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_outside -max 275 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 310 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$register_outside -max 275 [get_ports {scan_in[4]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register_outside -max 310 [get_ports {scan_out[4]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[4]}]

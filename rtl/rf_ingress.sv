@@ -58,29 +58,36 @@ module rf_ingress
   logic       accept;
   logic [6:0] beat_count;
   logic [6:0] beat_count_next;
-  logic       boundary_next;
   logic       taking;
   logic       slot_free;
-  logic       table_stall_start;
+  logic       header_stall;
+  logic       page_ready;
+  logic       ready_taken;
+  logic       ready_idle;
   logic       table_hold;
   logic       table_hold_next;
   logic [1:0] table_buffers;
 
   assign accept = in_valid & in_ready;
   assign beat_count_next = accept ? beat_count + 7'd1 : beat_count;
-  assign boundary_next = beat_count_next == 7'd0;
 
   // A new table header that finds no free table buffer stops the port after
   // its own beat. It is decoded from the pins because in_ready is registered.
-  assign table_stall_start = accept & (beat_count == 7'd0) & (in_data[1:0] == KIND_TABLE) & (in_data[40:32] == 9'd0) & (table_buffers == 2'd0);
+  assign header_stall = (beat_count == 7'd0) & (in_data[1:0] == KIND_TABLE) & (in_data[40:32] == 9'd0) & (table_buffers == 2'd0);
+
+  // Ready for a cycle that takes a beat and for one that doesn't. in_valid
+  // only selects between the two, so that its path from the pin is one mux.
+  assign page_ready = taking & slot_free & ~table_hold_next;
+  assign ready_taken = (beat_count == 7'd127) ? page_ready : ~header_stall & ~table_hold_next;
+  assign ready_idle = (beat_count == 7'd0) ? page_ready : ~table_hold_next;
 
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       in_ready <= 1'b0;
-    end else if (boundary_next) begin
-      in_ready <= taking & slot_free & ~table_hold_next;
+    end else if (accept) begin
+      in_ready <= ready_taken;
     end else begin
-      in_ready <= ~table_stall_start & ~table_hold_next;
+      in_ready <= ready_idle;
     end
   end
 
@@ -123,8 +130,12 @@ module rf_ingress
     end
   end
 
+  // The register loads whenever the port is ready, so that in_valid does not
+  // fan out to its 256 enables. A beat that was not taken is never read,
+  // because every reader waits for beat_valid, and a held table header stays
+  // put because in_ready is low while it is held.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (in_ready) begin
       beat_data <= in_data;
     end
   end

@@ -69,19 +69,20 @@ module rf_top
   );
 
   // Slice reset pipeline
-  // The two registers let the slice reset net be buffered across the die.
-  logic [1:0] slice_reset_pipe;
-  logic       slice_rst_n;
+  // The first stage is shared and the second has one register a slice, so
+  // that each copy can sit beside its slice's reset pin.
+  logic       slice_reset_pipe;
+  logic [3:0] slice_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_late_n) begin
-      slice_reset_pipe <= 2'b00;
+      slice_reset_pipe <= 1'b0;
+      slice_rst_n <= 4'b0000;
     end else begin
-      slice_reset_pipe <= {slice_reset_pipe[0], 1'b1};
+      slice_reset_pipe <= 1'b1;
+      slice_rst_n <= {4{slice_reset_pipe}};
     end
   end
-
-  assign slice_rst_n = slice_reset_pipe[1];
 
   // Configuration and pass
   logic                    cfg_commit;
@@ -403,7 +404,7 @@ module rf_top
   // must equal the top's, so it takes no parameter here.
   rf_slice u_slice0 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (slice_rst_n[0]),
     .slice_id            (2'd0),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3:0]),
@@ -450,7 +451,7 @@ module rf_top
 
   rf_slice u_slice1 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (slice_rst_n[1]),
     .slice_id            (2'd1),
     .scan_en             (scan_en),
     .scan_in             (slice_scan_out[0]),
@@ -497,7 +498,7 @@ module rf_top
 
   rf_slice u_slice2 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (slice_rst_n[2]),
     .slice_id            (2'd2),
     .scan_en             (scan_en),
     .scan_in             (slice_scan_out[1]),
@@ -544,7 +545,7 @@ module rf_top
 
   rf_slice u_slice3 (
     .clk                 (clk),
-    .rst_n               (slice_rst_n),
+    .rst_n               (slice_rst_n[3]),
     .slice_id            (2'd3),
     .scan_en             (scan_en),
     .scan_in             (slice_scan_out[2]),
