@@ -17,3 +17,8 @@ PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
 
 # Layout settings of the router's own, called by step from the layout scripts
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# Gate-level scan shift with the kit's cell models and no timing. The scan
+# check fills in {top} and {files}. Two simulation threads and one build
+# thread keep a run within three cores.
+SCAN_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 1 --top {top} -f {files}
