@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow
+.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "CI PASS"
@@ -22,7 +22,7 @@ ci-early: ci-flow
 	signoff run signoff/rf_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow xprop
+ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault
 
 check-floorplan: ci-flow
 	openroad -python -exit scripts/check_floorplan.py --level slice --kit $(KIT) \
@@ -42,3 +42,34 @@ xprop:
 	$(SIM) sim --timescale 1ns/1ps $(SIM_FILES) tests/xprop/rf_xprop_tb.sv --top rf_xprop_tb > $(CI_OUT)/xprop.log 2>&1 || (tail -5 $(CI_OUT)/xprop.log; exit 1)
 	@grep -q "XPROP PASS" $(CI_OUT)/xprop.log
 	@tail -1 $(CI_OUT)/xprop.log
+
+# Scan shift through every chain of the routed netlists: the slice alone, then
+# the top with its four slices
+SCAN_OUT := $(BUILD)/scan
+SCAN_TOP_NETLIST ?= $(TOP)/route.v
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --sim '$(SCAN_SIM)' --timeout 600
+
+scan-sim: ci-flow
+	$(SCAN_SHIFT) --netlist $(SLICE)/rf_slice_final.v --model models/fakeram_256x64.sv --out $(SCAN_OUT)/rf_slice
+	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --partition $(SLICE)/rf_slice_final.v \
+	  --model models/fakeram_256x64.sv --model models/fakeregfile_128x64.sv --out $(SCAN_OUT)/rf_top
+
+# Control run on slice copies with chain 1 broken at its middle flop, once by
+# a scan input tied low and once by a scan enable tied low. Each copy must end
+# in SCAN FAIL on chain 1 alone.
+scan-sim-fault: ci-flow
+	@mkdir -p $(SCAN_OUT)
+	@for fault in cut enable; do \
+	  log=$(SCAN_OUT)/fault_$$fault.log; \
+	  $(SCAN_SHIFT) --netlist $(SLICE)/rf_slice_final.v --model models/fakeram_256x64.sv \
+	    --fault $$fault --fault-chain 1 --out $(SCAN_OUT)/fault_$$fault > $$log 2>&1; \
+	  status=$$?; \
+	  cat $$log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  chain 1:" $$log || [ "$$(grep -c '^FAIL' $$log)" -ne 1 ]; then \
+	    echo "scan-sim-fault: the $$fault fault was not caught on chain 1 alone"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "scan-sim-fault: both faults caught"
