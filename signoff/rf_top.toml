@@ -48,3 +48,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first placement"
 
+[[mutants.keep]]
+module = "rf_rebuild_context"
+reason = "Yosys writes the word writes into current_bytes and next_bytes as indexed part-selects with a negative base, which Verilator 5.046 evaluates wrongly when the base is negative, so no bound word reaches its slot in the flat copy. Icarus gives the standard result for the same expression."
+
+# Crossings between clk and reg_clk, and the reset pins
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.commit_request", "u_csr.snapshot_acknowledge", "u_csr.u_core.commit_acknowledge", "u_csr.u_core.pass_active", "u_csr.u_core.snapshot_request"]
+reason = "the commit and status-snapshot handshakes and the pass flag each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1"]
+modes = ["func"]
+reason = "the register-port reset pin enters only its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage3"]
+modes = ["func"]
+reason = "the core's synchronized reset tells the register side that the core is out of reset, through a two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.predicate_low_length", "u_csr.predicate_high_length", "u_csr.predicate_group", "u_csr.predicate_enable"]
+to = ["u_csr.u_core.cfg_low_length", "u_csr.u_core.cfg_high_length", "u_csr.u_core.cfg_group", "u_csr.u_core.cfg_enable"]
+reason = "configuration words that the register side holds still from commit until the acknowledge; the core loads them on the synchronized commit request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_core.snapshot_data"]
+to = ["u_csr.errors", "u_csr.status_rebuild_count", "u_csr.status_slices"]
+reason = "the status snapshot, which the core holds still from its request until the acknowledge; the register side loads it on the synchronized request"
+
+# In functional mode test_mode is 0 and the core reset pin reaches logic only
+# through the reset bypass of u_core_reset_sync. Synthesis maps that bypass
+# with a redundant consensus term, (~test_mode | ~rst_n) & (test_mode | stage3)
+# & (~rst_n | stage3), so a structural path from the pin remains although the
+# output equals stage3 whatever the pin does. It is taken on this reason and
+# is not verified by the check.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "only the reset bypass's redundant consensus term joins the pin to the logic; with test_mode at 0 its output is the synchronizer's third stage"
