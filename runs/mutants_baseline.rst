@@ -1,23 +1,136 @@
 Mutant check baseline
 =====================
 
-The sign-off command's mutant check reads the RTL flat and runs the
-testbench on it in Verilator before any mutant is drawn. That baseline
-fails::
+The sign-off command's mutant check reads the RTL flat with Yosys and runs
+the testbench on that copy in Verilator before any mutant is drawn. That
+baseline failed in every run, for example::
 
-    error run: with no mutant on, run test=workload of rf_top_tb does not
-    pass on the RTL as Yosys reads it: BENCH FAIL workload: egress beat 0
-    of the pass: got 18000000000000000000000000000000
+    BENCH FAIL workload: egress beat 0 of the pass: got
+    18000000000000000000000000000000, expected 18685e12840d0840d08420081e06840d
+    (clk cycle 2204, 1521105)
 
-Every result of the flat copy is 0. The same flat netlist, compiled with
-the same files, passes the workload run in the four-state simulator, and
-the RTL passes every run in Verilator. Probes bound into the flat copy show
-that the slices' configuration registers stay 0, so no predicate is
-enabled, and that the bound server never reads its memory.
+Cause
+-----
 
-The first guess was the clock-gated registers (bound sets, dispatch queue
-entries, restart offsets). Keeping those modules out of the flat reading
-(simulated as written) did not change the result, so the cause is not
-there, and the keep entries were removed. The cause was not found. The
-check stays open in the pending list with a reason starting 'tool:', since
-the same flat netlist passes in the other simulator.
+We wrote the flat reading out again with its signal names kept, and ran it
+and the RTL in Verilator side by side, with the same probes added to a
+scratch copy of the testbench. The register port, the commit crossing, the
+core's configuration copy and the slices' configuration registers matched
+exactly (``cfg_enable`` reached 1fff in both at 1101 ns), and so did the
+bound server's reads. The first signal that differed was ``current_bytes``
+in the search contexts of ``rf_rebuild_context``. The first bound word
+arrives at 1114 ns (``word_current`` high, ``word_index`` 0), and the RTL
+stores it in bits 191:128 while the flat copy leaves the register at 0 for
+the whole run. Every key was then 0, the searches went the wrong way, and
+the slices rebuilt empty bounds, so every result was 0.
+
+The RTL writes a bound word with a variable part-select::
+
+    current_bytes[BYTES_BITS - 1 - 64 * word_index -: 64] <= word_masked;
+
+Yosys turns this into a mask and a shifted copy of the word. Its Verilog
+writer prints the shifted copy as an indexed part-select whose base is
+negative and which reaches past the 64-bit operand::
+
+    wire [63:0] _61747_ = ...word_masked;
+    assign _11551_ = _61747_[$signed(_11550_) +: 255];
+
+With a base of -191 the word belongs in bits 254:191 and every other bit is
+out of range. Verilator 5.046 instead returns the word shifted right by one
+in bits 63:0, with only a SELRANGE warning. A short test of this one
+expression gives the standard result in Icarus (and, at -191, in the
+four-state simulator) and the wrong one in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - Icarus
+     - Verilator 5.046
+   * - -191
+     - word in bits 254:191
+     - word shifted right by one in bits 63:0
+   * - -127
+     - word in bits 190:127
+     - word shifted right by one in bits 63:0
+   * - -64
+     - word in bits 127:64
+     - word in bits 63:0
+
+The flat reading is correct, which agrees with the earlier four-state run
+of the same flat copy. The write into ``next_bytes`` has the same form, and
+all 16 negative-base selects of the flat copy come from these two writes in
+the eight contexts. The only other indexed select of the flat copy, the
+status word read in ``rf_csr``, always has its base in range.
+
+Fix
+---
+
+``rf_rebuild_context`` is listed under ``[[mutants.keep]]`` in
+``signoff/rf_top.toml``, with the reason, so the check simulates it as
+written and draws no mutant inside it. The RTL is unchanged. Keeping the
+clock-gated modules out of the flat reading, which was tried first, had not
+changed the result, and those entries stay removed.
+
+Results
+-------
+
+All runs are ``signoff run signoff/rf_top.toml --only mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - unmutated baseline
+     - mutants
+   * - before
+     - 0 of 11 runs pass (workload, csr and the three reset runs fail at
+       egress beat 0, and the other six at a rebuild's search count)
+     - not drawn
+   * - with the keep entry
+     - 11 of 11 pass, twice
+     - all 24 of 30 caught (80 %, bar 85 %), 1 set aside;
+       control 17 of 20 caught (85 %, bar 70 %), 1 proved equivalent
+
+The check now runs to the end in 24 minutes, and fails only the bar for
+all modules. These mutants survived and have no test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place
+     - change
+   * - all
+     - ``rf_dispatch.sv`` line 532
+     - ``a_done`` stuck at 0 as the condition of ``a_valid <= 1'b0``
+   * - all
+     - ``rf_compare_unit.sv`` line 24
+     - ``cut`` inverted in slice 3, lane 0, compare 19
+   * - all
+     - ``rf_aligner.sv`` line 305
+     - ``rst_n`` stuck at 1 in the reset of ``extract_last`` (slice 1, lane 3)
+   * - all
+     - ``rf_merge.sv`` line 121
+     - ``bank_request[19]`` stuck at 1 in the lower-grant term
+   * - all
+     - ``rf_csr_rebuild.sv`` line 75
+     - bit 5 of ``count`` stuck at 1 (slice 0)
+   * - all
+     - ``rf_regfile_128x64.sv`` line 14
+     - bit 15 of ``write_mask`` stuck at 1 in merge bank 0
+   * - control
+     - ``rf_csr_core.sv`` line 181
+     - bit 1 of ``settle + 4'd1`` inverted
+   * - control
+     - ``rf_compare_bank.sv`` line 144
+     - reset inverted for ``copy_long`` (slice 3)
+   * - control
+     - ``rf_rebuilder.sv`` line 158
+     - constant of ``destination = 1'b1`` inverted (slice 2)
+
+Not checked
+-----------
+
+The Verilator fault was shown with a standalone test, and not reported
+upstream. The unit benches were not rerun, because no RTL changed.
