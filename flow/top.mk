@@ -79,7 +79,7 @@ $(TOP)/rf_top.v.sum: $(TOP)/rf_top.v
 
 # Outline from the slice abstract and the top's cell area, and the south-edge
 # pin order on it
-$(TOP)/slice_lef.sum: FORCE
+$(TOP)/slice_lef.sum: FORCE $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB)
 	@mkdir -p $(TOP)
 	$(call update_sum,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB))
 
@@ -147,3 +147,44 @@ $(TOP)/rf_top.gds: $(TOP)/route.odb flow/top/gds.py $(SLICE_GDS)
 $(TOP)/%.png: $(TOP)/%.odb flow/top/image.tcl
 	KIT=$(KIT) MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE_LEF) DEF=$(TOP)/$*.def PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/$*.png.log 2>&1
+
+# Flat timing: the routed top with every slice copy's netlist and parasitics,
+# each mode at each corner in a session of its own. The four sessions run side
+# by side on one thread each, in about 2.3 GB apiece.
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_TOP_NETLIST ?= $(TOP)/route.v
+FLAT_TOP_SPEF ?= $(TOP)/route.spef
+FLAT_SLICE_NETLIST ?= $(SLICE)/rf_slice_final.v
+FLAT_SLICE_SPEFS ?= $(SLICE)
+FLAT_COLUMNS := setup_wns_ps hold_wns_ps into_slices_setup_wns_ps into_slices_hold_wns_ps \
+  out_of_slices_setup_wns_ps out_of_slices_hold_wns_ps unannotated_drivers
+
+FLAT_ENV = KIT=$(KIT) FLOW=flow OUT=$(FLAT) THREADS=1 MACROS="$(TOP_MACROS)" \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST)
+
+# One session in the background: $(call flat_session,MODE,CORNER)
+flat_session = { $(FLAT_ENV) MODE=$(1) MODE_SDC=constraints/rf_top_$(1).sdc CORNER=$(CORNER_$(2)) \
+  SLICE_SPEF=$(FLAT_SLICE_SPEFS)/rf_slice_$(2).spef $(LAYOUT) $(FLAT)/$(1)_$(2).log flow/flat/timing.tcl > /dev/null \
+  || { echo "flat-timing: the $(1) session at the $(2) corner failed"; tail -5 $(FLAT)/$(1)_$(2).log; exit 1; }; } & \
+  pids="$$pids $$!";
+
+.PHONY: flat-timing
+flat-timing:
+	@for input in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) \
+	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_SPEFS)/rf_slice_$(corner).spef); do \
+	  test -s $$input || { echo "flat-timing: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.rpt $(FLAT)/*.log
+	@pids=; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	status=0; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	exit $$status
+	awk -v keys="$(FLAT_COLUMNS)" -f flow/flat/table.awk \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)_summary.rpt)) > $(FLAT)/summary.rpt
+	@cat $(FLAT)/summary.rpt

@@ -13,8 +13,13 @@ import sys
 SLICES = 4
 CHANNEL = 6.9
 TOP_EDGE = 4.32
-SPINE = 45.36
 TOP_MARGIN = 1.08
+
+# The spine's area: the top's 11,300 um2 of cells (PREDICATES 13) at the
+# top's 42% density, plus its eleven macros with their halos. It was about
+# 40,000 um2 in the first routed tops. Its height follows from the top's
+# width, which the slice width sets.
+SPINE_AREA = 40000.0
 
 # The slice itself
 ASPECT = 1.7
@@ -85,15 +90,21 @@ def main():
 
     # Width and height
     # The top die is W = 2 TOP_EDGE + 4 w + 3 CHANNEL wide and
-    # H = 2 TOP_MARGIN + SPINE + h tall, and W = ASPECT H. The slice core is
+    # H = 2 TOP_MARGIN + spine + h tall, and W = ASPECT H. The slice core is
     # u = w - 2 MARGIN by v = h - 2 MARGIN with u v = core_area. Putting
     # v = core_area / u into the first equation gives
     #   4 u^2 + b u - ASPECT core_area = 0, with
-    #   b = 2 TOP_EDGE + 8 MARGIN + 3 CHANNEL - ASPECT (2 TOP_MARGIN + SPINE + 2 MARGIN).
+    #   b = 2 TOP_EDGE + 8 MARGIN + 3 CHANNEL - ASPECT (2 TOP_MARGIN + spine + 2 MARGIN).
     # The width is then rounded up to the grid that the top's pin tracks and
     # sites share, and the core height to whole pairs of rows for the area.
-    b = 2 * TOP_EDGE + 8 * MARGIN + (SLICES - 1) * CHANNEL - ASPECT * (2 * TOP_MARGIN + SPINE + 2 * MARGIN)
-    u = (-b + math.sqrt(b * b + 4 * SLICES * ASPECT * core_area)) / (2 * SLICES)
+    # The spine height depends on the top's width, so the two are solved
+    # together by iteration, which settles within a few rounds.
+    spine = SPINE_AREA / 440.0
+    for _ in range(20):
+        b = 2 * TOP_EDGE + 8 * MARGIN + (SLICES - 1) * CHANNEL - ASPECT * (2 * TOP_MARGIN + spine + 2 * MARGIN)
+        u = (-b + math.sqrt(b * b + 4 * SLICES * ASPECT * core_area)) / (2 * SLICES)
+        top_core_width = SLICES * (u + 2 * MARGIN) + (SLICES - 1) * CHANNEL + 2 * (TOP_EDGE - TOP_MARGIN)
+        spine = SPINE_AREA / top_core_width
     die_width = up(u + 2 * MARGIN, X_GRID)
     core_width = die_width - 2 * MARGIN
     core_height = up(core_area / core_width, 2 * ROW)
@@ -104,7 +115,7 @@ def main():
     die_height = core_height + 2 * MARGIN
 
     top_width = 2 * TOP_EDGE + SLICES * die_width + (SLICES - 1) * CHANNEL
-    top_height = 2 * TOP_MARGIN + SPINE + die_height
+    top_height = 2 * TOP_MARGIN + spine + die_height
     outline = {
         "die": [round(die_width, 4), round(die_height, 4)],
         "core": [MARGIN, MARGIN, round(die_width - MARGIN, 4), round(die_height - MARGIN, 4)],
