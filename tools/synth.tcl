@@ -1,12 +1,13 @@
 # gatesyn synthesis for either level
 # gatesyn tools/synth.tcl -top T -files LIST -kit DIR -sdc SDC -out NETLIST -stat REPORT
-#   [-blackbox MODULE].. [-extra_lib LIB].. [-param NAME=VALUE].. [-threads N] [-effort LEVEL]
+#   [-blackbox MODULE].. [-extra_lib LIB].. [-param NAME=VALUE].. [-threads N] [-effort LEVEL] [-stages DIR]
 
 set blackboxes {}
 set extra_libs {}
 set parameters {}
 set threads 4
 set effort medium
+set stages {}
 foreach {key value} $argv {
   switch -- $key {
     -top { set top $value }
@@ -20,6 +21,7 @@ foreach {key value} $argv {
     -param { lappend parameters $value }
     -threads { set threads $value }
     -effort { set effort $value }
+    -stages { set stages $value }
     default { error "synth.tcl: unknown argument $key" }
   }
 }
@@ -82,7 +84,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $effort
+# The inner stages, beside the netlist unless -stages names a folder, guide
+# the equivalence checker and leave the netlist as it is.
+if {$stages eq ""} {
+  set stages [file join [file dirname $out] stages]
+}
+file delete -force $stages
+synthesize -effort $effort -stages $stages
 report_results
 write_netlist -flat $out
 

@@ -22,3 +22,6 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 # check fills in {top} and {files}. Two simulation threads and one build
 # thread keep a run within three cores.
 SCAN_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 1 --top {top} -f {files}
+
+# Equivalence of the last netlists with the RTL
+include tools/equiv.mk
