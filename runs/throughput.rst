@@ -62,3 +62,93 @@ never fell within a data page there, and data pages arrived every 117 to
 The uneven run (every eighth block at 40-bit rows, the rest at 8 bits) gives
 8.77 rows a cycle: one long block fills its lane's 8-word buffer and stops
 the in-order buffer reader, as the design review's case S5 says.
+
+Slice queues that let a lane pass
+---------------------------------
+
+The instrumented copy was run again on the present RTL. Over the three
+chunk windows of the workload run the lanes were idle for 202, 160 and 133
+lane-cycles, almost all without a descriptor, and the reorder-buffer reader
+never held up the egress. It waited for a block's commit in about a fifth
+of the cycles and issued a read in the rest, with no back-pressure from the
+packer.
+
+Each slice queue sends its entries strictly in order, so a word for a lane
+without credit holds up the other three lanes of the slice. In a copy of
+the RTL the queue kept the order of each lane but let the oldest entry that
+can send go first. Descriptors still left in entry order, ahead of words, while the
+slice had the descriptor turn, so blocks were announced to the merge unit in
+the same order as before. The entries and their width were unchanged. Each
+queue gained an age matrix and done flags for every entry and lost its two
+pointers and its count, about 23 flops a queue and 92 in dispatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``rows_per_cycle`` (worst chunk)
+     - 15.867
+     - 15.867
+   * - chunk windows
+     - 15.881, 15.950, 15.867
+     - 15.930, 15.983, 15.867
+   * - lane idle in the windows, lane-cycles
+     - 202, 160, 133
+     - 165, 120, 95
+   * - ``chunk_gap_cycles``
+     - 87
+     - 88
+   * - ``port16_rows_per_cycle``
+     - 13.423
+     - 13.423
+   * - ``uneven_rows_per_cycle``
+     - 8.775
+     - 11.216
+
+The figures are from the sign-off bench runs of both levels, which pass,
+and the window figures from the instrumented copy. The dispatch unit
+testbench passes at 8, 12, 16 and 20 bits a row and with stalled tables.
+It fails on a copy of the queue that lets a lane's words overtake each
+other. Synthesis and timing of the new select logic were not run. The change was
+not kept: it leaves the workload figure where it was, and its select logic
+adds about three logic levels on the path into ``dn_data``, which the routed
+top meets with almost nothing to spare (a queue read pointer to
+``dn_data[79]`` at -0.1 ps in one routed run).
+
+Two other changes were measured and not kept. A merge lane that writes a
+partial word only at a block end shortened the delay from a page's last
+row to its page-end beat from 14 to 37 cycles to 14 to 25, but the worst
+chunk read 15.849. Eight queue entries instead of five left 8 idle
+lane-cycles in the worst chunk and gave 13.69 in the uneven run, for about
+3,600 more flops, and the worst chunk still read 15.865.
+
+The last result shows that idle lanes are no longer what keeps the figure
+below 16. With a lane's blocks fixed by ``n % 16``, every later page end
+depends on how far apart the lanes started the chunk. The walker reads one
+beat a cycle and a block at 12 bits a row spans three beats, so the first
+sixteen blocks start about three cycles apart (lanes 0 to 15 of the first
+chunk started between cycles 2097 and 2144). A short calculation from the
+case's page sizes, with lanes that never idle, gives these worst chunks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start spacing, cycles a block
+     - worst chunk
+   * - 0
+     - 16.067
+   * - 2
+     - 15.930
+   * - 3
+     - 15.832
+   * - 4
+     - 15.736
+
+The target therefore stays open. Meeting it needs the lanes of a chunk to
+start closer together than the one-beat walker allows, for example by
+sending each new chunk's first sixteen descriptors and words from two reads
+a cycle, or a figure measured over a window that the start spacing does not
+bias. The uneven run stays below 16 as well, and case S5's reader that
+leaves the rest of a long block in the ingress buffer was not attempted.
