@@ -34,6 +34,8 @@ TOP_BOUND_PATTERN ?= u_bound_server
 # Placement and scan settings
 TOP_DENSITY_MARGIN ?= 0.12
 TOP_MAX_FANOUT ?= 24
+# Broadcast nets run from the spine's centre to the far slices, up to 250 um
+TOP_MAX_WIRE_LENGTH ?= 100
 TOP_SCAN_COLUMN ?= 10
 TOP_SCAN_CHAINS ?= clk {0 1 2 3} reg_clk {4}
 TOP_SYNC_STAGE ?= (^|[./])stage[0-9]+([.$$\[]|$$)
@@ -109,7 +111,7 @@ $(TOP)/floorplan.odb: $(TOP)/rf_top.v.sum $(TOP)/slice_lef.sum $(TOP)/outline.js
 # Placement, scan stitch and the placed timing reports
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/port_registers.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=place TOP_DENSITY_MARGIN=$(TOP_DENSITY_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) \
+	$(TOP_ENV) STAGE=place TOP_DENSITY_MARGIN=$(TOP_DENSITY_MARGIN) TOP_MAX_FANOUT=$(TOP_MAX_FANOUT) TOP_MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) \
 	  TOP_SCAN_COLUMN=$(TOP_SCAN_COLUMN) TOP_SCAN_CHAINS='$(TOP_SCAN_CHAINS)' TOP_SYNC_STAGE='$(TOP_SYNC_STAGE)' \
 	  TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' $(LAYOUT) $(TOP)/place.log flow/top/place.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/place.def
@@ -126,9 +128,9 @@ $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/
 
 # Routing up to M7 within a time limit, fill, parasitics and the routed
 # reports at both corners. A layout with markers still gives its reports.
-$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(LAYOUT_HOOKS) flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=route TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(TOP_ENV) STAGE=route LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) $(LAYOUT) $(TOP)/route.log flow/top/route.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/route.def
 	@cat $(TOP)/route_summary.rpt

@@ -34,6 +34,10 @@ global_connect
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $density
+
+# Every port that switches gets its own buffer, so that the top sees one
+# known load at each input and one known driver at each output.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # The scan enable reaches every flop: a fan-out limit makes repair build its tree.

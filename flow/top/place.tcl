@@ -36,7 +36,10 @@ set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -incremental
 source $::env(FLOW)/top/port_registers.tcl
 estimate_parasitics -placement
-repair_design
+# The table, bound and rebuilt-bound buses reach all four slices from the
+# spine's centre. Without a bound on wire length a net to the far slices
+# kept one driver for over 400 um and broke the slew limit at their pins.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 detailed_placement
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -4,6 +4,17 @@
 source $::env(FLOW)/top/corners.tcl
 load_stage $::env(OUT)/cts.odb
 
+# Tool settings that no OpenROAD command carries come from the optional hook
+# file, as in the slice's flow.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc hook {step} {
+  if {[llength [info procs ::hook_$step]]} {
+    ::hook_$step
+  }
+}
+
 # Sum of the overflow over the gcell edges of a congestion report
 proc report_overflow {path} {
   if {![file exists $path]} {
@@ -44,6 +55,7 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 set first_overflow [report_overflow $congestion]
 estimate_parasitics -global_routing
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
@@ -68,6 +80,12 @@ if {[drt::detailed_route_num_drvs] > 0} {
   puts "route: $left markers after finish_route"
   detailed_route -check_only -output_drc $drc -verbose 0
 }
+
+# Setup and hold repair on the extracted routed layout, with the changed nets
+# routed again. Long nets to the far slices are seen only here, with their
+# real wires and the slices' pin loads. The markers are counted again after.
+hook routed
+detailed_route -check_only -output_drc $drc -verbose 0
 set_thread_count $::env(THREADS)
 if {![file exists $drc]} {
   close [open $drc w]
