@@ -9,10 +9,11 @@ SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv)
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "CI PASS"
 
-# Testbench, mutants and the lock, at both levels
+# Testbench, coverage, mutants and the lock, at both levels. The mutant runs
+# go eight at a time.
 ci-function:
-	signoff run signoff/rf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
-	signoff run signoff/rf_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+	signoff run signoff/rf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/top_function
+	signoff run signoff/rf_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_function
 
 # The flow at full size: both levels to routing, the slice's views and GDS
 ci-flow: slice top
@@ -22,7 +23,9 @@ ci-early: ci-flow
 	signoff run signoff/rf_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault
+ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault
+
+equiv-slice equiv-top equiv-fault: ci-flow
 
 check-floorplan: ci-flow
 	openroad -python -exit scripts/check_floorplan.py --level slice --kit $(KIT) \
