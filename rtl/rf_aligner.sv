@@ -382,9 +382,20 @@ module rf_aligner
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // Interface rules
-  assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> count - {2'b00, pop} < 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) descriptor_valid |-> !queued_valid || load);
+  assert property (@(posedge clk) disable iff (!rst_n || !checked) word_valid |-> count - {2'b00, pop} < 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n || !checked) descriptor_valid |-> !queued_valid || load);
 
   // A queued block whose first two words are buffered starts in the cycle after
   // the last row, unless that row ran past the three-word window.
@@ -392,7 +403,8 @@ module rf_aligner
 
   assign next_words_buffered = {6'd0, count} >= end_word + {8'd0, queued_words > 9'd1 ? 2'd2 : queued_words[1:0]};
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checked)
     jump && queued_valid && end_word <= 10'd3 && next_words_buffered |=> fire);
+`endif
 
 endmodule

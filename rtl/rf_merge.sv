@@ -345,11 +345,23 @@ module rf_merge (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_late_n) begin
+    if (!rst_late_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_late_n && checked) begin
       assert (!blk_valid || (blk_lane == expected_lane));
     end
   end
+`endif
 
   // Reader
   rf_merge_reader u_reader (

@@ -147,11 +147,23 @@ module rf_merge_lane (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // The slot schedule makes these impossible; they would lose a result.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!(word_done && pending[bank] && !grant[bank]));
     end
   end
+`endif
 
 endmodule

@@ -50,11 +50,23 @@ module rf_merge_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(pop && (count == '0)));
       assert (!(push && !pop && (count == PW'(DEPTH))));
     end
   end
+`endif
 
 endmodule

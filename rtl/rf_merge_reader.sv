@@ -306,10 +306,22 @@ module rf_merge_reader (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(read_valid && (buffer_fill == 3'd4) && !buffer_pop));
     end
   end
+`endif
 
 endmodule

@@ -370,9 +370,21 @@ module rf_rebuild_context
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // A bound that goes on searching never shares a cycle with a word or a
   // new bound, so the deferred shift has the register to itself
-  a_shift_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  a_shift_alone : assert property (@(posedge clk) disable iff (!rst_n || !checked)
     shift_bytes != 4'd0 |-> !transfer && !word_current);
+`endif
 
 endmodule

@@ -394,10 +394,22 @@ module rf_rebuilder
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // The core's configuration is held for a pass, and a pass's rebuilds never
   // see it loaded
-  a_config_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_config_held : assert property (@(posedge clk) disable iff (!rst_n || !checked)
     rebuilding |-> !cfg_load);
+`endif
 
   // Status
   // Done falls for at least one cycle at every start, so the top sees each

@@ -196,8 +196,20 @@ module rf_table_loader (
 
   assign read_data = {read_word[read_buffer_q][read_half_q][1], read_word[read_buffer_q][read_half_q][0]};
 
+`ifndef SYNTHESIS
+  // The checks start once this domain has been in reset, because the state at
+  // power-up is random.
+  bit checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   // A new table never lands on a buffer that still waits for its rebuild
-  a_buffer_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_free : assert property (@(posedge clk) disable iff (!rst_n || !checked)
     beat_valid && beat_start && !loading |-> !busy[load_select] || (table_release && rebuild_select == load_select));
+`endif
 
 endmodule

@@ -18,6 +18,10 @@ sdc = ["constraints/rf_slice_shift.sdc"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+[[mutants.keep]]
+module = "rf_rebuild_context"
+reason = "Yosys writes the word writes into current_bytes and next_bytes as indexed part-selects with a negative base, which Verilator 5.046 evaluates wrongly when the base is negative, so no bound word reaches its slot in the flat copy. Icarus gives the standard result for the same expression."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
