@@ -150,6 +150,12 @@ $(TOP)/%.png: $(TOP)/%.odb flow/top/image.tcl
 	KIT=$(KIT) MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE_LEF) DEF=$(TOP)/$*.def PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/$*.png.log 2>&1
 
+# The README's picture of the routed top, small enough for the page
+.PHONY: doc-picture
+doc-picture: $(TOP)/route.odb flow/top/image.tcl
+	KIT=$(KIT) MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE_LEF) DEF=$(TOP)/route.def PNG=doc/layout.png IMAGE_RESOLUTION=0.8 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/doc_picture.log 2>&1
+
 # Flat timing: the routed top with every slice copy's netlist and parasitics,
 # each mode at each corner in a session of its own. The four sessions run side
 # by side on one thread each, in about 2.3 GB apiece.

@@ -9,4 +9,6 @@ foreach macro $::env(MACROS) {
 }
 read_lef $::env(SLICE_LEF)
 read_def $::env(DEF)
-save_image -resolution 0.25 $::env(PNG)
+# Microns a pixel: 0.25 for the stage pictures, coarser for the documents
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(PNG)
