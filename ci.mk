@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault
+.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault check-flat
 
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "CI PASS"
@@ -23,7 +23,7 @@ ci-early: ci-flow
 	signoff run signoff/rf_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault
+ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault check-flat
 
 equiv-slice equiv-top equiv-fault: ci-flow
 
@@ -38,6 +38,12 @@ check-flow: ci-flow
 	openroad -python -exit scripts/check_flow.py --level rf_slice --kit $(KIT) --out $(SLICE) --stage route
 	openroad -python -exit scripts/check_flow.py --level rf_top --kit $(KIT) --out $(TOP) \
 	  --extra-lef $(SLICE)/rf_slice.lef --stage route
+
+# Flat timing of the routed top with every slice copy's netlist and
+# parasitics, after the flow
+check-flat: ci-flow
+	$(MAKE) --no-print-directory flat-timing
+	python3 scripts/check_flat.py --flat $(FLAT)
 
 # Four-state simulation: no control output unknown after reset
 xprop:

@@ -49,6 +49,9 @@ set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$register_outside -max 3000 [get_ports reg_rst_n]
 set_input_delay {*}$register_outside -min 0 [get_ports reg_rst_n]
+# The synchronizers' first stages still sample the pins, but with test_mode
+# at 1 nothing reads their stages, so their hold from the pins is not checked.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [get_cells {u_core_reset_sync.stage1* u_reg_reset_sync.stage1*}]
 
 # Functional ports, with their functional budgets
 set_input_delay {*}$core_outside -max 275 [get_ports {in_data[*] in_valid}]
