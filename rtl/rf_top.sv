@@ -186,6 +186,43 @@ module rf_top
   logic [63:0]  sts_rebuild_searches;
   logic [3:0]   sts_block_overrun;
 
+  // Slice outputs as they leave the slices
+  logic [15:0]  slice_up_valid;
+  logic [15:0]  slice_up_last;
+  logic [79:0]  slice_up_result;
+  logic [3:0]   slice_sts_rebuild_done;
+  logic [31:0]  slice_sts_rebuild_chunk;
+  logic [3:0]   slice_sts_rebuild_bad;
+  logic [63:0]  slice_sts_rebuild_cycles;
+  logic [63:0]  slice_sts_rebuild_searches;
+  logic [3:0]   slice_sts_block_overrun;
+
+  // Slice output registers
+  // Results and status cross up to 450 um of spine to the merge unit and the
+  // register block, so each takes one register stage on its way. Results have
+  // no back-pressure, since dispatch reserves their room in advance, and the
+  // status only moves later by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_late_n) begin
+      up_valid <= '0;
+      sts_rebuild_done <= '0;
+      sts_block_overrun <= '0;
+    end else begin
+      up_valid <= slice_up_valid;
+      sts_rebuild_done <= slice_sts_rebuild_done;
+      sts_block_overrun <= slice_sts_block_overrun;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    up_last <= slice_up_last;
+    up_result <= slice_up_result;
+    sts_rebuild_chunk <= slice_sts_rebuild_chunk;
+    sts_rebuild_bad <= slice_sts_rebuild_bad;
+    sts_rebuild_cycles <= slice_sts_rebuild_cycles;
+    sts_rebuild_searches <= slice_sts_rebuild_searches;
+  end
+
   // Register port, configuration and status
   rf_csr #(
     .PREDICATES(PREDICATES)
@@ -438,15 +475,15 @@ module rf_top
     .cbi_code            (cbi_code),
     .cbi_length          (cbi_length),
     .cbi_cut             (cbi_cut),
-    .up_valid            (up_valid[3:0]),
-    .up_last             (up_last[3:0]),
-    .up_result           (up_result[19:0]),
-    .sts_rebuild_done    (sts_rebuild_done[0]),
-    .sts_rebuild_chunk   (sts_rebuild_chunk[7:0]),
-    .sts_rebuild_bad     (sts_rebuild_bad[0]),
-    .sts_rebuild_cycles  (sts_rebuild_cycles[15:0]),
-    .sts_rebuild_searches(sts_rebuild_searches[15:0]),
-    .sts_block_overrun   (sts_block_overrun[0])
+    .up_valid            (slice_up_valid[3:0]),
+    .up_last             (slice_up_last[3:0]),
+    .up_result           (slice_up_result[19:0]),
+    .sts_rebuild_done    (slice_sts_rebuild_done[0]),
+    .sts_rebuild_chunk   (slice_sts_rebuild_chunk[7:0]),
+    .sts_rebuild_bad     (slice_sts_rebuild_bad[0]),
+    .sts_rebuild_cycles  (slice_sts_rebuild_cycles[15:0]),
+    .sts_rebuild_searches(slice_sts_rebuild_searches[15:0]),
+    .sts_block_overrun   (slice_sts_block_overrun[0])
   );
 
   rf_slice u_slice1 (
@@ -485,15 +522,15 @@ module rf_top
     .cbi_code            (cbi_code),
     .cbi_length          (cbi_length),
     .cbi_cut             (cbi_cut),
-    .up_valid            (up_valid[7:4]),
-    .up_last             (up_last[7:4]),
-    .up_result           (up_result[39:20]),
-    .sts_rebuild_done    (sts_rebuild_done[1]),
-    .sts_rebuild_chunk   (sts_rebuild_chunk[15:8]),
-    .sts_rebuild_bad     (sts_rebuild_bad[1]),
-    .sts_rebuild_cycles  (sts_rebuild_cycles[31:16]),
-    .sts_rebuild_searches(sts_rebuild_searches[31:16]),
-    .sts_block_overrun   (sts_block_overrun[1])
+    .up_valid            (slice_up_valid[7:4]),
+    .up_last             (slice_up_last[7:4]),
+    .up_result           (slice_up_result[39:20]),
+    .sts_rebuild_done    (slice_sts_rebuild_done[1]),
+    .sts_rebuild_chunk   (slice_sts_rebuild_chunk[15:8]),
+    .sts_rebuild_bad     (slice_sts_rebuild_bad[1]),
+    .sts_rebuild_cycles  (slice_sts_rebuild_cycles[31:16]),
+    .sts_rebuild_searches(slice_sts_rebuild_searches[31:16]),
+    .sts_block_overrun   (slice_sts_block_overrun[1])
   );
 
   rf_slice u_slice2 (
@@ -532,15 +569,15 @@ module rf_top
     .cbi_code            (cbi_code),
     .cbi_length          (cbi_length),
     .cbi_cut             (cbi_cut),
-    .up_valid            (up_valid[11:8]),
-    .up_last             (up_last[11:8]),
-    .up_result           (up_result[59:40]),
-    .sts_rebuild_done    (sts_rebuild_done[2]),
-    .sts_rebuild_chunk   (sts_rebuild_chunk[23:16]),
-    .sts_rebuild_bad     (sts_rebuild_bad[2]),
-    .sts_rebuild_cycles  (sts_rebuild_cycles[47:32]),
-    .sts_rebuild_searches(sts_rebuild_searches[47:32]),
-    .sts_block_overrun   (sts_block_overrun[2])
+    .up_valid            (slice_up_valid[11:8]),
+    .up_last             (slice_up_last[11:8]),
+    .up_result           (slice_up_result[59:40]),
+    .sts_rebuild_done    (slice_sts_rebuild_done[2]),
+    .sts_rebuild_chunk   (slice_sts_rebuild_chunk[23:16]),
+    .sts_rebuild_bad     (slice_sts_rebuild_bad[2]),
+    .sts_rebuild_cycles  (slice_sts_rebuild_cycles[47:32]),
+    .sts_rebuild_searches(slice_sts_rebuild_searches[47:32]),
+    .sts_block_overrun   (slice_sts_block_overrun[2])
   );
 
   rf_slice u_slice3 (
@@ -579,15 +616,15 @@ module rf_top
     .cbi_code            (cbi_code),
     .cbi_length          (cbi_length),
     .cbi_cut             (cbi_cut),
-    .up_valid            (up_valid[15:12]),
-    .up_last             (up_last[15:12]),
-    .up_result           (up_result[79:60]),
-    .sts_rebuild_done    (sts_rebuild_done[3]),
-    .sts_rebuild_chunk   (sts_rebuild_chunk[31:24]),
-    .sts_rebuild_bad     (sts_rebuild_bad[3]),
-    .sts_rebuild_cycles  (sts_rebuild_cycles[63:48]),
-    .sts_rebuild_searches(sts_rebuild_searches[63:48]),
-    .sts_block_overrun   (sts_block_overrun[3])
+    .up_valid            (slice_up_valid[15:12]),
+    .up_last             (slice_up_last[15:12]),
+    .up_result           (slice_up_result[79:60]),
+    .sts_rebuild_done    (slice_sts_rebuild_done[3]),
+    .sts_rebuild_chunk   (slice_sts_rebuild_chunk[31:24]),
+    .sts_rebuild_bad     (slice_sts_rebuild_bad[3]),
+    .sts_rebuild_cycles  (slice_sts_rebuild_cycles[63:48]),
+    .sts_rebuild_searches(slice_sts_rebuild_searches[63:48]),
+    .sts_block_overrun   (slice_sts_block_overrun[3])
   );
 
 endmodule

@@ -34,6 +34,9 @@ set_max_fanout $::env(TOP_MAX_FANOUT) [current_design]
 
 # Timing-driven placement of the stitched netlist
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -incremental
+
+# Every port that switches gets its own buffer, beside the port registers
+buffer_ports -inputs -outputs
 source $::env(FLOW)/top/port_registers.tcl
 estimate_parasitics -placement
 # The table, bound and rebuilt-bound buses reach all four slices from the

@@ -59,9 +59,24 @@ proc register_load {net} {
 
 proc input_cells {bterm} {
   set net [$bterm getNet]
+
+  # The port's own buffer, where the net has only that load, goes along
+  set lead {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    set buffer [lindex $loads 0]
+    lappend lead $buffer
+    set net [[$buffer getFirstOutput] getNet]
+  }
+
   set flop [register_load $net]
   if {$flop ne "NULL"} {
-    return [list $flop]
+    return [concat [list $flop] $lead]
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -70,7 +85,7 @@ proc input_cells {bterm} {
     if {[[$gate getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
     set flop [register_load [$output getNet]]
     if {$flop ne "NULL"} {
-      return [list $flop $gate]
+      return [concat [list $flop $gate] $lead]
     }
   }
   return {}
