@@ -81,7 +81,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=csr",
-      "+test=uneven"
+      "+test=uneven",
+      "+test=compares"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,7 @@ their plusargs (``+test=NAME``) in the top-level testbench.
      - A row that is a proper prefix of a bound ties it after zero padding, and a row equal to the first 64 bits of a cut bound ties it, so both get wrong match bits without recheck.
      - serious
      - Every bound carries its code length and a cut flag; ties are decided by length, a row ending within 64 bits sorts below a cut bound, and a tie with a longer row raises recheck.
-     - ``ties``, checked against the model's string compare.
+     - ``ties``, checked against the model's string compare; ``compares``: rows that tie every bound in every lane, with each bound both cut and not cut.
    * - R3
      - The new chunk's first mini-block swapped the bound sets long before its rebuild ended.
      - serious

@@ -825,6 +825,10 @@ def case_csr():
     case.write(ADDR_REBUILD, 1, refused=True)
     case.write(ADDR_WORST + 3, 1, refused=True)
 
+    # Rebuild counts from reset, once the core's first status has arrived
+    case.do(OP_DELAY, 0, ERROR_SETTLE)
+    rebuild_counts(case, 0)
+
     # Bound lengths
     case.write(ADDR_PREDICATE + 1, 0x0101 | 0 << 16 | 1 << 8, refused=True)
     case.write(ADDR_PREDICATE + 1, 0x1 | 25 << 8 | 1 << 16, refused=True)
@@ -863,6 +867,7 @@ def case_csr():
     case.write(ADDR_COMMIT, 1, refused=True)
     case.do(OP_WAIT_IDLE)
     case.read(ADDR_STATUS, 0, 0x3)
+    rebuild_counts(case, 1, result.rebuilds[0])
     case.do(OP_OUT_READY, 0)
 
     # Core held in reset: writes refused, reads answered
@@ -877,6 +882,8 @@ def case_csr():
     case.do(OP_CORE_RESET, 0)
     case.do(OP_DELAY, 0, 8)
     case.read(ADDR_STATUS, 0, 0x3)
+    case.do(OP_DELAY, 0, ERROR_SETTLE)
+    rebuild_counts(case, 0)
 
     # Second pass, after the core reset
     bounds2 = mixed_bounds(rng, table)
@@ -887,9 +894,10 @@ def case_csr():
     page, rows = string_page(rng, table, 0x51, candidates, 900, pass_end=True)
     strings[len(pages)] = rows
     pages.append(page)
-    case.add_pass(predicates2, bounds2, pages, strings=strings)
+    _, result = case.add_pass(predicates2, bounds2, pages, strings=strings)
     case.do(OP_WAIT_IDLE)
     case.read(ADDR_STATUS, 0, 0x3)
+    rebuild_counts(case, 1, result.rebuilds[0])
 
     # Third pass straight after the second one's pass end, with no enabled
     # predicate. It starts with the chunk number that the second pass ended
@@ -900,10 +908,25 @@ def case_csr():
     page, rows = string_page(rng, table, 0x51, candidates, 600, pass_end=True)
     strings[len(pages)] = rows
     pages.append(page)
-    case.add_pass(predicates3, bounds2, pages, strings=strings)
+    _, result = case.add_pass(predicates3, bounds2, pages, strings=strings)
     case.do(OP_WAIT_IDLE)
     case.read(ADDR_STATUS, 0, 0x3)
+    rebuild_counts(case, 2, result.rebuilds[0])
     return case
+
+
+def rebuild_counts(case, count, chunk=None):
+    """Rebuilds done since the core's reset, in status and in every rebuild[s].
+
+    With a chunk, rebuild[s] must also hold its number and each slice's searches.
+    """
+    case.read(ADDR_STATUS, count << 8, 0xFF00)
+    for s in range(m.SLICES):
+        if chunk is None:
+            case.read(ADDR_REBUILD + s, count << 40, 0xFF << 40)
+        else:
+            case.read(ADDR_REBUILD + s, count << 40 | chunk.number << 32 | chunk.searches[s] << 16,
+                      0xFFFF_FFFF << 16)
 
 
 def case_uneven():
@@ -941,10 +964,97 @@ def case_uneven():
     return case
 
 
+def tie_rows(rng, coded):
+    """Rows whose code prefix ties each bound under every length rule, and its neighbours."""
+    rows = []
+    for bound64, length, _ in coded:
+        lengths = {length, length + 1, rng.randint(length, 64), 64, 65, rng.randint(66, 120)}
+        if length > 1:
+            lengths.add(length - 1)
+        for row_length in sorted(lengths):
+            if row_length > 64:
+                code = bound64 << (row_length - 64) | rng.getrandbits(row_length - 64)
+            else:
+                code = bound64 >> (64 - row_length)
+                if m.code_prefix(code, row_length) != bound64:
+                    continue
+            rows.append(m.row_bits(code, row_length))
+        for neighbour in (bound64 - 1, bound64 + 1):
+            if 0 <= neighbour < 1 << 64:
+                rows.append(m.row_bits(neighbour, 64))
+    return rows
+
+
+def lane_pages(rng, chunk, lane_rows, pass_end):
+    """Data pages whose mini-block n carries the next 64 rows of lane n % 16."""
+    filler = lambda: rng.randint(1, 14)
+    blocks_per_lane = max((len(rows) + m.BLOCK_ROWS - 1) // m.BLOCK_ROWS for rows in lane_rows)
+    blocks = []
+    for k in range(blocks_per_lane):
+        for rows in lane_rows:
+            block = rows[m.BLOCK_ROWS * k:m.BLOCK_ROWS * (k + 1)]
+            block += random_rows(rng, m.BLOCK_ROWS - len(block), filler)
+            blocks.append(block)
+
+    pages = []
+    page_blocks = []
+    for block in blocks:
+        rows = [row for b in page_blocks + [block] for row in b]
+        if page_blocks and m.page_capacity([row.length for row in rows]) < len(rows):
+            pages.append(m.data_page(chunk, [row for b in page_blocks for row in b]))
+            page_blocks = []
+        page_blocks.append(block)
+    pages.append(m.data_page(chunk, [row for b in page_blocks for row in b], pass_end))
+    return pages
+
+
+def case_compares():
+    """Every lane's compare against every bound at a tie, with the bounds cut and not cut."""
+    rng = random.Random(1010)
+    case = Case('compares')
+    table = make_table(rng, 300, 0xA0)
+
+    # Predicate p spans stems 2p to 2p + 1, so the ranges are disjoint and a row
+    # near a bound can only change its own predicate's group
+    letters = table.alphabet[1:]
+    stems = sorted(rng.sample([bytes([a, b]) for a in letters for b in letters], 2 * PREDICATES))
+    predicates = [m.Predicate(True, p % 4) for p in range(PREDICATES)]
+
+    # The first pass has the even predicates' bounds short, so that they are not
+    # cut, and the odd ones 24 bytes long; the second pass swaps them
+    case.do(OP_OUT_READY, 0)
+    cut_seen = [set() for _ in range(2 * PREDICATES)]
+    for variant in range(2):
+        bounds = []
+        for index, stem in enumerate(stems):
+            short = (index // 2) % 2 == variant
+            tail = random_string(rng, table, 0, 2) if short else random_string(rng, table, 22, 22)
+            bounds.append(stem + tail)
+        for p, predicate in enumerate(predicates):
+            predicate.low_length = len(bounds[2 * p])
+            predicate.high_length = len(bounds[2 * p + 1])
+        coded = encoded_bounds(table, bounds)
+        for index, (_, _, cut) in enumerate(coded):
+            cut_seen[index].add(cut)
+
+        lane_rows = []
+        for _ in range(16):
+            rows = tie_rows(rng, coded)
+            rng.shuffle(rows)
+            lane_rows.append(rows)
+        chunk = 0x90 + variant
+        pages = list(table_beats(table, chunk)) + lane_pages(rng, chunk, lane_rows, True)
+        _, result = case.add_pass(predicates, bounds, pages)
+        case.do(OP_WAIT_IDLE)
+        rebuild_counts(case, variant + 1, result.rebuilds[0])
+    assert all(seen == {False, True} for seen in cut_seen), 'a bound is not tested both cut and uncut'
+    return case
+
+
 def main():
     cases = [case_workload(), case_port16(), case_tables(), case_ties(), case_chunks(),
              case_malformed(), case_reset('reset_core', 701), case_reset('reset_reg', 702),
-             case_reset('reset_both', 703), case_csr(), case_uneven()]
+             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares()]
     total = 0
     for case in cases:
         case.save()

@@ -93,7 +93,7 @@ All runs are ``signoff run signoff/rf_top.toml --only mutants``.
        control 17 of 20 caught (85 %, bar 70 %), 1 proved equivalent
 
 The check now runs to the end in 24 minutes, and fails only the bar for
-all modules. These mutants survived and have no test yet:
+all modules. These mutants survived that run:
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,108 @@ all modules. These mutants survived and have no test yet:
      - ``rf_rebuilder.sv`` line 158
      - constant of ``destination = 1'b1`` inverted (slice 2)
 
+Survivors
+---------
+
+We took each survivor to the ports by applying its change by hand to a
+scratch copy of the RTL and running the bench on it. We checked each copy
+against the flat reading that the check mutates, and the aligner's copy
+took the reset away in every lane rather than in one. Two survivors change
+results that the Interface document fixes, and the bench now catches
+both.
+
+``cut`` of slice 3, lane 0, compare 19 belongs to bound 19, the high bound
+of predicate 9. A row that ties an uncut bound and runs longer sorts above
+it, and with the flag inverted it sorts below, so the predicate matches.
+The new run ``compares`` gives every lane rows that tie each rebuilt
+bound. The rows have the bound's own length, one bit more, one bit less
+where the code allows it, 64 bits and more than 64 bits, and the
+neighbours of the bound's prefix are included at 64 bits. The predicates'
+ranges are disjoint, so a wrong compare shows in its own group's match
+bit or in recheck. The run has two passes that swap short and 24-byte
+bounds between the even and odd predicates, so every bound is tested both
+cut and not cut. The copy fails at egress beat 9 of the second pass.
+
+Bit 5 of ``count`` stuck at 1 in slice 0's rebuild figures makes the
+count read 0x20 from the first idle cycle after reset. The bench used to
+look only at how the count changed. ``csr`` now reads the count in
+``status`` and in every ``rebuild[s]`` after reset, after each pass and
+after a core reset. ``compares`` reads the count, the chunk and the
+searches after each of its passes. The copy fails ``csr`` at the first
+read of ``rebuild[0]`` (0x20 against 0).
+
+The other seven change nothing that the specification fixes, so we wrote
+no test for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why the ports cannot show it
+   * - ``rf_dispatch.sv`` line 532
+     - Only ``a_described`` changes, and only when the walker goes idle.
+       It is cleared again when the next record loads, and an idle walker
+       starts no step.
+   * - ``rf_aligner.sv`` line 305
+     - ``extract_last`` differs only during reset and in the first cycle
+       after it. That value leaves on ``row_last`` while ``row_valid`` is
+       low, and the combiner gates ``up_last`` with valid.
+   * - ``rf_merge.sv`` line 121
+     - The flat reading shows that lane 13 loses its fall-back grant on
+       bank 0. The lane still has first choice in its own slot of the
+       schedule, so a write waits no longer than the sixteen cycles that
+       the schedule allows, and no result is lost. Only the egress latency
+       changes, and no figure of the bench moved.
+   * - ``rf_regfile_128x64.sv`` line 14
+     - A write to bank 0 that does not hold result slot 3 also writes one
+       stale bit into that slot. The slot is always written again before
+       the commit position passes it, and the reader masks slots outside
+       its block.
+   * - ``rf_csr_core.sv`` line 181
+     - ``settle`` reaches 15 after 13 cycles instead of 15. A withdrawn
+       snapshot request can still be taken for three ``reg_clk`` cycles
+       (15 ns), but with ``rst_n`` at its minimum length the payload
+       cannot change for about 30 ``clk`` cycles (21 ns) in either case.
+   * - ``rf_compare_bank.sv`` line 144
+     - In the flat reading the reset of ``copy_long`` and its load are two
+       writes in one process, and the load comes second. The inverted
+       condition therefore only takes away the reset of one row copy
+       (lane 0, copy 2), which is loaded again in the first cycle after
+       reset while ``copy_valid`` is low.
+   * - ``rf_rebuilder.sv`` line 158
+     - The flat reading shows ``issue_next`` set when context 0 is free, so
+       the bound goes through that context's next-bound buffer. Its search
+       then starts once all three words are in, rather than after two.
+       Only ``rebuild_cycles`` can change, and the Interface document
+       bounds it by ``20 S + 8`` alone. No figure of the bench moved.
+
+Our first copy of the ``rf_compare_bank`` survivor cleared ``copy_long``
+outside reset and failed ten runs, which the real mutant had not done.
+The flat reading showed the second write, and the copy made to match it
+passes every run.
+
+The whole check on the new bench, with the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - unmutated baseline
+     - mutants
+   * - with ``compares`` and the count reads
+     - 12 of 12 pass
+     - all 26 of 30 caught (86.7 %, bar 85 %), 1 set aside;
+       control 17 of 20 caught (85 %, bar 70 %), 1 proved equivalent
+
+Both bars now pass. The check itself still fails, because the pending row
+for the mutants has nothing left to excuse. The bench's twelve runs take
+3.6 to 4.6 s of simulation together, and the new run about 0.4 s of it.
+
 Not checked
 -----------
 
 The Verilator fault was shown with a standalone test, and not reported
-upstream. The unit benches were not rerun, because no RTL changed.
+upstream. The unit benches were not rerun, because no RTL changed. No
+tool has proved the seven remaining survivors equivalent. The reasons
+above come from the RTL, the flat reading and the hand-made copies, which
+pass every run.
