@@ -70,6 +70,56 @@ typical only.
      - 0
      - 15,057 cells
      - top_first_route
+   * - slice-3
+     - ``rf_slice``
+     - detailed route, GDS, views (CI, PREDICATES 13)
+     - +20.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 75,960 cells
+     - slice_closure
+   * - slice-4
+     - ``rf_slice``
+     - detailed route, GDS, views (outline for the spine's area)
+     - +13.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 72,837 cells
+     - top_closure
+   * - top-4
+     - ``rf_top``
+     - detailed route, GDS (CI, PREDICATES 13)
+     - -61.1
+     - -255
+     - -2.3
+     - 2
+     - 0
+     - 90,360 cells
+     - top_closure
+   * - top-5
+     - ``rf_top``
+     - detailed route, GDS
+     - +16.1
+     - 0
+     - +3.7
+     - 1
+     - 0
+     - 96,725 cells
+     - top_closure
+   * - top-6
+     - ``rf_top``
+     - detailed route, GDS (1.71:1)
+     - +0.6
+     - 0
+     - +0.6
+     - 6
+     - 0
+     - 92,981 cells
+     - top_closure
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail

@@ -1,0 +1,129 @@
+Top level, routed timing and outline
+====================================
+
+The CI run at ``PREDICATES`` 13 (run top-4) routed the top with no router
+marker but missed setup by 61.1 ps at the slow corner and fast-corner hold
+by 2.3 ps. Every failing setup path started at ``in_valid``::
+
+    Startpoint: in_valid (input port clocked by clk)
+    Endpoint: u_ingress.beat_data[124]$_DFFE_PP_
+       431.5  clock network delay (propagated)
+       275.0  input external delay
+       ...    AND2x4 (16 loads), 2 buffers, AO32, 8 hold buffers
+      -61.1   slack (VIOLATED)
+
+``in_valid`` was the enable of all 256 ingress data registers, so its path
+crossed a fan-out tree and then the hold buffers that the data inputs
+needed. Those buffers sat behind the enable multiplexer, where they delayed
+``in_valid`` as much as ``in_data``. The same pin also reached ``in_ready``
+through the beat counter's increment and compare. The port budget counts
+from the registers' mean clock arrival, so with 5% OCV on about 410 ps of
+latency the launch reference stands 53 ps later than the capture clock of
+the port registers, which leaves about 310 ps for these paths.
+
+Fixes in the next run (top-5):
+
+- The ingress data register loads whenever ``in_ready`` is high, so its
+  enable comes from a register and ``in_valid`` no longer fans out. A beat
+  that was not taken is never read, because every reader waits for
+  ``beat_valid``, and a held table header stays because ``in_ready`` is
+  low while it is held.
+- ``in_ready`` is computed for both outcomes of the cycle from registered
+  state and the header bits, and ``in_valid`` only selects between them.
+- One slice reset register a slice, in place of one register driving all
+  four slices across the die, which missed by 8.1 ps at the clock tree.
+- The ``reg_clk`` scan chain's ports count from ``reg_clk`` in functional
+  mode. ``scan_in[4]`` had been timed against ``clk`` into a ``reg_clk``
+  register and missed by 72.7 ps on the crossing's one-period bound.
+
+The die was still 1.50:1. The slice's outline had been derived for a 45 um
+spine, while the top's 11,300 um2 of cells at the spine's 42% density and
+its eleven macros take about 40,000 um2, an 80 um spine at that width.
+The slice outline now takes the spine's area and solves the slice width
+and the top's width together (run slice-3, top-6): the slice is 120.5 x
+218.7 um at 63.0%, and the die 511.5 x 299.4 um, 1.71:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die (um)
+     - setup WNS (ps)
+     - fast hold (ps)
+     - markers
+   * - top-4 (before)
+     - 480.4 x 320.5
+     - -61.1
+     - -2.3
+     - 0
+   * - top-5 (ingress, reset, scan ports)
+     - 480.4 x 320.2
+     - +16.1
+     - +3.7
+     - 0
+   * - top-6 (outline)
+     - 511.5 x 299.4
+     - +0.6
+     - +0.6
+     - 0
+
+The figures are the flow's own, on the slice's timing views. Flat timing
+and the whole sign-off run are recorded separately. The thinner spine left
+global-route overflow of 6 before repair and 4 after, which detailed routing
+cleared, so the top has little routing margin left.
+
+Flat timing and the slice's views
+---------------------------------
+
+The first flat run (run flat-1: the routed top of run top-7 with every slice
+copy's routed netlist and parasitics) missed setup by 148.0 ps at the slow
+corner, where the top alone read +1.4 ps. All of the worst paths left a
+slice, for example::
+
+    u_slice0/u_combiner.up_result[8] -> u_merge.result[4][3]   -148.0 ps
+    u_slice3/sts_block_overrun       -> u_csr.u_core.overrun_in -126.8 ps
+
+Timing the slice alone gave 455 ps from its clock pin to ``up_result[5]``
+(260 ps of its own clock tree, then the register and the output buffer),
+while the slow view's arc gave 240 ps. The model writer takes the clock
+tree out of every clock-to-output arc and states it once as the clock
+pin's clock-tree path, which the top's timer does not add back. The setup
+and hold arcs of the inputs do hold the tree (``dn_valid`` has a hold
+constraint of +118 ps and a setup constraint of -74 ps).
+
+Two changes followed (run top-8):
+
+- ``flow/slice/view_clock_tree.py`` adds the clock-tree path back into each
+  clock-to-output arc, at the same clock slew: the max path in the slow and
+  typical views (183 to 215 ps), the min path in the fast view (81 to 95
+  ps), which the top uses for hold.
+- The slice results and status cross up to 450 um of spine to the merge
+  unit and the register block, and now take one register stage at the
+  top. Results have no back-pressure, since dispatch reserves their room,
+  so only their latency grows by one cycle. The workload figure moved from
+  15.867 to 15.835 rows a cycle, since the bench's window counts that cycle
+  at each chunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top alone, setup / fast hold (ps)
+     - flat, slow setup (ps)
+     - flat, slow / fast hold (ps)
+   * - top-7 (views without the slice's tree)
+     - +1.4 / +7.7
+     - -148.0
+     - -50.3 / -47.2
+   * - top-8 (views with it, slice output registers)
+     - -23.9 / +8.2
+     - -35.1
+     - -29.3 / -36.8
+
+With honest views the top's own paths show: the worst are in the spine
+(``u_ingress.beat_index`` to ``u_page_parser.check_bad`` at -23.9 ps, the
+merge reader's lane selection at -18.2 ps), and slice status into its new
+registers at -17.7 ps. The flat hold misses into the slices remain: the
+views' hold constraints are the worst over all of an input's paths, but
+the flat run finds scan-in and dispatch-word paths 30 to 37 ps shorter than
+the top allowed for.
