@@ -120,6 +120,86 @@ typical only.
      - 0
      - 92,981 cells
      - top_closure
+   * - slice-5
+     - ``rf_slice``
+     - detailed route, GDS, views (a buffer at every port)
+     - +10.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 74,095 cells
+     - top_closure
+   * - top-7
+     - ``rf_top``
+     - detailed route, GDS (wires bounded to 100 um, routed repair)
+     - +1.4
+     - 0
+     - +7.7
+     - 11
+     - 0
+     - 95,124 cells
+     - top_closure
+   * - top-8
+     - ``rf_top``
+     - detailed route (views with the slice's clock tree, slice output registers)
+     - -23.9
+     - 
+     - +8.2
+     - 
+     - 0
+     - 
+     - top_closure
+   * - top-9
+     - ``rf_top``
+     - detailed route, GDS (top-8 and a buffer at every top port)
+     - -18.7
+     - 
+     - +8.1
+     - 
+     - 0
+     - 94,538 cells
+     - top_closure
+   * - flat-1
+     - ``rf_top``
+     - flat timing of top-7 with the slices' routed netlists
+     - -148.0
+     - -4,966
+     - -47.2
+     - 
+     - 
+     - 
+     - top_closure
+   * - flat-2
+     - ``rf_top``
+     - flat timing of top-9
+     - -35.9
+     - 
+     - -54.0
+     - 
+     - 
+     - 
+     - top_closure
+   * - signoff-slice-1
+     - ``rf_slice``
+     - whole sign-off run on slice-4: SIGNOFF FAIL
+     - +5.0 (sign-off)
+     - 
+     - +5.3 (sign-off)
+     - 
+     - 3 (drc 2, routing 1)
+     - 62,503 synthesized
+     - signoff
+   * - signoff-top-1
+     - ``rf_top``
+     - whole sign-off run on top-7: SIGNOFF FAIL
+     - -4.3 (sign-off)
+     - 
+     - -27.5 (shift)
+     - 
+     - 
+     - 
+     - signoff
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail
@@ -160,3 +240,6 @@ typical only.
      -
      -
      - mutants_baseline
+
+The rows slice-5, top-9 and flat-2, and the README's figures, come from
+the layouts built at commit a2e3d2f.

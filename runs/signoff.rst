@@ -1,0 +1,89 @@
+Whole sign-off runs
+===================
+
+One whole ``signoff run`` was made at each level, the slice first, on the
+layouts of runs slice-4 and top-7. Both ended in SIGNOFF FAIL. Several of
+the failures were mended afterwards, and those fixes have not yet been
+through a whole run of their own.
+
+Slice (run signoff-slice-1)
+---------------------------
+
+``signoff run signoff/rf_slice.toml -j 6`` on run slice-4 took 24 minutes.
+Passed: lock, placement, size, grid, structure, design, crossings, macros,
+equiv, lvs, parasitics, corners, slack, coverage, rtl, bench, power, ir,
+exceptions, constrained, clocks, sdc. Not applicable: frozen, rebuilt,
+antenna (ASAP7 has no antenna rules), levels, goals, faults.
+
+Failed, from the report::
+
+    FAIL  electrical   12 of 13 items passed
+      fail port_buffers: 197 ports meet logic with no buffer or pad between
+    ERROR mutants      with no mutant on, run test=workload of rf_top_tb does
+                       not pass on the RTL as Yosys reads it
+    FAIL  gatesim      0 of 22 items passed
+      fail synth/test=workload: fails from seed1: rf_merge.sv:350:
+      Assertion failed in rf_top_tb.dut.u_merge
+    FAIL  drc          3 of 4 items passed
+      fail rule/V0.M1.AUX.3: 2 ... at (38.60, 10.66), (6.67, 34.16) in rf_slice
+    FAIL  routing      5 of 6 items passed
+      fail rules/Lef58CutSpacingTable/V3: 1 ... net3584 at 102.609 202.356 um
+    ERROR record       runs/signoff.csv has no row for rf_slice
+
+What followed:
+
+- Port buffers: every slice port gets a buffer at placement (run slice-5).
+- Mutants: the slice's configuration keeps ``rf_rebuild_context`` as
+  written, as the top's does (``runs/mutants_baseline.rst``).
+- Gate-level runs: the merge order assertion fired from the random
+  power-up state, before the reset synchronizer had flushed. The design's
+  assertions now start once their domain has been in reset. A later
+  ``--only gatesim`` run passed 24 of 24 items.
+- The DRC and router markers are not yet looked at. Slice-5 has a new
+  placement, so its markers may differ.
+
+Figures of this run: setup slack +5.0 ps and hold slack +5.3 ps (sign-off's
+own extraction), IR drop 0.37% (limit 1%), power 80.0 mW, of which 44.2 mW
+are the macros at their stated figure.
+
+Top (run signoff-top-1)
+-----------------------
+
+``signoff run signoff/rf_top.toml -j 6`` on run top-7. Passed: lock, size,
+structure, design, bench, placement, grid, crossings, coverage, equiv, rtl,
+macros, lvs, parasitics, corners, power, gatesim, constrained, sdc,
+routing.
+
+Failed::
+
+    FAIL  electrical   fail port_buffers: 220 ports meet logic with no
+                       buffer or pad between: csr_addr[0] ...
+    FAIL  slack        fail setup/func/SS: -0.004331 ns, in_data[196] to
+                       u_ingress.beat_data[196]$_DFFE_PP_/D
+                       fail hold/shift/TT: -0.027468 ns, reg_rst_n to
+                       u_reg_reset_sync.stage1$_DFF_P_/D
+    FAIL  ir           fail drop/VDD: 6.5426 % (at most 2), 45.8 mV at
+                       u_merge.g_bank[1].u_buffer.u_macro
+                       fail drop/VSS: 5.9289 % (at most 2)
+    FAIL  exceptions   4 of 21 exceptions match no path in any mode:
+                       set_max_delay at constraints/rf_top_shift.sdc:69 ...
+    FAIL  clocks       fail slew/func/TT: 141.83 ps (at most 60),
+                       u_dispatch.s3_data[176]$_DFFE_PP_/CLK; 30 of 20650 pins over
+    FAIL  mutants      nothing fails under the pending row rf_top:mutants
+
+What followed:
+
+- Port buffers: every top port gets a buffer, which the port-register
+  placement moves beside its register (run top-9).
+- The shift-mode hold from ``reg_rst_n`` ends on a synchronizer stage that
+  nothing reads while ``test_mode`` is 1; the shift constraints no longer
+  check it. The four crossing exceptions of shift mode matched no path, so
+  they were removed.
+- The mutant row was removed once the new tests brought the check to 26
+  of 30 and 17 of 20.
+- IR drop and clock slew are open (``signoff/pending``). The grid is fed at
+  its 24 M9 pin shapes along the die edge, since the chip's bump map is not
+  given.
+
+At the time of writing the top's drc check of this run had not finished;
+its result is not recorded here.
