@@ -66,7 +66,11 @@ set_output_delay {*}$register_outside -max 2500 [get_ports {csr_ack csr_err csr_
 set_output_delay {*}$register_outside -min 0 [get_ports {csr_ack csr_err csr_rdata[*]}]
 
 # Crossings
-# With scan_en at 1 every register takes its scan input and no chain mixes
-# the two clocks, so no path crosses between clk and reg_clk in this mode
-# and none needs an exception. The sign-off run found no path under the
-# functional mode's crossing bounds here.
+# The two clocks come from separate tester channels with no phase relation
+# between their trees. The synchronizers' first stages keep their data
+# inputs in this mode, so crossings keep the functional mode's treatment,
+# bounded here to the shift period and not held.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
