@@ -210,11 +210,13 @@ class Case:
 
     # Passes
     def add_pass(self, predicates, bounds, pages, ready_check=False,
-                 strings=None, commit=True, write_config=True, holds=()):
+                 strings=None, commit=True, write_config=True, holds=(), gaps=None):
         """Commit a pass over pages and record the model's expectations.
 
         pages is a list of beat lists; strings maps a page's position in that
-        list to the row strings of that data page.
+        list to the row strings of that data page. gaps, when given, takes a
+        page's position and a beat's index and returns the idle cycles that
+        the ingress leaves before that data beat.
         """
         segment = len(self.segments)
         if write_config:
@@ -229,15 +231,18 @@ class Case:
             kind = page[0] & 3
             for index, beat in enumerate(page):
                 flags = 0
+                wait = 0
                 if index == 0:
                     flags |= FLAG_PAGE_START
                 if kind != 1:
                     flags |= FLAG_DATA
                     if ready_check and (page[0] >> 8) & 0xFF != (pages_first_chunk(pages)):
                         flags |= FLAG_READY_CHECK
+                    if gaps:
+                        wait = gaps(number, index)
                 if number in holds and index == len(page) - 1:
                     flags |= FLAG_HOLD
-                self.ingress.append((beat, 0, flags))
+                self.ingress.append((beat, wait, flags))
         beat, wait, flags = self.ingress[-1]
         self.ingress[-1] = (beat, wait, flags | FLAG_SEGMENT_END)
         self.egress.extend(result.beats)
@@ -730,7 +735,33 @@ def case_malformed():
         case.do(OP_RELEASE)
     case.do(OP_WAIT_IDLE)
     case.do(OP_REBUILD_SYNC)
+
+    # A second pass in which the first mini-block of every lane overruns. Its
+    # rows are short, so the lane's next mini-block is already queued when the
+    # last undecodable row leaves, and that block must start with a clean state.
+    pages = list(table_beats(table, 0x73))
+    pages.append(cut_block_page(rng, 0x73, 40, 16, pass_end=True))
+    case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_IDLE)
+    case.do(OP_REBUILD_SYNC)
+    case.do(OP_DELAY, 0, ERROR_SETTLE)
+    case.read(ADDR_ERRORS, m.ERROR_OVERRUN, 0x7)
     return case
+
+
+def cut_block_page(rng, chunk, blocks, cut_blocks, pass_end=False):
+    """A page of short rows whose first cut_blocks mini-blocks end inside their
+    third-last row, so that their last three rows cannot be decoded."""
+    rows = []
+    for block in range(blocks):
+        block_rows = random_rows(rng, m.BLOCK_ROWS, lambda: rng.randint(1, 4))
+        if block < cut_blocks:
+            cut = m.BitStream()
+            cut.append(14, 4)
+            cut.append(rng.getrandbits(6), 6)
+            block_rows[-3:] = [cut, m.BitStream(), m.BitStream()]
+        rows.extend(block_rows)
+    return m.data_page(chunk, rows, pass_end)
 
 
 def beats_after_pages(result, pages):
@@ -985,6 +1016,17 @@ def tie_rows(rng, coded):
     return rows
 
 
+def long_rows(rng, coded, count):
+    """Rows of 65 to 255 code bits whose code prefix is a bound's or one next to it."""
+    rows = []
+    for _ in range(count):
+        bound64, _, _ = rng.choice(coded)
+        prefix = min(max(bound64 + rng.choice((-1, 0, 0, 1)), 0), (1 << 64) - 1)
+        length = rng.randint(65, 255)
+        rows.append(m.row_bits(prefix << (length - 64) | rng.getrandbits(length - 64), length))
+    return rows
+
+
 def lane_pages(rng, chunk, lane_rows, pass_end):
     """Data pages whose mini-block n carries the next 64 rows of lane n % 16."""
     filler = lambda: rng.randint(1, 14)
@@ -1009,7 +1051,8 @@ def lane_pages(rng, chunk, lane_rows, pass_end):
 
 
 def case_compares():
-    """Every lane's compare against every bound at a tie, with the bounds cut and not cut."""
+    """Every lane's compare against every bound at a tie, with the bounds cut and not cut,
+    then long rows that arrive slower than the lanes read them."""
     rng = random.Random(1010)
     case = Case('compares')
     table = make_table(rng, 300, 0xA0)
@@ -1048,6 +1091,20 @@ def case_compares():
         case.do(OP_WAIT_IDLE)
         rebuild_counts(case, variant + 1, result.rebuilds[0])
     assert all(seen == {False, True} for seen in cut_seen), 'a bound is not tested both cut and uncut'
+
+    # Rows longer than a word, with the ingress idle before each data beat. A
+    # lane then often holds only two words while the bit pointer is already in
+    # the second one, and must wait for the third before it reads the row.
+    # The pass end page has no gaps, because the pass may end before the beats
+    # after its data end have been taken.
+    lane_rows = [long_rows(rng, coded, 2 * m.BLOCK_ROWS) for _ in range(16)]
+    chunk = 0x92
+    pages = list(table_beats(table, chunk)) + lane_pages(rng, chunk, lane_rows, True)
+    last = len(pages) - 1
+    gaps = lambda page, beat: rng.randint(0, 4) if page < last else 0
+    _, result = case.add_pass(predicates, bounds, pages, gaps=gaps)
+    case.do(OP_WAIT_IDLE)
+    rebuild_counts(case, 3, result.rebuilds[0])
     return case
 
 

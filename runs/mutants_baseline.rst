@@ -234,3 +234,167 @@ upstream. The unit benches were not rerun, because no RTL changed. No
 tool has proved the seven remaining survivors equivalent. The reasons
 above come from the RTL, the flat reading and the hand-made copies, which
 pass every run.
+
+Survivors of the slice check
+----------------------------
+
+``signoff/rf_slice.toml`` draws its mutants inside ``rf_slice`` and runs the
+top's testbench on them, with ``u_slice0`` mutated. The last whole run
+caught 25 of 30 in the draw over all modules (83.3 %, bar 85 %). Slice 0's
+aligner ``a`` is top lane ``4a``, so it decodes mini-blocks ``4a``,
+``4a + 16`` and so on of each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - place
+     - change
+   * - 1
+     - ``rf_compare_bank.sv`` line 82
+     - ``rst_n`` stuck at 1 in the clock enable of bound 20's active copy
+   * - 21
+     - ``rf_aligner.sv`` line 113 (lane 4)
+     - ``end_word[0]`` stuck at 0 where ``end_word`` limits the words released
+   * - 22
+     - ``rf_aligner.sv`` line 270 (lane 12)
+     - bit 47 of the reset value of buffer entry 7 inverted
+   * - 28
+     - ``rf_aligner.sv`` line 350 (lane 0)
+     - ``dead_tag`` stuck at 0 in ``dead_here``
+   * - 32
+     - ``rf_aligner.sv`` line 90 (lane 0)
+     - bit 0 of ``need_words`` inverted
+
+Number 32 makes a lane read its row with only two words buffered while the
+bit pointer is in the second one, so the code comes partly from an entry
+that has not been filled yet. A probe in a scratch copy of the testbench
+counted no cycle in that state for lane 0 in ``compares``, where the
+ingress always kept the lane ahead.
+
+``compares`` now ends with a third pass. Every lane gets 128 rows of 65 to
+255 code bits whose code prefix is a rebuilt bound or one next to it, and
+the ingress waits 0 to 4 cycles before each data beat. Lane 0 is then in
+the state above in 13 cycles. The expected beats come from the model
+through ``model/gen_cases.py`` like the rest of the run, and the first two
+passes of the case files are unchanged.
+
+The last page of that pass is sent without gaps. With gaps on it the
+unmutated design failed ``compares`` with ``pass ended with 13 ingress beats
+not taken``: pass active falls once the pass end page's last result has
+left, which can be before the beats after its data end have been taken.
+The Interface document does not say which of the two must come first.
+
+We also looked at number 103 of the control draw, which passes. It gives
+every mini-block of lane 8 the same tag, so a mini-block that starts
+straight after an overrun one is taken for the dead one in its first cycle.
+Its first row is then flushed without moving the pointer, and every later
+row is read from the wrong place. The overrun pages of ``malformed`` hold
+five mini-blocks, so the lane's next mini-block was never queued by then.
+``malformed`` now ends with a second pass of one 40-block page of short
+rows, where the first mini-block of every lane ends 10 bits into its
+third-last row. The run reads ``block_overrun`` in ``errors`` at the end.
+
+The other four change nothing that the specification fixes at the top's
+ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - why the ports cannot show it
+   * - 1
+     - The active bound only reaches a result through a valid row, and
+       ``up_result`` is 0 otherwise. After every core reset the parser
+       clears ``last_chunk_valid``, so the first data page starts a new
+       chunk. Its marker copies the shadow bound, which the reset cleared
+       or the rebuild has written since, before the first mini-block is
+       sent.
+   * - 21
+     - Words past ``end_word`` belong to the queued mini-block, so the
+       change acts only in a cycle that also loads that block. The copy then
+       keeps the last word of the finished block and places the new block
+       one word further on. That word leaves in the next cycle, and the same
+       rows are decoded from the same bits. Only the word's credit comes a
+       cycle later.
+   * - 22
+     - A buffer entry at or above ``count`` is read only when all words of
+       the block are buffered and the pointer is past the last one. The row
+       there runs past the end of its mini-block, so it and every later row
+       of the block are undecodable whatever the bits hold.
+   * - 28
+     - ``dead_here`` differs only while ``dead`` is set, when the extract
+       stage holds rows of the overrun mini-block. These rows are flushed,
+       except the one decoded in the cycle after the overrun row, which
+       overruns as well. When that block's tag is 1, the copy gives a second
+       ``sts_block_overrun`` pulse one cycle after the first. Both set the
+       same bit of ``errors``, and only a clear that lands between the
+       status snapshots of the two pulses could tell them apart.
+
+To check these reasons we made scratch copies of the RTL with each of the
+four changes in every slice and lane, not only in the one that the check
+mutates. A probe in a scratch copy of the testbench logged every valid
+``up_result`` with ``up_last``, the ``dn_credit`` pulses and the
+``sts_block_overrun`` pulses of each slice, and the twelve runs were
+compared with the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - runs
+     - against the RTL
+   * - 1
+     - 12 of 12 pass
+     - same log
+   * - 21
+     - 12 of 12 pass
+     - same results in each lane and same credit counts; in ``workload``
+       the lanes' results interleave differently, and every figure is
+       unchanged
+   * - 22
+     - 12 of 12 pass
+     - same log
+   * - 28
+     - 12 of 12 pass
+     - same results; ``malformed`` gives 25 overrun pulses instead of 23
+
+Results of ``signoff run signoff/rf_slice.toml --only bench,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+   * - before
+     - 25 of 30 caught (83.3 %, bar 85 %), 3 proved equivalent
+     - 18 of 20 caught (90 %, bar 70 %), 3 proved equivalent
+   * - with the two new passes
+     - 26 of 30 caught (86.7 %), 3 proved equivalent
+     - 19 of 20 caught (95 %), 3 proved equivalent
+
+The two new catches fail as follows::
+
+    32: BENCH FAIL compares: egress beat 10 of the pass: got
+        18840202011084042820820401084200, expected
+        18840202001084042820820401084200 (clk cycle 9758, 6732675)
+    103: BENCH FAIL malformed: egress beat 64 of the pass: got
+        187800f7bdef7bc8039c87780e023df0, expected
+        183bc007bdef7bde401ce43bc07011ef (clk cycle 11439, 7892565)
+
+The mutant check took 6 minutes. The top's bench passes with the same
+figures as before (``bench_rows_per_cycle`` 15.835, chunk gap 85, rebuild
+slack 85, ``port16`` 13.406, ``uneven`` 8.765). Its twelve runs took 3.4 s
+together. ``compares`` now simulates 10 us instead of 6 us and
+``malformed`` 8 us instead of 7 us.
+
+Not checked
+^^^^^^^^^^^
+
+No tool has proved the four remaining survivors or survivor 112 of the
+control draw, which we did not study. The hand copies put each change into
+every instance, which is wider than the check's mutant, and their logs are
+not kept. The pass end behaviour above is left to the specification. We
+ran no other seed of the draw, and neither gate-level simulation nor
+coverage on the new passes.
