@@ -35,9 +35,11 @@ equiv-slice:
 equiv-top:
 	$(EQUIV_TOP) --netlist $(EQUIV_TOP_NETLIST) --work $(EQUIV_OUT)/top
 
-# A copy of the slice netlist with one AND2 before a compare-unit register
-# made an OR2 must not be proved. In our run eqcheck found no counterexample
-# in 920 s and ended with exit 2, so the budget is kept short here.
+# A copy of the slice netlist with one AND or OR gate before a compare-unit
+# register swapped for its twin of the other kind (an AND4 made an OR4) must
+# not be proved. In an earlier run, on an AND2 made an OR2, eqcheck found no
+# counterexample in 920 s and ended with exit 2, so the budget is kept short
+# here.
 EQUIV_FAULT_BUDGET ?= 120
 
 equiv-fault:

@@ -56,23 +56,39 @@ def drop_ports(text, top, ports):
     return text[:head.start()] + header + body + text[end:]
 
 
-def swap_compare_gate(text):
-    """Turns the first AND2 that loads a compare-unit register into an OR2."""
+def library_cells(libs):
+    cells = set()
+    for lib in libs:
+        cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", open(lib).read(), re.M))
+    return cells
+
+
+def swap_compare_gate(text, libs):
+    """Turns the first AND or OR gate that loads a compare-unit register into
+    its twin of the other kind (AND3 into OR3, NOR2 into NAND2 and so on),
+    where the library has the twin at the same drive strength."""
+    cells = library_cells(libs)
     loads = {}
     for cell, name, pins in INSTANCE.findall(text):
         if ".u_compare." in name:
             data = re.search(r"\.D\(\s*([^)\s]+)\s*\)", pins)
             if data:
                 loads[data.group(1)] = name
+    if not loads:
+        fail("no compare-unit register found in the netlist")
     for match in INSTANCE.finditer(text):
         cell, name, pins = match.groups()
         output = re.search(r"\.Y\(\s*([^)\s]+)\s*\)", pins)
-        if re.match(r"AND2x\d+_ASAP7_75t_S?L$", cell) and output and output.group(1) in loads:
-            swapped = cell.replace("AND2", "OR2", 1)
-            print(f"equiv: fault: {name} ({cell} -> {swapped}) before {loads[output.group(1)]}")
-            start = match.start(1)
-            return text[:start] + swapped + text[start + len(cell):]
-    fail("no AND2 cell loads a compare-unit register")
+        kind = re.match(r"(N?)(AND|OR)([2-5]x\w+_ASAP7_75t_S?L)$", cell)
+        if not kind or not output or output.group(1) not in loads:
+            continue
+        swapped = kind.group(1) + ("OR" if kind.group(2) == "AND" else "AND") + kind.group(3)
+        if swapped not in cells:
+            continue
+        print(f"equiv: fault: {name} ({cell} -> {swapped}) before {loads[output.group(1)]}")
+        start = match.start(1)
+        return text[:start] + swapped + text[start + len(cell):]
+    fail("no AND or OR gate with a twin in the library loads a compare-unit register")
 
 
 def main():
@@ -132,7 +148,7 @@ def main():
     physical = sum(1 for cell, _, _ in INSTANCE.findall(text) if PHYSICAL_CELLS.match(cell))
     text = drop_ports(text, args.top, args.remove_port)
     if args.fault:
-        text = swap_compare_gate(text)
+        text = swap_compare_gate(text, libs)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
 
