@@ -122,14 +122,9 @@ $(SLICE)/rf_slice.gds: $(SLICE)/route.odb flow/common/gds.py
 	@grep "gds.py" $(SLICE)/gds.log
 
 # One session a corner: with several loaded, every view would get the slow
-# corner's clock to output. The slice's clock tree is then put back into the
-# clock-to-output arcs, the min path in the fast view for the top's hold.
-TREE_PATH_slow := max
-TREE_PATH_typical := max
-TREE_PATH_fast := min
-$(SLICE)/rf_slice_%.lib: $(SLICE)/route.odb flow/slice/views.tcl flow/slice/view_clock_tree.py
+# corner's clock to output.
+$(SLICE)/rf_slice_%.lib: $(SLICE)/route.odb flow/slice/views.tcl
 	$(SLICE_ENV) CORNER=$(CORNER_$*) VIEW=$* $(LAYOUT) $(SLICE)/views_$*.log flow/slice/views.tcl > /dev/null
-	python3 flow/slice/view_clock_tree.py --lib $@ --out $@ --path $(TREE_PATH_$*)
 
 $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_final.v: $(SLICE)/rf_slice_slow.lib
 	python3 scripts/check_withdrawn.py $(SLICE)/rf_slice_final.v
