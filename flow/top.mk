@@ -7,6 +7,7 @@ TOP_TARGETS := top
 # Slice views from the slice flow
 SLICE_LEF ?= $(SLICE)/rf_slice.lef
 SLICE_LIB ?= $(SLICE)/rf_slice_slow.lib
+SLICE_TYPICAL_LIB ?= $(SLICE)/rf_slice_typical.lib
 SLICE_FAST_LIB ?= $(SLICE)/rf_slice_fast.lib
 SLICE_GDS ?= $(SLICE)/rf_slice.gds
 
@@ -43,13 +44,17 @@ TOP_PORT_REGISTERS ?= out_data* out_valid in_ready in_data* in_valid out_ready
 
 # Clock tree and routing settings
 TOP_MAX_SKEW ?= 25
+# Sign-off holds clock-pin slew to 60 ps at the typical corner; the tree is
+# built at the slow corner, where slews are larger.
+TOP_CLOCK_SINK_SLEW ?= 70
+TOP_CLOCK_CLUSTER_DIAMETER ?= 25
 TOP_HOLD_MARGIN ?= 5
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
 
 TOP_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) THREADS=$(THREADS) MACROS="$(TOP_MACROS)" SDC=$(TOP_SDC) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) NETLIST=$(TOP)/rf_top.v
+  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) NETLIST=$(TOP)/rf_top.v
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-pin-order
 top-synth: $(TOP)/rf_top.v
@@ -81,9 +86,9 @@ $(TOP)/rf_top.v.sum: $(TOP)/rf_top.v
 
 # Outline from the slice abstract and the top's cell area, and the south-edge
 # pin order on it
-$(TOP)/slice_lef.sum: FORCE $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB)
+$(TOP)/slice_lef.sum: FORCE $(SLICE_LEF) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB)
 	@mkdir -p $(TOP)
-	$(call update_sum,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB))
+	$(call update_sum,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB))
 
 $(TOP)/outline.json: $(TOP)/slice_lef.sum $(TOP)/rf_top.v.sum $(KIT).sum flow/top/outline.py
 	python3 flow/top/outline.py --slice-lef $(SLICE_LEF) --ram-lef $(KIT)/lef/fakeram_256x64.lef \
@@ -117,17 +122,18 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.t
 	python3 scripts/check_withdrawn.py $(TOP)/place.def
 	@cat $(TOP)/place_summary.rpt
 
-# Clock tree, SRAM clocks on the register tree, setup and hold repair at the
-# slow and fast corners
+# Clock tree, SRAM clocks on the register tree, setup and hold repair at
+# every corner
 $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
 	$(TOP_ENV) STAGE=cts TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  TOP_CLOCK_SINK_SLEW=$(TOP_CLOCK_SINK_SLEW) TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
 	  $(LAYOUT) $(TOP)/cts.log flow/top/cts.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/cts.def
 	@cat $(TOP)/cts_summary.rpt
 
 # Routing up to M7 within a time limit, fill, parasitics and the routed
-# reports at both corners. A layout with markers still gives its reports.
+# reports at every corner. A layout with markers still gives its reports.
 $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(LAYOUT_HOOKS) flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
 	$(TOP_ENV) STAGE=route LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
@@ -157,11 +163,11 @@ doc-picture: $(TOP)/route.odb flow/top/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/doc_picture.log 2>&1
 
 # Flat timing: the routed top with every slice copy's netlist and parasitics,
-# each mode at each corner in a session of its own. The four sessions run side
+# each mode at each corner in a session of its own. The six sessions run side
 # by side on one thread each, in about 2.3 GB apiece.
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typical fast
 FLAT_TOP_NETLIST ?= $(TOP)/route.v
 FLAT_TOP_SPEF ?= $(TOP)/route.spef
 FLAT_SLICE_NETLIST ?= $(SLICE)/rf_slice_final.v

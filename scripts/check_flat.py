@@ -3,7 +3,7 @@
   python3 scripts/check_flat.py --flat build/flat
 
 Reads the summary of each mode and corner that `make flat-timing` writes.
-Setup is judged at the slow corner and hold at both. Negative slack fails
+Setup is judged at the slow corner and hold at every corner. Negative slack fails
 unless signoff/pending lists the item under flat-rf_top-MODE-CORNER-CHECK.
 A missing report or summary, a summary line that does not parse, a wrong
 number of slice copies, and a driven net without parasitics fail whatever
@@ -17,7 +17,7 @@ import sys
 
 
 MODES = ("func", "shift")
-CHECKS = (("slow", "setup"), ("slow", "hold"), ("fast", "hold"))
+CHECKS = (("slow", "setup"), ("slow", "hold"), ("typical", "hold"), ("fast", "hold"))
 SLICE_COPIES = 4
 NAMED = ("mode", "corner")
 COUNTS = ("slice_copies", "unannotated_drivers", "setup_violations", "hold_violations", "elapsed_s")

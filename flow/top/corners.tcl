@@ -1,5 +1,5 @@
-# Top-level session at the slow and fast corners: kit views, the slice's
-# abstract and its two timing views, and the stage procedures
+# Top-level session at the slow, typical and fast corners: kit views, the
+# slice's abstract and its three timing views, and the stage procedures
 
 set kit $::env(KIT)
 set_thread_count $::env(THREADS)
@@ -12,11 +12,14 @@ foreach macro $::env(MACROS) {
 }
 read_lef $::env(SLICE_LEF)
 
-# The SRAM views are typical only, so both corners read the same one and the
-# SDC derates it.
-set corners {slow fast}
+# The SRAM views are typical only, so every corner reads the same one and the
+# SDC derates it. Sign-off checks hold at the typical corner too, where the
+# slices' outputs into the spine's registers missed by 11 ps with repair at
+# the slow and fast corners only, so the typical corner is loaded as well.
+set corners {slow typical fast}
 define_corners {*}$corners
-foreach {corner kit_corner slice_view} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_FAST_LIB)] {
+foreach {corner kit_corner slice_view} [list slow SS $::env(SLICE_LIB) typical TT $::env(SLICE_TYPICAL_LIB) \
+    fast FF $::env(SLICE_FAST_LIB)] {
   foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120 SEQ_%s_%s_nldm_220123} {
       read_liberty -corner $corner $kit/lib/asap7sc7p5t_[format $group $vt $kit_corner].lib

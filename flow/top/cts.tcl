@@ -1,5 +1,5 @@
 # rf_top clock tree: registers balanced to the slices' insertion delay, SRAM
-# clocks hung on the register tree, then setup and hold repair at both corners
+# clocks hung on the register tree, then setup and hold repair at every corner
 
 source $::env(FLOW)/top/corners.tcl
 read_db $::env(OUT)/place.odb
@@ -33,9 +33,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree builder's nets"
 
+# Leaf clusters are bounded in span and in slew: unbounded, some leaves
+# spread over 30 by 60 um of the spine and reached 85 ps at the typical corner.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew $::env(TOP_MAX_SKEW)
+  -max_skew $::env(TOP_MAX_SKEW) -max_sink_slew $::env(TOP_CLOCK_SINK_SLEW) \
+  -sink_clustering_max_diameter $::env(TOP_CLOCK_CLUSTER_DIAMETER)
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -110,7 +113,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW)/top/clock_report.tcl
 
-# Repair at both corners; hold keeps a small margin for the routed wires.
+# Repair at every corner; hold keeps a small margin for the routed wires.
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement

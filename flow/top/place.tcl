@@ -38,6 +38,23 @@ global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -incr
 # Every port that switches gets its own buffer, beside the port registers
 buffer_ports -inputs -outputs
 source $::env(FLOW)/top/port_registers.tcl
+
+# The nets between the ports and their buffers are kept as they are. Repair
+# had split the loads of nine in_data nets, and left a gate on each pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "place: $kept port nets kept from repair"
 estimate_parasitics -placement
 # The table, bound and rebuilt-bound buses reach all four slices from the
 # spine's centre. Without a bound on wire length a net to the far slices

@@ -1,5 +1,5 @@
 # rf_top routing: signals up to M7 over the slices, fill, parasitics and the
-# routed reports at both corners
+# routed reports at every corner
 
 source $::env(FLOW)/top/corners.tcl
 load_stage $::env(OUT)/cts.odb
@@ -119,7 +119,7 @@ if {[catch {extract_parasitics -ext_model_file $kit/rc/rcx_patterns.rules} messa
   estimate_parasitics -global_routing
 } else {
   write_spef $::env(OUT)/route.spef
-  foreach scene {slow fast} {
+  foreach scene $corners {
     read_spef -corner $scene $::env(OUT)/route.spef
   }
 }
