@@ -30,23 +30,24 @@ if {![info exists ::rf_views]} {
 set_load 10 $slice_outputs
 
 # Slice port budgets
-# Every slice pin is registered inside the slice, and the other end of each
-# pin is a top register in the spine just south of the slice. Outside the
-# slice we count, at the slow corner with derates:
+# Every slice pin is registered inside the slice. An input comes from a top
+# register in the spine just south of the slice. Outside the slice we count,
+# at the slow corner with derates:
 #   top register clock to output               60 ps
 #   spine route of up to 50 um with a repeater  55 ps
 #   top register skew against the slice mean    30 ps
 #   margin for the slice channel and detours    45 ps
-# which gives 190 ps, rounded to 200 ps for inputs. Outputs take the same
-# route plus the top register's setup (about 25 ps) and are given 230 ps.
-# That leaves 689.6 - 200 - 21 = 468 ps from an input pin to its register and
-# 438 ps from a register to an output pin, so the slice's edge registers can
-# sit well back from the pins where the pin row is crowded.
+# which gives 190 ps, rounded to 200 ps for inputs. An output may go to the
+# dispatch or merge unit at the spine's centre, up to 250 um away (routed top
+# runs put 150 to 250 ps of repeated wire there), and to the top register's
+# setup (about 25 ps) and skew (30 ps), so outputs are given 300 ps. That
+# leaves 689.6 - 200 - 21 = 468 ps from an input pin to its register and 368 ps
+# from a register to an output pin, so output registers sit near their pins.
 # The early figures take the fastest top register at the fast corner (about
 # 20 ps) and nothing from the wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 200 $slice_inputs
 set_input_delay {*}$outside -min 20 $slice_inputs
-set_output_delay {*}$outside -max 230 $slice_outputs
+set_output_delay {*}$outside -max 300 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs

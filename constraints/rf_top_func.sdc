@@ -81,3 +81,13 @@ set_input_delay {*}$register_outside -max 275 [get_ports {scan_in[4]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$register_outside -max 310 [get_ports {scan_out[4]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[4]}]
+
+# Scan hops through the slices
+# Chains 0 to 3 enter each slice at its scan_in and leave at its scan_out.
+# With scan_en held at 0 no scan flop selects its scan input, so these hops
+# carry nothing in this mode, and shift mode times their setup at its own
+# period. Hold is still checked here, because it does not depend on the
+# period and the layout flow repairs it in this mode. The equivalence check
+# of each level's final netlist, run with scan_en at 0, proves that no
+# register depends on a scan input.
+set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_slice*/scan_out[*]}]
