@@ -39,6 +39,17 @@ any time, alone or together, and must stay low for at least the length
 that the Interface document gives. In scan shift both clocks come from
 the tester at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
 
+Power
+-----
+
+The top's supply pins are its M9 straps, which run the full height of the
+die. Each rail has a 1.6 um strap every 10.8 um, and a VSS strap lies
+3.2 um west of each VDD strap. The top's static IR-drop figure assumes
+that the chip's grid feeds every strap along its length, as the sign-off
+command does for block pins. A chip that feeds the block from bumps
+instead should put each rail's bumps on these straps and add its own drop
+to the top's, within the 3% a rail that the two levels share.
+
 Page order
 ----------
 

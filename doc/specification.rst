@@ -187,3 +187,12 @@ top routes signals up to M7, over the slices on M6 and M7, and carries
 power on M8 and M9, joined to the slices' M5 pins. The static IR-drop
 limit of 3% a rail is shared as 1% within a slice and 2% at the top,
 since the drops add.
+
+In the sign-off command's power figures (Liberty's internal power plus the
+stated macro power) the spine's SRAMs draw 68 of the top's own 113 mW,
+and the two reorder-buffer register files alone 18 mW in 17 by 34 um. The top's
+grid is therefore dense above them. Each rail's M6 to M9 straps lie on
+common lines every 10.8 um, so that the vias between them stack, with
+0.544 um straps on M6 and M7, and each SRAM has M5 straps of its own
+every 1.08 um across its M4 supply pins. The grid takes about 13% of the
+M5 to M7 tracks in the spine and of the M6 and M7 tracks over the slices.

@@ -200,6 +200,76 @@ typical only.
      - 
      - 
      - signoff
+   * - slice-6
+     - ``rf_slice``
+     - detailed route, GDS, views (outputs given 300 ps outside)
+     - +11.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 73,952 cells
+     - top_closure
+   * - top-10
+     - ``rf_top``
+     - detailed route, GDS (views with wires, tree counted twice)
+     - -16.6
+     - -189
+     - +3.8
+     - 29
+     - 0
+     - 95,242 cells
+     - top_closure
+   * - top-11
+     - ``rf_top``
+     - detailed route, GDS (views with wires, denser grid, typical corner)
+     - -13.9
+     - -37.6
+     - +5.5
+     - 293
+     - 0
+     - 94,255 cells
+     - top_closure
+   * - flat-3
+     - ``rf_top``
+     - flat timing of top-11
+     - -20.1
+     - 
+     - +4.5
+     - 
+     - 
+     - 
+     - top_closure
+   * - signoff-slice-2
+     - ``rf_slice``
+     - whole sign-off run on slice-6: SIGNOFF FAIL on two pending rows under which nothing failed
+     - +11.8 (sign-off)
+     - 
+     - +4.5 (sign-off)
+     - 
+     - 0
+     - 62,789 synthesized
+     - signoff
+   * - signoff-slice-3
+     - ``rf_slice``
+     - whole sign-off run on slice-6 with --record: SIGNOFF PASS
+     - +11.8 (sign-off)
+     - 
+     - +4.5 (sign-off)
+     - 
+     - 0
+     - 62,789 synthesized
+     - signoff
+   * - signoff-top-2
+     - ``rf_top``
+     - sign-off on top-11, slack, electrical, clocks, power, ir, exceptions, sdc, constrained only
+     - -31.1 (sign-off)
+     - 
+     - +4.2 (sign-off)
+     - 
+     - 
+     - 
+     - signoff
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail
@@ -241,5 +311,13 @@ typical only.
      -
      - mutants_baseline
 
-The rows slice-5, top-9 and flat-2, and the README's figures, come from
-the layouts built at commit a2e3d2f.
+The rows slice-5, top-9 and flat-2 come from the layouts built at commit
+a2e3d2f. The rows slice-6, top-11, flat-3, signoff-slice-3 and
+signoff-top-2, and the README's figures, come from the layouts built at
+commit 540123e; a rebuild from a clean build folder at that commit gave
+the same summaries (+11.4 ps and 73,952 cells at the slice, -13.9 ps and
+94,255 cells at the top, -20.1 ps flat).
+
+RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that
+changed ``rtl/``. A later RTL change needs a reason from a report, a
+review or a failing test.

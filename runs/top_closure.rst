@@ -127,3 +127,67 @@ registers at -17.7 ps. The flat hold misses into the slices remain: the
 views' hold constraints are the worst over all of an input's paths, but
 the flat run finds scan-in and dispatch-word paths 30 to 37 ps shorter than
 the top allowed for.
+
+Slice views with their wires (runs slice-6, top-10, top-11, flat-3)
+--------------------------------------------------------------------
+
+A flat run on top-9 gave the slice's fast-corner clock tree as 171 ps from
+its pin to a register that the fast view put at 106 ps at most. The view
+session extracted the routed slice into the database but never read the
+parasitics back into the timer, so every arc of the three views was timed
+on pin loads alone: a BUFx12f of the slice's tree drove 8.1 fF with no wire
+delay in the view session and 17.0 fF with 19 ps of wire in the flat run.
+``flow/slice/views.tcl`` now reads back the SPEF that it writes.
+
+With the wires in, the model's clock-to-output arcs hold the slice's whole
+clock tree. ``view_clock_tree.py``, which had added the tree to those arcs
+on the earlier finding that the model left it out, then counted it twice:
+in top-10 the slow view gave ``u_slice2/sts_rebuild_done`` 640 ps from the
+clock pin, where the flat run found 373 ps. The script is removed, and the
+earlier finding is withdrawn: the arcs were short because their wires were
+missing, not because the tree was left out.
+
+Other changes in these runs:
+
+- The top's sessions load the typical corner too, so that hold repair
+  covers it (sign-off had found hold at -10.6 ps there on top-9).
+- The nets between the top's ports and their buffers are kept from repair,
+  which had split nine ``in_data`` nets and left a gate on each pin.
+- The clock tree's leaf clusters are bounded to 25 um and 70 ps of slew at
+  the slow corner, against leaves of 30 by 60 um and 85 ps at the typical
+  corner in top-9.
+- The power grid is denser (``doc/specification.rst``, Floorplan), from a
+  study of sign-off's own IR script on top-9's layout: 6.71% and 6.06% there,
+  1.25% and 1.31% with the new grid on the same placement.
+- The slice's outputs get 300 ps outside it rather than 230 ps, since some
+  go to the spine's centre.
+- Functional mode no longer times setup on the scan hops through the
+  slices, which no mission path uses (``constraints/rf_top_func.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top alone, setup / fast hold (ps)
+     - flat, slow setup (ps)
+     - flat, fast hold (ps)
+   * - top-9, flat-2 (views without wires)
+     - -18.7 / +8.1
+     - -35.9
+     - -54.0
+   * - top-10 (views with wires, tree counted twice)
+     - -16.6 / +3.8
+     - -6.3
+     - -10.6 (out of the slices)
+   * - top-11, flat-3 (views with wires)
+     - -13.9 / +5.5
+     - -20.1
+     - +4.5
+
+Top-alone and flat timing now agree within 7 ps on the worst path. Both
+miss on ``out_ready`` into the egress output registers (-13.9 ps alone,
+-16.1 ps flat): the input has its 310 ps budget from the registers' mean
+late arrival and the registers' early arrival against it, and then fans
+out over the whole south edge. The flat run also misses by 13.9 ps from
+``u_dispatch.cbo_ready[0]`` into slice 0's rebuild context. The routed top
+has no router marker, and every hold path is met at all three corners.

@@ -1,0 +1,18 @@
+name,figure,value
+rf_slice,bench_chunk_gap_cycles,85
+rf_slice,bench_port16_rows_per_cycle,13.406
+rf_slice,bench_rebuild_slack_cycles,85
+rf_slice,bench_rows_per_cycle,15.835
+rf_slice,bench_uneven_rows_per_cycle,8.765
+rf_slice,cell_area_um2,11599.3
+rf_slice,core_area_um2,25695.3
+rf_slice,die_area_um2,26424.6
+rf_slice,excepted_endpoints,0
+rf_slice,exceptions,2
+rf_slice,hold_slack_ns,0.004513
+rf_slice,period_ns,0.6896
+rf_slice,power_mw,81.1943
+rf_slice,setup_slack_ns,0.011817
+rf_slice,synth_cells,62789
+rf_slice,timed_endpoints,62482
+rf_slice,wire_length_um,597149
