@@ -17,6 +17,8 @@ PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
 
 # Layout settings of the router's own, called by step from the layout scripts
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+# The top's stages read a second file of their own after it
+TOP_LAYOUT_HOOKS = $(LAYOUT_HOOKS) tools/top_hooks.tcl
 
 # Gate-level scan shift with the kit's cell models and no timing. The scan
 # check fills in {top} and {files}. Two simulation threads and one build
