@@ -49,6 +49,12 @@ TOP_MAX_SKEW ?= 25
 TOP_CLOCK_SINK_SLEW ?= 70
 TOP_CLOCK_CLUSTER_DIAMETER ?= 25
 TOP_HOLD_MARGIN ?= 5
+# Registers clocked apart from the tree's mean (flow/top/cts.tcl): the
+# egress and in_ready registers one buffer later, for out_ready's fan-out,
+# and the slice readies one leaf buffer earlier
+TOP_LATE_REGISTERS ?= u_egress.u_port.* u_ingress.in_ready*
+TOP_LATE_CELL ?= BUFx6f_ASAP7_75t_SL
+TOP_EARLY_REGISTERS ?= u_dispatch.cbo_ready*
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
@@ -125,18 +131,19 @@ $(TOP)/place.odb: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/scan_stitch.t
 # Clock tree, SRAM clocks on the register tree, setup and hold repair at
 # every corner
 $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
-  flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=cts TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  flow/top/port_paths.tcl flow/common/report.tcl $(TOP_LAYOUT_HOOKS)
+	$(TOP_ENV) STAGE=cts LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  TOP_CLOCK_SINK_SLEW=$(TOP_CLOCK_SINK_SLEW) TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
+	  TOP_LATE_REGISTERS='$(TOP_LATE_REGISTERS)' TOP_LATE_CELL=$(TOP_LATE_CELL) TOP_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' \
 	  $(LAYOUT) $(TOP)/cts.log flow/top/cts.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/cts.def
 	@cat $(TOP)/cts_summary.rpt
 
 # Routing up to M7 within a time limit, fill, parasitics and the routed
 # reports at every corner. A layout with markers still gives its reports.
-$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(LAYOUT_HOOKS) flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
+$(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl flow/top/clock_report.tcl flow/top/corner_summary.tcl \
   flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=route LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(TOP_ENV) STAGE=route LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_MAX_WIRE_LENGTH=$(TOP_MAX_WIRE_LENGTH) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) $(LAYOUT) $(TOP)/route.log flow/top/route.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/route.def
 	@cat $(TOP)/route_summary.rpt

@@ -34,6 +34,19 @@ foreach {corner kit_corner slice_view} [list slow SS $::env(SLICE_LIB) typical T
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
+# Tool settings that no OpenROAD command carries come from the optional hook
+# files, as in the slice's flow.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  foreach hooks $::env(LAYOUT_HOOKS) {
+    source $hooks
+  }
+}
+proc hook {step} {
+  if {[llength [info procs ::hook_$step]]} {
+    ::hook_$step
+  }
+}
+
 # Constraints with the built tree: the port budgets then count from the
 # registers' mean clock arrival.
 proc load_stage {database} {

@@ -83,29 +83,111 @@ foreach net [$block getNets] {
   set registers [lmap iterm [$net getITerms] {expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]
   if {$driver eq "" || $clock eq "" || ![llength $registers]} continue
   lassign [[$driver getInst] getLocation] x y
-  dict lappend leaves $clock [list $net $x $y [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  dict lappend leaves $clock [list $net $x $y [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] [$driver getInst]]
 }
 
-# Each SRAM clock pin joins the leaf net whose driver is nearest, so it is
-# clocked with the registers around it.
+# Each SRAM clock pin is clocked beside the leaf whose driver is nearest, so
+# it sees the edge of the registers around it. A clock pin loads 25 fF, and
+# hung on the leaf itself it slowed the leaf's edge at the registers to 126 ps
+# at the typical corner, so each pin gets a buffer of its own, fed from the
+# leaf driver's input and placed on that driver.
 set micron [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_clocks 0
 foreach entry $macro_pins {
   lassign $entry pin clock
   set box [$pin getBBox]
   set best ""
   foreach leaf [dict get $leaves $clock] {
-    lassign $leaf net x y driver
+    lassign $leaf net x y driver inst
     set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($micron)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
       set best_driver $driver
+      set best_inst $inst
     }
   }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f ps at its driver %.0f um away" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [rising_arrival $best_driver slow] $best_distance]
+  if {![string match BUF* [[$best_inst getMaster] getName]]} {
+    error "cts: [$best getName] is driven by [[$best_inst getMaster] getName], not a buffer"
+  }
+  incr sram_clocks
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_clocks]
+  set net [odb::dbNet_create $block clknet_sram_$sram_clocks]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best_inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$best_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s beside %s, %.1f ps at that driver %.0f um away" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$net getName] [$best getName] [rising_arrival $best_driver slow] $best_distance]
 }
+
+# Port registers a buffer later
+# out_ready comes with the egress budget and then fans out over the whole
+# south edge to every egress register, and with these at the tree's mean it
+# missed setup by up to 31 ps in sign-off. On each leaf the clock pins of
+# the egress registers and of in_ready's register get a buffer of their own,
+# which clocks them about 20 ps later. That keeps them within the port skew
+# limit of 5% of the period around the mean, and their outputs had over
+# 100 ps to spare.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sta_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+set late_leaves 0
+set leaf_nets [$block getNets]
+foreach net $leaf_nets {
+  if {![string match clknet_leaf* [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [matches_any [[$iterm getInst] getName] $::env(TOP_LATE_REGISTERS)]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  if {![llength $pins]} continue
+  incr late_leaves
+  insert_buffer -buffer_cell $::env(TOP_LATE_CELL) -load_pins $pins \
+    -buffer_name port_late_$late_leaves -net_name clknet_port_late_$late_leaves
+}
+puts "cts: port registers on $late_leaves leaves clocked one $::env(TOP_LATE_CELL) later"
+
+# Slice readies a buffer earlier
+# The dispatch unit's ready to each slice starts at the spine's centre and
+# ends deep in the slice's rebuild logic; at the tree's mean it missed setup
+# by 14 ps into slice 0. These registers move from their leaf to the net that
+# drives the leaf's buffer, which clocks them one leaf buffer earlier. Their
+# own inputs come from the dispatch logic beside them.
+set early 0
+foreach inst [$block getInsts] {
+  if {![matches_any [$inst getName] $::env(TOP_EARLY_REGISTERS)]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked from a buffered leaf"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  incr early
+}
+puts "cts: $early slice ready registers clocked one leaf buffer earlier"
+
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -114,6 +196,7 @@ estimate_parasitics -placement
 source $::env(FLOW)/top/clock_report.tcl
 
 # Repair at every corner; hold keeps a small margin for the routed wires.
+hook top_repair
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement

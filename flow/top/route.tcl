@@ -4,17 +4,6 @@
 source $::env(FLOW)/top/corners.tcl
 load_stage $::env(OUT)/cts.odb
 
-# Tool settings that no OpenROAD command carries come from the optional hook
-# file, as in the slice's flow.
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
-}
-proc hook {step} {
-  if {[llength [info procs ::hook_$step]]} {
-    ::hook_$step
-  }
-}
-
 # Sum of the overflow over the gcell edges of a congestion report
 proc report_overflow {path} {
   if {![file exists $path]} {
@@ -55,6 +44,7 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 set first_overflow [report_overflow $congestion]
 estimate_parasitics -global_routing
+hook top_repair
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
