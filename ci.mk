@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault check-flat
+.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault check-flat check-ir check-ir-fault
 
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "CI PASS"
@@ -23,7 +23,7 @@ ci-early: ci-flow
 	signoff run signoff/rf_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault check-flat
+ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault check-flat check-ir check-ir-fault
 
 equiv-slice equiv-top equiv-fault: ci-flow
 
@@ -82,3 +82,23 @@ scan-sim-fault: ci-flow
 	  fi; \
 	done
 	@echo "scan-sim-fault: both faults caught"
+
+# Static IR drop of the routed top's grid at its cells, beside the sign-off
+# command's figure (scripts/ir_top.tcl says what it leaves out). The control
+# run gives the SRAMs 300 times their power and must fail on VDD, which the
+# real run passes.
+IR_OUT := $(BUILD)/ir
+ir_session = env OUT=$(1) POWER_SCALE=$(2) KIT=$(KIT) DEF=$(TOP)/route.def SLICE_LEF=$(SLICE)/rf_slice.lef \
+  SLICE_LIB=$(SLICE)/rf_slice_typical.lib SDC=constraints/rf_top_func.sdc INPUT_ACTIVITY=0.2 \
+  openroad -no_init -no_splash -exit scripts/ir_top.tcl
+
+check-ir: ci-flow
+	python3 scripts/check_ir.py --out $(IR_OUT)/top -- $(call ir_session,$(IR_OUT)/top,1)
+
+check-ir-fault: ci-flow
+	@mkdir -p $(IR_OUT)
+	@python3 scripts/check_ir.py --out $(IR_OUT)/fault -- $(call ir_session,$(IR_OUT)/fault,300) \
+	  > $(IR_OUT)/fault.out 2>&1; status=$$?; cat $(IR_OUT)/fault.out; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  ir-rf_top-VDD" $(IR_OUT)/fault.out; then \
+	    echo "check-ir-fault: 300 times the SRAMs' power was not caught on VDD"; exit 1; fi
+	@echo "check-ir-fault: caught"
