@@ -49,7 +49,7 @@ their plusargs (``+test=NAME``) in the top-level testbench.
    * - R7
      - Egress outputs and ``in_ready`` miss 310 ps when their registers sit at the spine's centre on a tree balanced to the slices.
      - serious
-     - Output registers beside their pins, one stage from the packer, on a shallow branch balanced within 30 ps of the port registers' mean.
+     - Output registers beside their pins, one stage from the packer, clocked together within 30 ps of the port registers' mean (one buffer after the tree's mean, for ``out_ready``'s fan-out).
      - Placed and routed slow-corner timing of ``out_data[0]``, ``out_data[127]``, ``out_valid`` and ``in_ready`` with their launch latency.
    * - R8
      - A synchronously reset ``in_ready`` takes a beat at the edge that resets the ingress, and a bound write completes at the edge that clears ``csr_ack``.

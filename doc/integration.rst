@@ -27,8 +27,9 @@ West edge
 ---------
 
 ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port and the
-scan pins are on the west edge. The core clock enters there and its tree
-gives the port registers along the south edge one shallow branch.
+scan pins are on the west edge. The core clock enters there. The port
+registers along the south edge are clocked together, about 18 ps after the
+mean of the top's tree at the slow corner, within the port skew limit.
 
 Clocks and resets
 -----------------

@@ -52,8 +52,7 @@ reorder buffer has room for its results.
 The merge unit writes each lane's results into the reorder buffer (two
 128x64 register files on ``clk``) and the egress unit reads them back in
 mini-block order, 24 rows to a 128-bit beat. The egress output
-registers and ``in_ready``'s register sit beside their pins on a shallow
-branch of the clock tree.
+registers and ``in_ready``'s register sit beside their pins.
 
 Throughput
 ^^^^^^^^^^
@@ -149,6 +148,20 @@ them. No handshake therefore completes, and no memory is written, at an
 edge that resets the logic. Every clock gate is enabled while its domain
 is in reset, so that gated flops see their synchronous reset. The slices
 receive the core reset already synchronized and pipelined by the top.
+
+The top's registers are balanced to the insertion delay that the slices'
+views give, about 450 ps at the slow corner, and the port budgets count
+from the mean of that tree. Three groups are clocked apart from it. The
+egress registers and ``in_ready``'s register are clocked one buffer, about
+18 ps, after the mean. ``out_ready`` comes with the egress budget of 310 ps
+and must then reach every egress register along the south edge in the same
+cycle, while their outputs have over 100 ps to spare, and 18 ps keeps them
+well inside the port skew limit of 5% of the period. The dispatch unit's
+four ready registers to the slices are clocked one leaf buffer, about
+30 ps, early, since each ready runs from the middle of the spine to the
+far slice and then through the slice's rebuild logic. Each SRAM clock pin
+(25 fF) has a buffer of its own, fed beside the leaf that clocks the
+registers around it.
 
 Test
 ----

@@ -191,3 +191,70 @@ late arrival and the registers' early arrival against it, and then fans
 out over the whole south edge. The flat run also misses by 13.9 ps from
 ``u_dispatch.cbo_ready[0]`` into slice 0's rebuild context. The routed top
 has no router marker, and every hold path is met at all three corners.
+
+Clock tree at the top (runs top-12 to top-15, signoff-top-3)
+------------------------------------------------------------
+
+Run signoff-top-2 failed clock-pin slew on 26 pins at up to 125.9 ps. All
+26 sat on the leaves to which the tree step had tied an SRAM clock pin:
+``clknet_leaf_506_clk``, a BUFx4, drove both clock pins of a reorder-buffer
+register file (25 fF each) and three flops, 55 fF in all. Each SRAM clock
+pin now gets a BUFx12f of its own, fed from the same net as that leaf's
+buffer and placed on it, so it keeps the leaf's latency without loading it
+(run top-12, routed -11.8 ps).
+
+The two setup misses had different causes:
+
+- ``out_ready`` into the egress registers. The budget counts from the late
+  arrival at the register nearest the tree's mean, 482 ps at the slow
+  corner in sign-off, and ``out_data[1]``'s early arrival was 413 ps, so
+  after the 310 ps budget, the uncertainty and the setup time 268 ps were
+  left for the fan-out to all 130 registers along the south edge, which
+  took 299 ps to that register.
+  The egress and ``in_ready`` registers are now clocked one buffer after
+  their leaf. A BUFx4 of the L flavour (top-13) moved them 31 ps and broke
+  the 34.5 ps port skew limit (38 ps), a BUFx4 of the SL flavour (top-14)
+  moved them 27 ps (33.9 ps, too close), and a BUFx6f of the SL flavour
+  (top-15) moves them 18 ps.
+- ``u_dispatch.cbo_ready[0]`` into slice 0. The register sits at the
+  spine's centre, 190 um from slice 0's pin, and the slice's own path from
+  that pin runs 305 ps through its rebuild logic. The four ready registers
+  are now clocked from the net above their leaf, one leaf buffer earlier;
+  their inputs come from the dispatch logic beside them.
+
+The top's repairs also take the top hook file now (``tools/``), with the
+slice's pricing of a picosecond and wider wires for long late nets at
+global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - routed setup / fast hold (ps)
+     - port registers against the mean, slow (ps)
+   * - top-11
+     - 
+     - -13.9 / +5.5
+     - -10.3 to +11.0
+   * - top-12
+     - SRAM clock buffers
+     - -11.8 / +5.7
+     - -7.8 to +7.9
+   * - top-13
+     - and egress registers one BUFx4 (L) later, top hooks
+     - +0.1 / +5.9
+     - +1.8 to +38.4
+   * - top-14
+     - and the later buffer SL, slice readies earlier
+     - +0.4 / +5.5
+     - +16.7 to +33.9
+   * - top-15
+     - and the later buffer a BUFx6f (SL)
+     - +2.2 / +5.7
+     - +10.1 to +24.9
+
+On top-14, sign-off's own extraction still found setup at -5.3 ps on
+``in_data[158]``, whose path carried four hold buffers. On top-15 sign-off
+found every setup and hold check met at every corner (run signoff-top-3),
+and flat timing found +2.2 ps setup and +4.5 ps fast hold (run flat-4).
