@@ -270,6 +270,86 @@ typical only.
      - 
      - 
      - signoff
+   * - top-12
+     - ``rf_top``
+     - detailed route, GDS (SRAM clock pins on buffers of their own)
+     - -11.8
+     - -21.5
+     - +5.7
+     - 132
+     - 0
+     - 95,016 cells
+     - top_closure
+   * - top-13
+     - ``rf_top``
+     - detailed route, GDS (egress registers one BUFx4 L later, top hooks)
+     - +0.1
+     - 0
+     - +5.9
+     - 178
+     - 0
+     - 96,864 cells
+     - top_closure
+   * - top-14
+     - ``rf_top``
+     - detailed route, GDS (BUFx4 SL later, slice readies earlier)
+     - +0.4
+     - 0
+     - +5.5
+     - 31
+     - 0
+     - 96,003 cells
+     - top_closure
+   * - top-15
+     - ``rf_top``
+     - detailed route, GDS (BUFx6f SL later)
+     - +2.2
+     - 0
+     - +5.7
+     - 3
+     - 0
+     - 93,884 cells
+     - top_closure
+   * - flat-4
+     - ``rf_top``
+     - flat timing of top-15
+     - +2.2
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+     - top_closure
+   * - signoff-top-3
+     - ``rf_top``
+     - sign-off on top-15, slack and clocks only: both pass
+     - met (sign-off)
+     - 
+     - met (sign-off)
+     - 
+     - 
+     - 
+     - top_closure
+   * - signoff-top-4
+     - ``rf_top``
+     - whole sign-off run on top-15: SIGNOFF FAIL, 26 passed; drc, levels, goals, record
+     - met (sign-off)
+     - 
+     - met (sign-off)
+     - 
+     - 428 (M4.S.2)
+     - 
+     - signoff
+   * - ir-1
+     - ``rf_top``
+     - the project's IR check on top-15: 1.58% VDD, 2.18% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail
@@ -313,10 +393,12 @@ typical only.
 
 The rows slice-5, top-9 and flat-2 come from the layouts built at commit
 a2e3d2f. The rows slice-6, top-11, flat-3, signoff-slice-3 and
-signoff-top-2, and the README's figures, come from the layouts built at
-commit 540123e; a rebuild from a clean build folder at that commit gave
-the same summaries (+11.4 ps and 73,952 cells at the slice, -13.9 ps and
-94,255 cells at the top, -20.1 ps flat).
+signoff-top-2 come from the layouts built at commit 540123e; a rebuild
+from a clean build folder at that commit gave the same summaries
+(+11.4 ps and 73,952 cells at the slice, -13.9 ps and 94,255 cells at the
+top, -20.1 ps flat). The slice is unchanged since. The rows top-15,
+flat-4, signoff-top-3, signoff-top-4 and ir-1, and the README's figures,
+come from the layout built at commit c2992e6.
 
 RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that
 changed ``rtl/``. A later RTL change needs a reason from a report, a

@@ -87,3 +87,34 @@ What followed:
 
 At the time of writing the top's drc check of this run had not finished;
 its result is not recorded here.
+
+Top on run top-15 (run signoff-top-4)
+-------------------------------------
+
+``signoff run signoff/rf_top.toml -j 4`` on run top-15 took 90 minutes,
+most of it in drc. It ended in SIGNOFF FAIL with 26 checks passed: lock,
+size, structure, design, placement, bench, crossings, equiv, grid, rtl,
+coverage, lvs, macros, electrical, parasitics, slack, corners, power, ir,
+exceptions, constrained, clocks, sdc, routing, gatesim and mutants. Setup
+slack was +8.3 ps and hold slack +7.8 ps (sign-off's own extraction).
+Antenna, frozen, rebuilt and faults did not apply. From the report::
+
+    OPEN  drc          fail rule/M4.S.2: 428 of 'Min. horizontal spacing
+                       between M4 : 40nm' at (208.78, 9.28) in rf_top,
+                       (336.22, 9.28) in rf_top and 425 more
+    FAIL  levels       fail rf_slice: no run of its own has judged this GDS
+    OPEN  goals        fail bench_rows_per_cycle: 15.835 (at least 16)
+    OPEN  record       error run: runs/signoff.csv has no row for rf_top
+
+Levels failed because this machine's build folder held no run of the
+slice, whose whole run had been made on an earlier machine. For the same
+reason the power and ir checks gave the slices no power: ir passed at
+1.24% on VDD and 1.30% on VSS with the slices at 0 mW, and the notes say
+that power and IR drop are estimates. The grid is fed over its 47 M9 pin
+shapes a rail, which run the die's full height (the earlier record above
+counted 24 shapes along the edge, which was wrong).
+
+The drc markers lie at the bottom corner of an ingress SRAM's east edge
+(x = 208.78 is the east edge of the SRAM at x = 192.11, and 336.22 that of
+the SRAM at 319.55), 64 nm above the SRAM's lower edge. Their cause is not
+found, and the deck ran on 323 of the die's 1,612 windows.
