@@ -330,6 +330,16 @@ typical only.
      - 
      - 
      - top_closure
+   * - signoff-slice-4
+     - ``rf_slice``
+     - whole sign-off run on this machine's rebuild of slice-6: SIGNOFF PASS, 28 passed, record matched
+     - +11.8 (sign-off)
+     - 
+     - +4.5 (sign-off)
+     - 
+     - 0
+     - 62,789 synthesized
+     - signoff
    * - signoff-top-4
      - ``rf_top``
      - whole sign-off run on top-15: SIGNOFF FAIL, 26 passed; drc, levels, goals, record
@@ -339,6 +349,16 @@ typical only.
      - 
      - 428 (M4.S.2)
      - 
+     - signoff
+   * - signoff-top-5
+     - ``rf_top``
+     - levels, power and ir alone on top-15 after signoff-slice-4: levels and power pass, ir 3.79% VDD and 8.26% VSS at the slices' terminal nodes (tool row)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 439.7 mW
      - signoff
    * - ir-1
      - ``rf_top``
@@ -397,7 +417,7 @@ signoff-top-2 come from the layouts built at commit 540123e; a rebuild
 from a clean build folder at that commit gave the same summaries
 (+11.4 ps and 73,952 cells at the slice, -13.9 ps and 94,255 cells at the
 top, -20.1 ps flat). The slice is unchanged since. The rows top-15,
-flat-4, signoff-top-3, signoff-top-4 and ir-1, and the README's figures,
+flat-4, signoff-top-3, signoff-top-4, signoff-top-5 and ir-1, and the README's figures,
 come from the layout built at commit c2992e6.
 
 RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that

@@ -118,3 +118,18 @@ The drc markers lie at the bottom corner of an ingress SRAM's east edge
 (x = 208.78 is the east edge of the SRAM at x = 192.11, and 336.22 that of
 the SRAM at 319.55), 64 nm above the SRAM's lower edge. Their cause is not
 found, and the deck ran on 323 of the die's 1,612 windows.
+
+Slice again (run signoff-slice-4)
+---------------------------------
+
+``signoff run signoff/rf_slice.toml -j 4`` on this machine's rebuild of
+slice-6 took 40 minutes and ended in SIGNOFF PASS with 28 checks passed,
+drc and record included; the recorded figures in ``runs/signoff.csv``
+matched.
+
+On top-15 the checks levels, power and ir were then run alone (run
+signoff-top-5). Levels passed. Power was 439.7 mW, each slice counting
+with the 81.19 mW of its own run, and ir stayed open on its tool row::
+
+    fail drop/VDD: 3.7944 % (at most 2), 26.6 mV at u_slice0 (63.292, 190.08)
+    fail drop/VSS: 8.2596 % (at most 2), 57.8 mV at u_slice1 (190.54, 190.077)
