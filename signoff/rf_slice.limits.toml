@@ -26,3 +26,9 @@ period_ns = 10.0                 # scan shift at 100 MHz
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.021]  # hold, setup
+
+# Outline at the 63% starting utilization of the frozen netlist
+# (120.5 x 218.7 um, die 26,424.6 um2 in the slice's recorded run)
+[[goal]]
+figure = "die_area_um2"
+max = 26500.0

@@ -64,7 +64,19 @@ load_ff = 10.0
 figure = "bench_rows_per_cycle"
 min = 16.0
 
+# Sustained rows per core cycle when one mini-block in eight has long rows
+# (40 bits against 8, 12 bits a row on average)
+[[goal]]
+figure = "bench_uneven_rows_per_cycle"
+min = 16.0
+
 # Least margin of any chunk's bound rebuild against 20 cycles per search plus 8
 [[goal]]
 figure = "bench_min_rebuild_slack_cycles"
 min = 0.0
+
+# Outline at about 1.7:1 around four slices at 63% starting utilization
+# and the spine (511.5 x 300.8 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 154000.0
