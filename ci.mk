@@ -4,44 +4,77 @@ CI_OUT := $(BUILD)/ci
 SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks xprop check-floorplan check-flow scan-sim scan-sim-fault check-flat check-ir check-ir-fault
+.PHONY: ci ci-run ci-function ci-function-top ci-function-slice ci-flow ci-early ci-early-slice ci-early-top \
+	ci-checks xprop check-floorplan check-floorplan-slice check-floorplan-top check-flow check-withdrawn \
+	scan-sim scan-sim-fault check-flat check-ir check-ir-fault
 
-ci: ci-function ci-flow ci-early ci-checks
+# Every check waits only for the files it reads, so the function checks run
+# beside the layout and each level's checks start when that level is built.
+# Six jobs peak at about 15 threads once the top is routed (flat timing's six
+# sessions, both IR sessions, equivalence and the scan shift).
+CI_JOBS ?= 6
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-run
 	@echo "CI PASS"
+
+ci-run: ci-function ci-flow ci-early ci-checks
 
 # Testbench, coverage, mutants and the lock, at both levels. The mutant runs
 # go eight at a time.
-ci-function:
+ci-function: ci-function-top ci-function-slice
+
+ci-function-top:
 	signoff run signoff/rf_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/top_function
+
+ci-function-slice:
 	signoff run signoff/rf_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_function
 
 # The flow at full size: both levels to routing, the slice's views and GDS
 ci-flow: slice top
 
-# Constraints and taps of each placed level
-ci-early: ci-flow
+# Constraints and taps of each placed level, while the layout goes on
+ci-early: ci-early-slice ci-early-top
+
+ci-early-slice: $(SLICE)/place.odb
 	signoff run signoff/rf_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
+
+ci-early-top: $(TOP)/place.odb
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow xprop scan-sim scan-sim-fault equiv equiv-fault check-flat check-ir check-ir-fault
+ci-checks: check-floorplan check-flow check-withdrawn xprop scan-sim scan-sim-fault equiv equiv-fault check-flat \
+	check-ir check-ir-fault
 
-equiv-slice equiv-top equiv-fault: ci-flow
+equiv-slice equiv-fault: $(SLICE)/rf_slice_final.v
+equiv-top: $(TOP)/route.odb
 
-check-floorplan: ci-flow
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE)/route.odb
 	openroad -python -exit scripts/check_floorplan.py --level slice --kit $(KIT) \
 	  --floorplan $(SLICE)/scan.def --placed $(SLICE)/place.def --routed $(SLICE)/route.def
+
+check-floorplan-top: $(TOP)/route.odb $(TOP)/pins.txt $(SLICE)/rf_slice.lef
 	openroad -python -exit scripts/check_floorplan.py --level top --kit $(KIT) \
 	  --floorplan $(TOP)/floorplan.def --placed $(TOP)/place.def --slice-lef $(SLICE)/rf_slice.lef \
 	  --pin-order $(TOP)/pins.txt $(if $(wildcard $(TOP)/route.def),--routed $(TOP)/route.def)
 
-check-flow: ci-flow
+check-flow: $(SLICE)/route.odb $(TOP)/route.odb $(SLICE)/rf_slice.lef
 	openroad -python -exit scripts/check_flow.py --level rf_slice --kit $(KIT) --out $(SLICE) --stage route
 	openroad -python -exit scripts/check_flow.py --level rf_top --kit $(KIT) --out $(TOP) \
 	  --extra-lef $(SLICE)/rf_slice.lef --stage route
 
+# The withdrawn macro in every netlist of both levels, synthesis to routing.
+# The flow checks each file as it is written; this covers them together.
+WITHDRAWN_NETLISTS ?= $(SLICE)/rf_slice.v $(SLICE)/route.def $(SLICE)/rf_slice_final.v \
+  $(TOP)/rf_top.v $(TOP)/floorplan.v $(TOP)/place.v $(TOP)/route.v $(TOP)/route.def
+
+check-withdrawn: $(SLICE)/rf_slice_final.v $(TOP)/route.odb
+	python3 scripts/check_withdrawn.py $(WITHDRAWN_NETLISTS)
+
 # Flat timing of the routed top with every slice copy's netlist and
 # parasitics, after the flow
-check-flat: ci-flow
+check-flat: $(TOP)/route.odb $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory flat-timing
 	python3 scripts/check_flat.py --flat $(FLAT)
 
@@ -60,7 +93,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --sim '$(SCAN_SIM)' --timeout 600
 
-scan-sim: ci-flow
+scan-sim: $(SLICE)/rf_slice_final.v $(TOP)/route.odb
 	$(SCAN_SHIFT) --netlist $(SLICE)/rf_slice_final.v --model models/fakeram_256x64.sv --out $(SCAN_OUT)/rf_slice
 	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --partition $(SLICE)/rf_slice_final.v \
 	  --model models/fakeram_256x64.sv --model models/fakeregfile_128x64.sv --out $(SCAN_OUT)/rf_top
@@ -68,7 +101,7 @@ scan-sim: ci-flow
 # Control run on slice copies with chain 1 broken at its middle flop, once by
 # a scan input tied low and once by a scan enable tied low. Each copy must end
 # in SCAN FAIL on chain 1 alone.
-scan-sim-fault: ci-flow
+scan-sim-fault: $(SLICE)/rf_slice_final.v
 	@mkdir -p $(SCAN_OUT)
 	@for fault in cut enable; do \
 	  log=$(SCAN_OUT)/fault_$$fault.log; \
@@ -92,10 +125,10 @@ ir_session = env OUT=$(1) POWER_SCALE=$(2) KIT=$(KIT) DEF=$(TOP)/route.def SLICE
   SLICE_LIB=$(SLICE)/rf_slice_typical.lib SDC=constraints/rf_top_func.sdc INPUT_ACTIVITY=0.2 \
   openroad -no_init -no_splash -exit scripts/ir_top.tcl
 
-check-ir: ci-flow
+check-ir: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
 	python3 scripts/check_ir.py --out $(IR_OUT)/top -- $(call ir_session,$(IR_OUT)/top,1)
 
-check-ir-fault: ci-flow
+check-ir-fault: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
 	@mkdir -p $(IR_OUT)
 	@python3 scripts/check_ir.py --out $(IR_OUT)/fault -- $(call ir_session,$(IR_OUT)/fault,300) \
 	  > $(IR_OUT)/fault.out 2>&1; status=$$?; cat $(IR_OUT)/fault.out; \

@@ -72,8 +72,8 @@ top-gds: $(TOP)/rf_top.gds
 top-pin-order: $(TOP)/pins.txt
 top: top-floorplan top-place top-cts top-route top-gds
 
-# Synthesis
-$(TOP)/sources.sum: FORCE
+# Synthesis, which reads the slice's slow view
+$(TOP)/sources.sum: FORCE $(SLICE_LIB)
 	@mkdir -p $(TOP)
 	@printf '%s\n' $(TOP_FILES) > $(TOP)/files.f
 	$(call update_sum,$(TOP)/files.f $(TOP_FILES) $(SLICE_LIB))
