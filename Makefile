@@ -143,3 +143,6 @@ all: kit slice $(TOP_TARGETS)
 
 # Continuous integration and project checks
 include ci.mk
+
+# Whole sign-off of both levels
+include signoff.mk
