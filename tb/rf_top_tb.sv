@@ -448,6 +448,8 @@ module rf_top_tb;
                      value[39:32], searches, rebuild_searches[slice][index]));
     end
     margin = 20 * searches + 8 - cycles;
+    $display("REBUILD slice %0d chunk %02h searches %0d cycles %0d budget %0d margin %0d seen at cycle %0d",
+             slice, value[39:32], searches, cycles, 20 * searches + 8, margin, cycle);
     if (margin < 0) begin
       fail($sformatf("rebuild[%0d] of chunk %h: %0d cycles for %0d searches, above 20 S + 8",
                      slice, value[39:32], cycles, searches));
@@ -617,6 +619,7 @@ module rf_top_tb;
     for (int s = 0; s < 4; s++) begin
       csr_read(ADDR_WORST + 9'(s), value);
       worst = int'($signed(value[15:0]));
+      $display("REBUILD_WORST slice %0d margin %0d", s, worst);
       if (worst != 16'h7FFF || rebuild_margin[s] != 32'h7FFF_FFFF) begin
         if (worst < 0) begin
           fail($sformatf("rebuild_worst[%0d] is %0d", s, worst));
