@@ -410,6 +410,16 @@ typical only.
      -
      -
      - mutants_baseline
+   * - bench-3
+     - ``rf_top``
+     - testbench, 12 runs at PREDICATES 13 with every rebuild printed: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - rebuild
 
 The rows slice-5, top-9 and flat-2 come from the layouts built at commit
 a2e3d2f. The rows slice-6, top-11, flat-3, signoff-slice-3 and
