@@ -41,7 +41,16 @@ for path in cells.split():
 
 # Vias of the DEF are drawn by the reader itself.
 abstract = sorted(name for name in used if name not in laid and not name.startswith("VIA"))
-print(f"gds.py: {len(laid)} cells from the kit's layouts; kept as LEF abstracts: {', '.join(abstract) or 'none'}")
+print(f"gds.py: {len(laid)} cells from the kit's layouts; kept as outlines: {', '.join(abstract) or 'none'}")
+
+# The table macros keep only their outline. Their LEF pins are an abstract,
+# not a layout: drawn here, each edge pin stood 24 nm from the end of a
+# supply pin, which the deck reads as an M4 spacing fault of our own metal.
+# Left as outlines, the sign-off draws them as black boxes from their LEF.
+for name in abstract:
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer != 235:
+            used[name].shapes(index).clear()
 
 empty = sorted(name for name, cell in used.items() if cell.bbox().empty())
 if empty:
