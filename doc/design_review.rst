@@ -87,6 +87,64 @@ their plusargs (``+test=NAME``) in the top-level testbench.
      - The lane buffer holds eight words. A reader that leaves the rest of a long block in the buffer is not built; the case is open.
      - ``uneven`` reports its rate; the miss is listed as open.
 
+Review of the chunk-boundary change
+-----------------------------------
+
+A change was specified to meet 16 rows a cycle at both causes that the
+throughput record finds: every lane's first block of a chunk dealt ahead
+and parked, so that the sixteen lanes start within three cycles of the
+bound swap, a reader that leaves the rest of a long block in the ingress
+buffer, and stated rules for the beats after the pass-end page. It was
+reviewed in the same way against the requirements and the changed
+specification alone. The change was not built, so the RTL, the
+specification and the Interface document stay as they were, and no case
+below has a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A chunk's first block of 9 or 10 words (16-bit rows from an offset of 64 bits into a beat) is parked, its ninth word waits in the slice queue for a credit that only its descriptor can free, and the descriptor waits for the marker, which waits for that queue.
+     - serious
+     - Park only blocks whose words fit the lane's eight-word buffer, and send the marker and parked descriptors outside the slice queue.
+     - none: not built
+   * - T2
+     - A lane at 40-bit rows frees a word every 3.2 cycles, so each deferred beat is read alone and moves the walker onto the bank being written: the read port needs 61 to 68 cycles of every 64, not 54.
+     - serious
+     - Read deferred beats in pairs, after room for four words, and a single beat only at a range's odd end or with no write running.
+     - none: not built
+   * - T3
+     - The deferred reader can read beats of a long block that the ingress has not written yet, after a pause in ``in_valid``, and returns a page from four pages earlier without an error.
+     - serious
+     - Read a beat only once it has been written.
+     - none: not built
+   * - T4
+     - A table page ahead of the chunk's first data page idles the walker long enough to close parking with no block parked, and the lanes then start four cycles apart.
+     - minor
+     - Count idle cycles only once the earlier marker conditions hold.
+     - none: not built
+   * - T5
+     - With ideal lanes the uneven run's window, which holds a chunk boundary, gives at most 15.75 rows a cycle (126 blocks on 16 lanes), and the workload's window at 2,730 rows a page gives 15.996.
+     - serious
+     - None in the design: the figures' windows are fixed by the specification's limits, so both goals stay open.
+     - ``workload`` and ``uneven`` report the figures
+   * - T6
+     - After ``rst_n`` alone the register side can take about 6.5 ``reg_clk`` cycles to see pass active fall (two snapshots in turn), against the 4 that the Interface document states.
+     - minor
+     - State the true bound or give pass active its own synchronizer. Open.
+     - none: open
+   * - T7
+     - A table for a chunk with no data pages before the pass end leaves a rebuild reading the bound memory after pass active falls, and the next pass's first rebuild waits for a marker that never comes.
+     - minor
+     - Forbid that page order in the Interface document, or have a commit drop pending tables. Open.
+     - none: open
+
 Results
 -------
 
