@@ -163,11 +163,14 @@ $(TOP)/%.png: $(TOP)/%.odb flow/top/image.tcl
 	KIT=$(KIT) MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE_LEF) DEF=$(TOP)/$*.def PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/$*.png.log 2>&1
 
-# The README's picture of the routed top, small enough for the page
+# The README's picture of the routed top: cells from the merged GDS, macros
+# outlined and named from the routed DEF
 .PHONY: doc-picture
-doc-picture: $(TOP)/route.odb flow/top/image.tcl
-	KIT=$(KIT) MACROS="$(TOP_MACROS)" SLICE_LEF=$(SLICE_LEF) DEF=$(TOP)/route.def PNG=doc/layout.png IMAGE_RESOLUTION=0.8 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP)/doc_picture.log 2>&1
+doc-picture: $(TOP)/rf_top.gds flow/top/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/rf_top.gds -rd def_file=$(TOP)/route.def \
+	  -rd lefs="$(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(SLICE_LEF)" -rd out=doc/layout.png \
+	  -r flow/top/picture.py > $(TOP)/doc_picture.log 2>&1 || (tail -20 $(TOP)/doc_picture.log; exit 1)
+	@tail -1 $(TOP)/doc_picture.log
 
 # Flat timing: the routed top with every slice copy's netlist and parasitics,
 # each mode at each corner in a session of its own. The six sessions run side
