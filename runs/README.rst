@@ -18,7 +18,9 @@ typical only.
      - hold (ps)
      - overflow
      - DRC
-     - area (um2)
+     - die (um2)
+     - cell area (um2)
+     - cells
      - record
    * - slice-1
      - ``rf_slice``
@@ -28,7 +30,9 @@ typical only.
      - +9.7
      - 0
      - 0
-     - 12,565 cells
+     - 26,200
+     - 12,565
+     - not recorded
      - slice_closure
    * - slice-2
      - ``rf_slice``
@@ -38,7 +42,9 @@ typical only.
      - +5.2
      - 0
      - 0
-     - 12,725 cells
+     - 28,109
+     - 12,725
+     - not recorded
      - slice_closure
    * - top-1
      - ``rf_top``
@@ -48,7 +54,9 @@ typical only.
      - +11.8
      -
      -
-     - 12,518 cells
+     - 149,841
+     - 12,518
+     - not recorded
      - top_first_route
    * - top-2
      - ``rf_top``
@@ -58,7 +66,9 @@ typical only.
      - +5.0
      - 2,900
      - 9,346
-     - 13,519 cells
+     - 149,841
+     - 13,519
+     - not recorded
      - top_first_route
    * - top-3
      - ``rf_top``
@@ -68,7 +78,9 @@ typical only.
      - +1.7
      - 6
      - 0
-     - 15,057 cells
+     - not recorded
+     - 15,057
+     - not recorded
      - top_first_route
    * - slice-3
      - ``rf_slice``
@@ -78,7 +90,9 @@ typical only.
      - +5.5
      - 0
      - 0
-     - 75,960 cells
+     - not recorded
+     - not recorded
+     - 75,960
      - slice_closure
    * - slice-4
      - ``rf_slice``
@@ -88,7 +102,9 @@ typical only.
      - +5.6
      - 0
      - 0
-     - 72,837 cells
+     - 26,353
+     - not recorded
+     - 72,837
      - top_closure
    * - top-4
      - ``rf_top``
@@ -98,7 +114,9 @@ typical only.
      - -2.3
      - 2
      - 0
-     - 90,360 cells
+     - 153,968
+     - not recorded
+     - 90,360
      - top_closure
    * - top-5
      - ``rf_top``
@@ -108,7 +126,9 @@ typical only.
      - +3.7
      - 1
      - 0
-     - 96,725 cells
+     - 153,824
+     - not recorded
+     - 96,725
      - top_closure
    * - top-6
      - ``rf_top``
@@ -118,7 +138,9 @@ typical only.
      - +0.6
      - 6
      - 0
-     - 92,981 cells
+     - 153,143
+     - not recorded
+     - 92,981
      - top_closure
    * - slice-5
      - ``rf_slice``
@@ -128,7 +150,9 @@ typical only.
      - +4.7
      - 0
      - 0
-     - 74,095 cells
+     - not recorded
+     - not recorded
+     - 74,095
      - top_closure
    * - top-7
      - ``rf_top``
@@ -138,27 +162,33 @@ typical only.
      - +7.7
      - 11
      - 0
-     - 95,124 cells
+     - not recorded
+     - not recorded
+     - 95,124
      - top_closure
    * - top-8
      - ``rf_top``
      - detailed route (views with the slice's clock tree, slice output registers)
      - -23.9
-     - 
+     -
      - +8.2
-     - 
+     -
      - 0
-     - 
+     - not recorded
+     - not recorded
+     - not recorded
      - top_closure
    * - top-9
      - ``rf_top``
      - detailed route, GDS (top-8 and a buffer at every top port)
      - -18.7
-     - 
+     -
      - +8.1
-     - 
+     -
      - 0
-     - 94,538 cells
+     - not recorded
+     - not recorded
+     - 94,538
      - top_closure
    * - flat-1
      - ``rf_top``
@@ -166,39 +196,47 @@ typical only.
      - -148.0
      - -4,966
      - -47.2
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - top_closure
    * - flat-2
      - ``rf_top``
      - flat timing of top-9
      - -35.9
-     - 
+     -
      - -54.0
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - top_closure
    * - signoff-slice-1
      - ``rf_slice``
      - whole sign-off run on slice-4: SIGNOFF FAIL
      - +5.0 (sign-off)
-     - 
+     -
      - +5.3 (sign-off)
-     - 
+     -
      - 3 (drc 2, routing 1)
-     - 62,503 synthesized
+     -
+     -
+     - 62,503 (synthesized)
      - signoff
    * - signoff-top-1
      - ``rf_top``
      - whole sign-off run on top-7: SIGNOFF FAIL
      - -4.3 (sign-off)
-     - 
+     -
      - -27.5 (shift)
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - signoff
    * - slice-6
      - ``rf_slice``
@@ -208,7 +246,9 @@ typical only.
      - +4.5
      - 0
      - 0
-     - 73,952 cells
+     - 26,425
+     - 11,599
+     - 73,952
      - top_closure
    * - top-10
      - ``rf_top``
@@ -218,7 +258,9 @@ typical only.
      - +3.8
      - 29
      - 0
-     - 95,242 cells
+     - not recorded
+     - not recorded
+     - 95,242
      - top_closure
    * - top-11
      - ``rf_top``
@@ -228,47 +270,57 @@ typical only.
      - +5.5
      - 293
      - 0
-     - 94,255 cells
+     - not recorded
+     - not recorded
+     - 94,255
      - top_closure
    * - flat-3
      - ``rf_top``
      - flat timing of top-11
      - -20.1
-     - 
+     -
      - +4.5
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - top_closure
    * - signoff-slice-2
      - ``rf_slice``
      - whole sign-off run on slice-6: SIGNOFF FAIL on two pending rows under which nothing failed
      - +11.8 (sign-off)
-     - 
+     -
      - +4.5 (sign-off)
-     - 
+     -
      - 0
-     - 62,789 synthesized
+     -
+     -
+     - 62,789 (synthesized)
      - signoff
    * - signoff-slice-3
      - ``rf_slice``
      - whole sign-off run on slice-6 with --record: SIGNOFF PASS
      - +11.8 (sign-off)
-     - 
+     -
      - +4.5 (sign-off)
-     - 
+     -
      - 0
-     - 62,789 synthesized
+     -
+     -
+     - 62,789 (synthesized)
      - signoff
    * - signoff-top-2
      - ``rf_top``
      - sign-off on top-11, slack, electrical, clocks, power, ir, exceptions, sdc, constrained only
      - -31.1 (sign-off)
-     - 
+     -
      - +4.2 (sign-off)
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - signoff
    * - top-12
      - ``rf_top``
@@ -278,7 +330,9 @@ typical only.
      - +5.7
      - 132
      - 0
-     - 95,016 cells
+     - not recorded
+     - not recorded
+     - 95,016
      - top_closure
    * - top-13
      - ``rf_top``
@@ -288,7 +342,9 @@ typical only.
      - +5.9
      - 178
      - 0
-     - 96,864 cells
+     - not recorded
+     - not recorded
+     - 96,864
      - top_closure
    * - top-14
      - ``rf_top``
@@ -298,7 +354,9 @@ typical only.
      - +5.5
      - 31
      - 0
-     - 96,003 cells
+     - not recorded
+     - not recorded
+     - 96,003
      - top_closure
    * - top-15
      - ``rf_top``
@@ -308,7 +366,9 @@ typical only.
      - +5.7
      - 3
      - 0
-     - 93,884 cells
+     - 153,845
+     - 14,837
+     - 93,884
      - top_closure
    * - flat-4
      - ``rf_top``
@@ -316,63 +376,77 @@ typical only.
      - +2.2
      - 0
      - +4.5
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - top_closure
    * - signoff-top-3
      - ``rf_top``
      - sign-off on top-15, slack and clocks only: both pass
      - met (sign-off)
-     - 
+     -
      - met (sign-off)
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - top_closure
    * - signoff-slice-4
      - ``rf_slice``
      - whole sign-off run on this machine's rebuild of slice-6: SIGNOFF PASS, 28 passed, record matched
      - +11.8 (sign-off)
-     - 
+     -
      - +4.5 (sign-off)
-     - 
+     -
      - 0
-     - 62,789 synthesized
+     -
+     -
+     - 62,789 (synthesized)
      - signoff
    * - signoff-top-4
      - ``rf_top``
      - whole sign-off run on top-15: SIGNOFF FAIL, 26 passed; drc, levels, goals, record
      - met (sign-off)
-     - 
+     -
      - met (sign-off)
-     - 
+     -
      - 428 (M4.S.2)
-     - 
+     -
+     -
+     -
      - signoff
    * - signoff-top-5
      - ``rf_top``
-     - levels, power and ir alone on top-15 after signoff-slice-4: levels and power pass, ir 3.79% VDD and 8.26% VSS at the slices' terminal nodes (tool row)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 439.7 mW
+     - levels, power and ir alone on top-15 after signoff-slice-4: levels and power pass (439.7 mW), ir 3.79% VDD and 8.26% VSS at the slices' terminal nodes (tool row)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - signoff
    * - ir-1
      - ``rf_top``
      - the project's IR check on top-15: 1.58% VDD, 2.18% VSS
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - README
    * - bench-1
      - ``rf_top``
      - testbench, 11 runs: 8 pass, 3 fail
+     -
+     -
      -
      -
      -
@@ -389,10 +463,14 @@ typical only.
      -
      -
      -
+     -
+     -
      - bench_resets
    * - rate-1
      - ``rf_top``
      - workload run, instrumented copy
+     -
+     -
      -
      -
      -
@@ -409,6 +487,8 @@ typical only.
      -
      -
      -
+     -
+     -
      - mutants_baseline
    * - bench-3
      - ``rf_top``
@@ -419,7 +499,22 @@ typical only.
      -
      -
      -
+     -
+     -
      - rebuild
+
+Die areas are the outline sizes that the records give (slice-1 100 x 262
+um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
+top-5 480.4 x 320.5 and 320.2 um, slice-4 120.5 x 218.7 um, top-6 511.5 x
+299.4 um). The figures of slice-6 and top-15 are from the route summaries
+of a rebuild of those layouts whose summaries matched them (120.528 x
+219.240 um, 11,599.3 um2 of cells and 73,952 cells at the slice; 511.488 x
+300.780 um, 14,837.3 um2 and 93,884 at the top, where the summary
+counts fill and tap cells apart). Slice-1, slice-2 and top-1 to top-3 once held their cell area
+in the column for cells: those slices had about 72,000 cells and those
+tops about 58,500, so 12,565 and the like can only be um2, and their cell
+counts were not recorded. For the other runs the records keep the cell
+count alone.
 
 The rows slice-5, top-9 and flat-2 come from the layouts built at commit
 a2e3d2f. The rows slice-6, top-11, flat-3, signoff-slice-3 and

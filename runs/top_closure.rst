@@ -40,7 +40,7 @@ The die was still 1.50:1. The slice's outline had been derived for a 45 um
 spine, while the top's 11,300 um2 of cells at the spine's 42% density and
 its eleven macros take about 40,000 um2, an 80 um spine at that width.
 The slice outline now takes the spine's area and solves the slice width
-and the top's width together (run slice-3, top-6): the slice is 120.5 x
+and the top's width together (runs slice-4 and top-6): the slice is 120.5 x
 218.7 um at 63.0%, and the die 511.5 x 299.4 um, 1.71:1.
 
 .. list-table::
