@@ -152,3 +152,56 @@ sending each new chunk's first sixteen descriptors and words from two reads
 a cycle, or a figure measured over a window that the start spacing does not
 bias. The uneven run stays below 16 as well, and case S5's reader that
 leaves the rest of a long block in the ingress buffer was not attempted.
+
+Third attempt: parking at the chunk boundary, specified and reviewed
+--------------------------------------------------------------------
+
+The third attempt went at both causes in one change set, specified first
+and reviewed against the requirements before any RTL was written:
+
+- At a chunk boundary the walker goes on into the new chunk while the
+  lanes drain. The words of every lane's first block go down the slice
+  links as usual and wait in the lane's buffer behind the old block's
+  words, which the unchanged aligner keeps without decoding them until a
+  descriptor comes. The descriptors are held at the top. Once every
+  slice's rebuild is done, every lane has drained and every parked lane
+  holds its first two words, the marker goes out in cycle M and each
+  slice sends its four parked descriptors one a cycle after it, so that
+  every parked lane's first result reaches ``up_valid`` between M+10 and
+  M+13. The slice's RTL does not change.
+- A mini-block that spans more than five beats is dealt for its first
+  four beats, and a deferred reader fetches the rest from the ingress
+  buffer when the block's lane has room, while the walker deals later
+  blocks. A buffer page is freed only when every beat of it has been read.
+- Every beat of the pass-end page is taken, pass active falls only after
+  that page's last beat has been taken and its last result beat has left,
+  and no beat is taken between passes.
+
+A scratch copy of the aligner's unit testbench, with three blocks in ten
+sent words first, matched its model on seeds 1 to 5, which showed that
+the unchanged slice can hold parked words. Nothing else was simulated or
+synthesized.
+
+The review found seven faults, listed with their cases in the design
+review document (cases T1 to T7). Three are serious for the design: a
+chunk's first block of nine or ten words holds the marker for good (T1),
+the deferred reads need 61 to 68 of every 64 cycles of the read port
+instead of 54 (T2), and the deferred reader can read beats that the
+ingress has not yet written (T3). The fourth serious one concerns the
+figures themselves (T5): with lanes that never idle, the workload's
+window at 2,730 rows a page ends its pages at cycles 192 and 1,216 of the
+window, which gives 16,380 / 1,024 = 15.996 rows a cycle, and the uneven
+run's window, which holds a chunk boundary, gives at most 15.75 since its
+126 blocks on 16 lanes leave 14 lanes with eight blocks. The throughput
+model earlier in this record, which takes the case's own page sizes,
+gave 16.07 at no start spacing, so the two estimates disagree about
+whether parking alone can reach 16 on the workload figure. Neither was
+checked by a run.
+
+The change was not built. Fixing T1 to T3 and then verifying and closing
+timing on the changed top did not fit in the time left before the
+sign-off runs, and T5 shows that the uneven goal cannot be met with its
+present window whatever the design does. Both goals stay open in the
+pending list, each after three attempts, with the figures of the
+sign-off bench: 15.835 on the workload and 8.765 on the uneven run (CI
+run ci-3). The pass-end order stays listed as a weakness in the README.
