@@ -141,6 +141,9 @@ slice: slice-route slice-gds slice-views
 .PHONY: all
 all: kit slice $(TOP_TARGETS)
 
+# Views, databases and checks for the chip
+include handoff.mk
+
 # Continuous integration and project checks
 include ci.mk
 
