@@ -90,8 +90,49 @@ $(HANDOFF)/gds_check.txt: $(HANDOFF)/rf_top/rf_top.gds flow/common/gds_cells.py
 	mv $@.new $@
 	@cat $@
 
-.PHONY: handoff
+.PHONY: handoff handoff-compare
 handoff: $(HANDOFF_FILES) $(HANDOFF)/check_withdrawn.txt $(HANDOFF)/gds_check.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) --run $(HANDOFF_RUN) \
 	  --withdrawn-check $(HANDOFF)/check_withdrawn.txt --gds-check $(HANDOFF)/gds_check.txt \
 	  $(foreach entry,$(HANDOFF_COPIES) $(HANDOFF_WRITTEN),--entry $(entry))
+
+# Comparison of the views that no sign-off check reads with the layout they
+# came from: the top's LEF and Liberty, and each level's SDC for the chip
+COMPARE := $(HANDOFF)/compare
+MODEL_PORTS = OUTPUTS="out_data[0] out_data[127] out_valid in_ready csr_ack csr_rdata[63]" \
+  INPUTS="in_data[0] in_data[255] in_valid out_ready csr_req csr_wdata[0]"
+
+$(COMPARE)/wrapper.v: $(HANDOFF)/rf_top/rf_top.v scripts/handoff_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_compare.py wrapper --netlist $< --cell rf_top --module rf_top_model --out $@
+
+$(COMPARE)/routed_%.rpt: $(HANDOFF)/rf_top/rf_top_func.sdc $(TOP)/rf_top_%.spef flow/top/model_check.tcl
+	@mkdir -p $(@D)
+	$(TOP_VIEW_ENV) CORNER=$(CORNER_$*) VIEW=$* SLICE_LIB=$(SLICE)/rf_slice_$*.lib SOURCE=routed \
+	  CHIP_SDC=$< REPORT=$@ $(MODEL_PORTS) $(LAYOUT) $(COMPARE)/routed_$*.log flow/top/model_check.tcl > /dev/null
+
+$(COMPARE)/view_%.rpt: $(HANDOFF)/rf_top/rf_top_func.sdc $(TOP)/rf_top_%.lib $(TOP)/rf_top.lef $(COMPARE)/wrapper.v flow/top/model_check.tcl
+	@mkdir -p $(@D)
+	$(TOP_VIEW_ENV) CORNER=$(CORNER_$*) VIEW=$* SLICE_LIB=$(SLICE)/rf_slice_$*.lib SOURCE=view WRAPPER=$(COMPARE)/wrapper.v \
+	  CHIP_SDC=$< REPORT=$@ $(MODEL_PORTS) $(LAYOUT) $(COMPARE)/view_$*.log flow/top/model_check.tcl > /dev/null
+
+# The chip's SDC read back on the routed level and written again
+define sdc_readback
+$(COMPARE)/$(1)_$(2)_readback.sdc: $(HANDOFF)/$(1)/$(1)_$(2).sdc flow/common/sdc_written.tcl
+	@mkdir -p $$(@D)
+	$$(SDC_ENV_$(1)) MODE_SDC=$$< WRITTEN=$$@ $$(LAYOUT) $(COMPARE)/$(1)_$(2)_readback.log flow/common/sdc_written.tcl > /dev/null
+endef
+$(foreach level,rf_top rf_slice,$(foreach mode,$(MODES),$(eval $(call sdc_readback,$(level),$(mode)))))
+
+handoff-compare: handoff $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/routed_$(corner).rpt $(COMPARE)/view_$(corner).rpt) \
+  $(foreach level,rf_top rf_slice,$(foreach mode,$(MODES),$(COMPARE)/$(level)_$(mode)_readback.sdc))
+	python3 scripts/handoff_compare.py lef --lef $(HANDOFF)/rf_top/rf_top.lef \
+	  --routed-def $(HANDOFF)/rf_top/route.def --top-layer M7 | tee $(COMPARE)/lef.txt
+	python3 scripts/handoff_compare.py timing --corners $(VIEW_CORNERS) \
+	  --routed $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/routed_$(corner).rpt) \
+	  --view $(foreach corner,$(VIEW_CORNERS),$(COMPARE)/view_$(corner).rpt) | tee $(COMPARE)/timing.txt
+	$(foreach level,rf_top rf_slice,$(foreach mode,$(MODES),\
+	  python3 scripts/handoff_compare.py sdc --full $(HANDOFF)/work/$(level)_$(mode)_written.sdc \
+	  --chip $(COMPARE)/$(level)_$(mode)_readback.sdc | tee $(COMPARE)/sdc_$(level)_$(mode).txt;))
+	@grep -h "^\(lef\|timing\|sdc\): " $(COMPARE)/*.txt
+	@! grep -qh "^\(lef\|timing\|sdc\): FAIL" $(COMPARE)/*.txt
