@@ -502,6 +502,18 @@ typical only.
      -
      -
      - rebuild
+   * - handoff-1
+     - both
+     - hand-off views of the layouts built at 1c39cca (the summaries of slice-6 and top-15); the top's LEF, Liberty and the SDCs for the chip match their sources, within 1.9 ps at the ports
+     - +2.2
+     - 0
+     - +5.7
+     - 3
+     - 0
+     - 153,845
+     - 14,837.3
+     - 93,884
+     - handoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -523,7 +535,9 @@ from a clean build folder at that commit gave the same summaries
 (+11.4 ps and 73,952 cells at the slice, -13.9 ps and 94,255 cells at the
 top, -20.1 ps flat). The slice is unchanged since. The rows top-15,
 flat-4, signoff-top-3, signoff-top-4, signoff-top-5 and ir-1, and the README's figures,
-come from the layout built at commit c2992e6.
+come from the layout built at commit c2992e6. The row handoff-1 comes from
+a build at commit 1c39cca that gave the same summaries as slice-6 and
+top-15.
 
 RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that
 changed ``rtl/``. A later RTL change needs a reason from a report, a
