@@ -41,7 +41,7 @@ Liberty against routed timing
 
 Both sessions read the chip's SDC of mode ``func`` at one corner. The
 routed one takes the top's netlist with its own SPEF of that corner and
-the slices' Liberty views; the other takes ``rf_top_CORNER.lib`` in a
+the slices' Liberty views, and the other takes ``rf_top_CORNER.lib`` in a
 wrapper. Clock-to-output is the latest arrival at the port from the clock
 edge at ``clk`` or ``reg_clk``. Twelve ports were compared at each
 corner. Some lines of ``compare/timing.txt`` (ps):
