@@ -1,73 +1,339 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``rf_top`` behind a
-column-scan engine. Each of the chip's eight filters is one ``rf_top``.
+``rf_top`` is one range filter, placed as a hard macro behind one
+column-scan engine. The chip carries eight copies, each with its own
+clocks, resets, register port and scan chains, and the copies share
+nothing. A copy is 511.488 by 300.780 um, holds four hardened
+``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
+M7 and brings its supply pins out on M9. The block is not signed off
+(see the README), so these files come from the best routed layouts.
 
-Pin order on the south edge
----------------------------
+Hand-off files
+--------------
+
+``make handoff`` builds every file from the routed databases of the last
+``make`` into ``build/handoff``. Each level has its own folder with the
+same set, and ``manifest.json`` lists every file with its source, the
+session log that wrote it, the commit and its sha256. The figures below
+come from run handoff-1 (``runs/handoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - how it is made
+   * - ``rf_top.gds``
+     - merged layout, the four slices' layouts inside
+     - the routed DEF merged with the kit's cell layouts and the slice's GDS. The SRAMs stay empty cells, since the kit has no layout for them
+   * - ``rf_top.lef``
+     - abstract: size, pins, obstructions
+     - written from the routed database, every occupied layer obstructed
+   * - ``rf_top_slow.lib``, ``_typical``, ``_fast``
+     - timing model at SS, TT and FF
+     - written in a session with that corner alone, with the slices' views of the same corner and the top's own SPEF, from the functional SDC without its driving cell
+   * - ``rf_top.v``
+     - final netlist, slices as instances of ``rf_slice``
+     - written from the routed database
+   * - ``rf_top_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of the top's own nets
+     - extracted in the session of each Liberty view
+   * - ``rf_top_func.sdc``, ``rf_top_shift.sdc``
+     - constraints of each mode at the ports and clocks
+     - the full SDC as the timer reads it on the routed top, without the commands that name cells inside
+   * - ``route.odb``, ``route.def``
+     - routed database
+     - the files that sign-off reads
+   * - ``kit/manifest.json``
+     - the kit copy's files and digests
+     - the technology set-up, which leaves out every view of ``fakeram_256x128``
+   * - ``check_withdrawn.txt``, ``gds_check.txt``
+     - results of the hand-off's checks
+     - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
+
+``make handoff-compare`` held the top's LEF to its routed DEF, its
+Liberty's port timing to the routed timing (within 1.9 ps at every
+corner) and each SDC for the chip to the full SDC. Every Liberty file
+carries a header comment that its SRAM arcs are estimates.
+
+Outline and pins
+----------------
+
+The outline is the routed DEF's die, 511.488 by 300.780 um with its
+origin at the south-west corner. The LEF obstructs M1 to M9 over the
+whole block, so the chip routes nothing across it and joins it only at
+its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - place
+   * - ``in_data[255:0]``, ``out_data[127:0]``
+     - south
+     - M5
+     - x from 4.0 to 507.5 um, in the order below
+   * - ``in_valid``, ``in_ready``, ``out_valid``, ``out_ready``
+     - south
+     - M5
+     - x from 253.8 to 257.7 um, between groups 7 and 8
+   * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, register port, ``scan_en``, ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - west
+     - M4
+     - y from 2.2 to 59.9 um, each beside its registers, as placed by the flow
+   * - ``VDD``, ``VSS``
+     - full height
+     - M9
+     - 47 straps a rail (see Power)
 
 The scan engine's port order was not given to us as a drawing, so we
-assume this one and derive our pin order from it. From west to east the
+assume one and derive our pin order from it. From west to east the
 engine's edge presents sixteen groups. Group ``k`` holds two bytes of the
 engine's output, which are our ``in_data`` bytes ``2k`` and ``2k+1``, and
 one byte of its input, which is our ``out_data`` byte ``k``, bit 0
-westmost in each byte. The four handshake pins (``in_valid``,
-``in_ready``, ``out_valid``, ``out_ready``) stand between groups 7 and 8.
-Our south edge mirrors that order pin for pin, so that the engine's wires
-run straight across. The Pin order document lists every pin with its
-position, and is written by the pin-order script from the rule above. If
-the engine's real order differs, only that script's rule changes.
+westmost in each byte. The four handshake pins stand between groups 7 and
+8. Our south edge mirrors that order pin for pin, so the engine's wires
+run straight down to it. The Pin order document lists every pin with its
+position and is written by the pin-order script from this rule. If the
+engine's real order differs, only that script's rule changes, and the top
+is laid out again. Each bus spans the whole width of the die, which is
+why the ingress buffer for bytes ``8q`` to ``8q+7`` sits in quarter ``q``
+of the spine and the egress packing at its centre.
 
-Each bus therefore spans the whole width of the die. The ingress buffer
-for bytes ``8q`` to ``8q+7`` sits in quarter ``q`` of the spine, and the
-egress packing at the centre.
+Clocks and port timing
+----------------------
 
-West edge
----------
+``clk`` runs at up to 1.45 GHz (689.6 ps) and ``reg_clk`` at up to
+200 MHz, with no phase relation between them. Both enter on the west edge.
+The port budgets of the constraints count from the mean clock arrival at
+the block's registers, not from the clock pin, so the chip's tree must
+clock the scan engine's port registers at about that arrival. The Liberty
+views carry the block's insertion as clock-tree arcs (at the slow corner
+395 to 466 ps for a rising ``clk`` at no input slew), which the chip's
+tree builder can balance against. Read alone with an ideal clock at the
+pin, the SDC for the chip shows the outputs about 430 ps short at the
+slow corner. That is the insertion, not a fault of the block.
 
-``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port and the
-scan pins are on the west edge. The core clock enters there. The port
-registers along the south edge are clocked together, about 18 ps after the
-mean of the top's tree at the slow corner, within the port skew limit.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - clock
+     - period
+     - mean register arrival, slow / typical / fast (ps)
+   * - ``clk``
+     - 689.6 ps
+     - 432.9 / 327.9 / 268.8
+   * - ``reg_clk``
+     - 5 ns
+     - 88.1 / 66.3 / 54.0
 
-``clk`` runs at up to 1.45 GHz and ``reg_clk`` at up to 200 MHz, with no
-phase relation between them. Both resets may be asserted and released at
-any time, alone or together, and must stay low for at least the length
-that the Interface document gives. In scan shift both clocks come from
-the tester at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
+These arrivals are from the view sessions, without a driver on the clock
+pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
+440.8 ps and 103.7 ps at the slow corner.
 
-Power
------
+The 126 port registers along the south edge stay within 7.7 ps (slow),
+7.4 ps (typical) and 8.8 ps (fast) of their own mean, which lies 17.8,
+14.1 and 12.1 ps after the mean of every ``clk`` register (run top-15's
+clock report). The egress and ``in_ready`` registers are clocked one
+buffer late for ``out_ready``'s fan-out. Sign-off's port skew check found
+at most 21.4 ps against its limit of 34.5 ps, 5% of the period.
 
-The top's supply pins are its M9 straps, which run the full height of the
-die. Each rail has a 1.6 um strap every 10.8 um, and a VSS strap lies
-3.2 um west of each VDD strap. The top's static IR-drop figure assumes
-that the chip's grid feeds every strap along its length, as the sign-off
-command does for block pins. A chip that feeds the block from bumps
-instead should put each rail's bumps on these straps and add its own drop
-to the top's, within the 3% a rail that the two levels share.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block (ps)
+   * - ``in_data``, ``in_valid``
+     - ``clk``
+     - 275 input
+   * - ``in_ready``
+     - ``clk``
+     - 310 output
+   * - ``out_data``, ``out_valid``
+     - ``clk``
+     - 310 output
+   * - ``out_ready``
+     - ``clk``
+     - 310 input
+   * - register port
+     - ``reg_clk``
+     - 2,500 each way
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous, bounded to one period of their own clock
+
+Every input is assumed driven by ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 10 fF. The ready of each stream takes the stricter of its two
+budgets.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and is taken into its domain by a
+four-flop synchronizer, so it may be asserted and released at any time,
+alone or with the other. It must stay low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every core register, the pass and the results in flight
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the register-port registers and a commit in progress
+
+From the third edge after ``rst_n`` falls, ``in_ready`` and ``out_valid``
+are 0, and after it rises they stay 0 for at least 4 ``clk`` cycles.
+``reg_rst_n`` does the same for ``csr_ack``. Neither reset clears the
+bound memory. The Interface document, Resets, gives what each does alone.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - use
+   * - ``csr_req``
+     - in
+     - raised with the access, held until ``csr_ack`` is 1, then lowered
+   * - ``csr_we``, ``csr_addr[8:0]``, ``csr_wdata[63:0]``
+     - in
+     - held steady while ``csr_req`` is 1
+   * - ``csr_ack``
+     - out
+     - rises within 8 ``reg_clk`` cycles of ``csr_req``, falls after ``csr_req`` falls
+   * - ``csr_err``, ``csr_rdata[63:0]``
+     - out
+     - valid while ``csr_ack`` is 1. An access with ``csr_err`` set changed nothing
+
+For example, a host writes bound word 0 by raising ``csr_req`` with
+``csr_we`` = 1, ``csr_addr`` = 0x000 and the data, waits for ``csr_ack``,
+reads ``csr_err`` = 0, and lowers ``csr_req``. The next access may start
+once ``csr_ack`` has fallen. Writes to the bound memory and configuration
+are refused while a pass is active or the core is in reset. The address
+map is in the Interface document, Register port.
 
 Page order
 ----------
 
 The host sends each column chunk's code table ahead of its data pages.
 To hide the rebuild, the table of chunk ``c + 1`` should be sent while
-chunk ``c`` is still being sent, at any point after its first data page;
-with the table sent after all of chunk ``c``'s data, the lanes idle at
+chunk ``c`` is still being sent, at any point after its first data page.
+With the table sent after all of chunk ``c``'s data, the lanes idle at
 each chunk boundary for about the rebuild's length. The last page of a
 pass carries the pass end flag, and the host waits for ``status.pass
 active`` to fall before writing the next query's bounds.
 
-Port limit at 16 bits a row
----------------------------
+Throughput
+----------
 
-At an average of exactly 16 bits a row the page header takes 3 of the
-128 beats, so the 256-bit port carries 15.6 rows a beat, below the
-required 16 rows a cycle. The filter takes a beat in every cycle of a
-data page, so this is the port's limit and not the filter's. The owner of
-the requirement should know that 16 rows a cycle holds up to an average
-of about 15.6 bits a row.
+At an average of exactly 16 bits a row a data page holds 2,000 rows after
+its 3-beat header, so the 256-bit port carries 15.6 rows a beat, below
+the required 16 rows a cycle. The filter takes a beat in every cycle of a
+data page, so this is the port's limit and not the filter's, and the
+owner of the requirement should know that 16 rows a cycle holds up to an
+average of about 15.6 bits a row. At 12 bits a row the testbench measures
+15.84 rows a cycle, and 8.8 when every eighth mini-block has 40-bit rows
+(the README and ``signoff/pending`` keep the current figures).
+
+Scan
+----
+
+Every flop is a rising-edge mux-D scan flop (``SDFH*``) except the eight
+of the two reset synchronizers. An ``SDFH`` has only an inverted output,
+so each flop inverts the shifted bit. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run
+at 10 ns (100 MHz), and ``test_mode`` bypasses both reset synchronizers so
+the tester drives ``rst_n`` and ``reg_rst_n`` in step with their clocks.
+Clock gates take their test enable from ``scan_en``. No chain mixes
+clocks or clock edges, so the chains have no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - path
+   * - 0 to 2
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 20,301 each
+     - chain ``k`` of each slice in turn (4 x 3,804), then 5,085 top flops
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 20,302
+     - chain 3 of each slice in turn, then 5,086 top flops
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``reg_clk``
+     - 585
+     - the register-port flops
+
+The shift constraints give the tester 3,000 ps on each side of a scan
+pin. CI shifts a random pattern through every chain of the routed
+netlists in the simulator (``scripts/scan_shift.py``). No test patterns
+have been generated.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 straps over the full height of the block
+(1.071 to 299.709 um), 47 a rail, 1.6 um wide every 10.8 um, each VSS
+strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
+the chip feeds every strap along its whole length, as the sign-off
+command does for block pins. A chip that feeds the block from bumps
+should place each rail's bumps on these straps. Sign-off's workload gives
+439.7 mW a copy, 81.2 mW in each slice and about 115 mW in the top's own
+logic and SRAMs, or about 3.5 W for eight copies. These figures take the
+specification's SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all
+active) and are estimates.
+
+The static IR-drop limit is 3% a rail, and the specification shares it as
+1% within a slice and 2% at the top. The drops add, so the chip's own drop
+to the M9 straps comes on top of the block's, and the chip may use only
+what the block's measured drop leaves of the 3%. The slice has 0.37% on
+VDD and 0.35% on VSS (run signoff-slice-4), and the top's grid 1.58% on
+VDD and 2.18% on VSS at its cells with the slices left out (run ir-1),
+which leaves the chip about 1.0% on VDD and 0.5% on VSS. The slices'
+current through the top's grid is measured by neither figure.
+
+SRAM views
+----------
+
+Every SRAM view in the kit is typical only. The constraints derate SRAM
+delays by 10% either way, and every timing figure and view arc that passes
+through an SRAM, as well as the power and IR-drop figures, is an estimate.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` with their figures:
+
+- Sign-off DRC finds 428 markers of M4.S.2 (M4 spacing) at the bottom of
+  the ingress SRAMs' east edges, where the router reports none.
+- The top's VSS drop of 2.18% misses its 2% share, and sign-off's own IR
+  figure is left open because its solver joins each slice to the grid at
+  one node.
+- Throughput is 15.84 rows a cycle against 16 at 12 bits a row, and 8.8 in
+  the uneven workload.
+- No whole sign-off run of the top has passed.
+
+A pass can also end before the ingress has taken the beats that follow
+the pass end page's data, an order that the Interface document does not
+fix (README, Open items).
