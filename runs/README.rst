@@ -514,6 +514,42 @@ typical only.
      - 14,837.3
      - 93,884
      - handoff
+   * - drc-1
+     - ``rf_top``
+     - sign-off drc alone on the build at 1c39cca: 428 M4.S.2 markers, every one a pair of the SRAM abstract's own edges
+     -
+     -
+     -
+     -
+     - 428
+     - 153,845
+     - 14,837.3
+     - 93,884
+     - drc_sram_pins
+   * - drc-slice-1
+     - ``rf_slice``
+     - sign-off drc alone on the same build: pass, its 58 windows held no SRAM edge pin row
+     -
+     -
+     -
+     -
+     - 0
+     - 26,424.6
+     - 11,599.3
+     - 73,952
+     - drc_sram_pins
+   * - ci-3
+     - both
+     - ``.ci/run`` on a clean clone of 2f11e8c with an empty HOME, beside the make signoff run: CI PASS in 33.4 minutes; bench figures 15.835, 8.765, 13.406, chunk gap 85
+     - +2.2
+     - 0
+     - +5.7
+     - 3
+     - 0
+     - 153,845
+     - 14,837.3
+     - 93,884
+     -
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
