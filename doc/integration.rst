@@ -247,7 +247,7 @@ the required 16 rows a cycle. The filter takes a beat in every cycle of a
 data page, so this is the port's limit and not the filter's, and the
 owner of the requirement should know that 16 rows a cycle holds up to an
 average of about 15.6 bits a row. At 12 bits a row the testbench measures
-15.84 rows a cycle, and 8.8 when every eighth mini-block has 40-bit rows
+15.835 rows a cycle, and 8.765 when every eighth mini-block has 40-bit rows
 (the README and ``signoff/pending`` keep the current figures).
 
 Scan
@@ -325,15 +325,18 @@ Open items
 
 These stand in ``signoff/pending`` with their figures:
 
-- Sign-off DRC finds 428 markers of M4.S.2 (M4 spacing) at the bottom of
-  the ingress SRAMs' east edges, where the router reports none.
 - The top's VSS drop of 2.18% misses its 2% share, and sign-off's own IR
   figure is left open because its solver joins each slice to the grid at
   one node.
-- Throughput is 15.84 rows a cycle against 16 at 12 bits a row, and 8.8 in
-  the uneven workload.
+- Throughput is 15.835 rows a cycle against 16 at 12 bits a row, and 8.765
+  in the uneven workload, in which one mini-block in eight has 40-bit rows.
+  A long mini-block fills its lane's buffer and stops the in-order reader,
+  so a scan whose blocks vary this much in length runs at about half rate.
 - No whole sign-off run of the top has passed.
 
 A pass can also end before the ingress has taken the beats that follow
 the pass end page's data, an order that the Interface document does not
-fix (README, Open items).
+fix, so the host should offer the whole pass-end page without gaps and
+wait for pass active to fall before the next pass. A table should not be
+sent for a chunk that has no data page before the pass end (README, Open
+items).
