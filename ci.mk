@@ -116,22 +116,33 @@ scan-sim-fault: $(SLICE)/rf_slice_final.v
 	done
 	@echo "scan-sim-fault: both faults caught"
 
-# Static IR drop of the routed top's grid at its cells, beside the sign-off
-# command's figure (scripts/ir_top.tcl says what it leaves out). The control
-# run gives the SRAMs 300 times their power and must fail on VDD, which the
-# real run passes.
+# Static IR drop of the routed top's grid at its cells and where it lands
+# on the slices' pins, beside the sign-off command's figure
+# (scripts/ir_top.tcl says how the slices' current is given). Cell power
+# comes from the timer unless IR_POWER names the instance table of a
+# sign-off power run on this layout. The slice's figure is that of its own
+# sign-off run (signoff-slice-4). Both control runs must fail on VDD: the
+# first gives the SRAMs 300 times their power, the second the slices 40
+# times theirs, which the slice joins alone must catch.
 IR_OUT := $(BUILD)/ir
-ir_session = env OUT=$(1) POWER_SCALE=$(2) KIT=$(KIT) DEF=$(TOP)/route.def SLICE_LEF=$(SLICE)/rf_slice.lef \
+IR_POWER ?=
+IR_SLICE_MW ?= 81.19
+ir_session = env OUT=$(1) POWER_SCALE=$(2) SLICE_POWER_SCALE=$(3) SLICE_POWER_MW=$(IR_SLICE_MW) POWER_FILE=$(IR_POWER) \
+  KIT=$(KIT) DEF=$(TOP)/route.def SLICE_LEF=$(SLICE)/rf_slice.lef \
   SLICE_LIB=$(SLICE)/rf_slice_typical.lib SDC=constraints/rf_top_func.sdc INPUT_ACTIVITY=0.2 \
   openroad -no_init -no_splash -exit scripts/ir_top.tcl
 
 check-ir: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
-	python3 scripts/check_ir.py --out $(IR_OUT)/top -- $(call ir_session,$(IR_OUT)/top,1)
+	python3 scripts/check_ir.py --out $(IR_OUT)/top -- $(call ir_session,$(IR_OUT)/top,1,1)
 
 check-ir-fault: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
 	@mkdir -p $(IR_OUT)
-	@python3 scripts/check_ir.py --out $(IR_OUT)/fault -- $(call ir_session,$(IR_OUT)/fault,300) \
+	@python3 scripts/check_ir.py --pending /dev/null --out $(IR_OUT)/fault -- $(call ir_session,$(IR_OUT)/fault,300,1) \
 	  > $(IR_OUT)/fault.out 2>&1; status=$$?; cat $(IR_OUT)/fault.out; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  ir-rf_top-VDD" $(IR_OUT)/fault.out; then \
 	    echo "check-ir-fault: 300 times the SRAMs' power was not caught on VDD"; exit 1; fi
+	@python3 scripts/check_ir.py --pending /dev/null --out $(IR_OUT)/slice_fault -- $(call ir_session,$(IR_OUT)/slice_fault,1,40) \
+	  > $(IR_OUT)/slice_fault.out 2>&1; status=$$?; cat $(IR_OUT)/slice_fault.out; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  ir-rf_top-VDD: .* at the slice join" $(IR_OUT)/slice_fault.out; then \
+	    echo "check-ir-fault: 40 times the slices' power was not caught at the slice joins on VDD"; exit 1; fi
 	@echo "check-ir-fault: caught"

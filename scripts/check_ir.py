@@ -2,14 +2,13 @@
 
   python3 scripts/check_ir.py --out build/ir -- openroad -no_init -no_splash -exit scripts/ir_top.tcl
 
-Runs the session given after --, which writes ir_VDD.csv, ir_VSS.csv and
-ir_macros.txt into --out, and judges each rail's worst drop over every node
-but the macros' and slices' own terminals against --limit (per cent of the
-supply). The command's analysis joins each of those instances to the grid
-at one node, which then carries the whole instance's current; their drop is
-printed and not judged. A session that fails, a missing or empty file and
-a line that does not parse fail the check. Prints one line a rail and
-IR PASS or IR FAIL last.
+Runs the session given after --, which writes ir_VDD.csv, ir_VSS.csv,
+ir_macros.txt and ir_taps.txt into --out, and judges each rail's worst drop
+against --limit (per cent of the supply) over the top's cell terminals and
+the taps that carry the slices' current where the top's grid lands on their
+pins. The macros' and slices' own terminals are printed and not judged. A
+session that fails, a missing or empty file and a line that does not parse
+fail the check. Prints one line a rail and IR PASS or IR FAIL last.
 """
 
 import argparse
@@ -33,7 +32,7 @@ def main():
         return 1
 
     os.makedirs(args.out, exist_ok=True)
-    for name in ("ir_VDD.csv", "ir_VSS.csv", "ir_macros.txt"):
+    for name in ("ir_VDD.csv", "ir_VSS.csv", "ir_macros.txt", "ir_taps.txt"):
         path = os.path.join(args.out, name)
         if os.path.exists(path):
             os.remove(path)
@@ -50,6 +49,12 @@ def main():
         print(f"IR FAIL: {macros_path} names no macro")
         return 1
 
+    taps_path = os.path.join(args.out, "ir_taps.txt")
+    taps = {line.strip().replace("\\", "") for line in open(taps_path) if line.strip()}
+    if not taps:
+        print(f"IR FAIL: {taps_path} names no slice tap")
+        return 1
+
     pending = set()
     if os.path.exists(args.pending):
         for line in open(args.pending):
@@ -64,8 +69,10 @@ def main():
             print(f"IR FAIL: {path} is missing or empty")
             return 1
         worst = (-1.0, "")
+        joins = (-1.0, "")
         terminal = (-1.0, "")
         nodes = 0
+        tapped = 0
         with open(path) as handle:
             reader = csv.reader(handle)
             header = next(reader, None)
@@ -86,20 +93,28 @@ def main():
                 place = f"{name} at ({row[3]}, {row[4]})"
                 if name in macros:
                     terminal = max(terminal, (drop, place))
+                elif name in taps:
+                    tapped += 1
+                    joins = max(joins, (drop, f"({row[3]}, {row[4]}) of {name.split('/')[1]}"))
                 else:
                     nodes += 1
                     worst = max(worst, (drop, place))
-        if nodes == 0:
-            print(f"IR FAIL: {path} has no cell terminal")
+        if nodes == 0 or tapped == 0:
+            print(f"IR FAIL: {path} has {nodes} cell terminals and {tapped} slice taps")
             return 1
-        percent = 100.0 * worst[0] / args.supply
+        where = f"the cell {worst[1]}"
+        if joins[0] > worst[0]:
+            where = f"the slice join {joins[1]}"
+        percent = 100.0 * max(worst[0], joins[0]) / args.supply
         key = f"ir-rf_top-{net}"
         verdict = "PASS" if percent <= args.limit else "OPEN" if key in pending else "FAIL"
         failed |= verdict == "FAIL"
         listed = " (listed in signoff/pending)" if verdict == "OPEN" else ""
-        print(f"{verdict}  {key}{listed}: {percent:.3f}% ({1000 * worst[0]:.2f} mV, at most {args.limit}%) at {worst[1]},"
-              f" over {nodes} cell terminals; not judged: {100.0 * terminal[0] / args.supply:.2f}% at the macro"
-              f" terminal {terminal[1]}")
+        print(f"{verdict}  {key}{listed}: {percent:.3f}% (at most {args.limit}%) at {where}")
+        print(f"      cells: {100.0 * worst[0] / args.supply:.3f}% ({1000 * worst[0]:.2f} mV) at {worst[1]}, over {nodes} terminals")
+        print(f"      slice joins: {100.0 * joins[0] / args.supply:.3f}% ({1000 * joins[0]:.2f} mV) at {joins[1]},"
+              f" over {tapped} taps")
+        print(f"      not judged: {100.0 * terminal[0] / args.supply:.3f}% at the macro terminal {terminal[1]}")
     print("IR FAIL" if failed else "IR PASS")
     return 1 if failed else 0
 
