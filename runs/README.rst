@@ -550,6 +550,90 @@ typical only.
      - 14,837.3
      - 93,884
      -
+   * - ir-2
+     - ``rf_top``
+     - the IR check with the slices' current at their joins, on the rebuild of top-15 at 1c39cca with signoff-top-5's power table: 2.07% VDD, 2.59% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - top-16
+     - ``rf_top``
+     - trial, floorplan to GDS with the spine M5 straps every 2.7 um, 4 threads; not kept
+     - -4.2
+     - -4.4
+     - +5.1
+     - 57
+     - 0
+     - 153,845
+     -
+     - 95,109
+     - ir_grid
+   * - ir-3
+     - ``rf_top``
+     - the IR check on top-16 with timer power: 0.94% VDD, 0.75% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-4
+     - ``rf_top``
+     - the IR check on top-16 with signoff-top-6's power table: 1.28% VDD, 1.17% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - signoff-top-6
+     - ``rf_top``
+     - ir alone on top-16: passes at 1.24% VDD, 1.30% VSS with the slices at 0 W
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - signoff-top-7
+     - ``rf_top``
+     - levels, power and ir on top-16: levels fails on the rebuilt slice GDS, so the slices are at 0 W again (1.24%, 1.30%, 117.3 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-5
+     - ``rf_top``
+     - the IR check as CI runs it (timer power, slices at their joins) on the build at 2f11e8c: 1.58% VDD, 2.18% VSS, 0.13% at the slice joins; both control runs caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
