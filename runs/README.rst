@@ -634,6 +634,18 @@ typical only.
      -
      -
      - ir_grid
+   * - make-signoff-1
+     - both
+     - make -j2 signoff on a clean clone of 2f11e8c: rf_slice SIGNOFF PASS (28 checks), rf_top SIGNOFF OPEN (27 passed; ir on its tool row, goals); every script passes but check-ir, on its listed VSS row
+     - +8.3
+     - 0
+     - +7.8
+     - 3
+     - 0
+     - 153,845
+     - 14,837.3
+     - 93,884
+     - signoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -657,7 +669,11 @@ top, -20.1 ps flat). The slice is unchanged since. The rows top-15,
 flat-4, signoff-top-3, signoff-top-4, signoff-top-5 and ir-1, and the README's figures,
 come from the layout built at commit c2992e6. The row handoff-1 comes from
 a build at commit 1c39cca that gave the same summaries as slice-6 and
-top-15.
+top-15. The rows drc-1 and drc-slice-1 come from that build. The rows
+make-signoff-1 and ci-3 come from clean clones of commit 2f11e8c, whose
+layouts gave the same route summaries as slice-6 and top-15, and ir-5
+from a build of the same layouts; the README's sign-off figures are those
+of make-signoff-1.
 
 RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that
 changed ``rtl/``. A later RTL change needs a reason from a report, a

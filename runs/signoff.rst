@@ -133,3 +133,45 @@ with the 81.19 mW of its own run, and ir stayed open on its tool row::
 
     fail drop/VDD: 3.7944 % (at most 2), 26.6 mV at u_slice0 (63.292, 190.08)
     fail drop/VSS: 8.2596 % (at most 2), 57.8 mV at u_slice1 (190.54, 190.077)
+
+Both levels from one make signoff (run make-signoff-1)
+------------------------------------------------------
+
+``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone of commit 2f11e8c,
+with an empty build folder, rebuilt both levels to GDS, ran the sign-off
+command with ``--record`` on the slice and then on the top, and ran the
+project's scripts. It took 102 minutes, while a CI run went on beside it
+for the first 33. Its closing lines::
+
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  scan-sim
+    PASS  xprop
+    PASS  check-flat
+    FAIL  check-ir: passed with 1 item(s) open in signoff/pending: ir-rf_top-VSS
+    PASS  check-floorplan
+    PASS  check-flow
+    PASS  check-withdrawn
+
+At the top, drc passed with no marker beyond the stock rules, on 323 of
+1,612 windows, and lvs passed with both SRAM types as black boxes, after
+the GDS change that the record of the M4 spacing markers gives. Levels
+passed on the slice's run of the same GDS. Setup slack was +8.3 ps and
+hold +7.8 ps (sign-off's own extraction), power 439.7 mW with each slice
+at its own run's 81.19 mW. The two open checks::
+
+    fail drop/VDD: 3.7944 % (at most 2), 26.6 mV at u_slice0 (63.292, 190.08)
+    fail drop/VSS: 8.2596 % (at most 2), 57.8 mV at u_slice1 (190.54, 190.077)
+    fail bench_rows_per_cycle: 15.835 (at least 16)
+    fail bench_uneven_rows_per_cycle: 8.765 (at least 16)
+
+Both stand in the pending list: the IR figure as a tool row with the
+evidence of the grid record, and the two rates after three attempts each.
+The new outline goals passed (26,425 um2 at the slice, 153,845 um2 at the
+top). The slice's figures: setup +11.8 ps, hold +4.5 ps, 81.19 mW, 62,789
+synthesized cells, every figure within the record. Both levels' figures
+were written to ``runs/signoff.csv`` by this run. The IR script's only
+item is the listed VSS miss, so the summary counts it as a failure.
+
+Not run: ``signoff run --release`` at either level, and a second whole
+run with another window draw (``--seed``).
