@@ -646,6 +646,18 @@ typical only.
      - 14,837.3
      - 93,884
      - signoff
+   * - ci-4
+     - both
+     - ``.ci/run`` on a clean clone of e164fd4 with an empty HOME, the IR check with the slices' current and both control runs: CI PASS in 29.1 minutes
+     - +2.2
+     - 0
+     - +5.7
+     - 3
+     - 0
+     - 153,845
+     - 14,837.3
+     - 93,884
+     -
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
