@@ -82,7 +82,8 @@
       "+test=reset_both",
       "+test=csr",
       "+test=uneven",
-      "+test=compares"
+      "+test=compares",
+      "+test=pass_end"
     ],
     "timescale": "1ns/1ps"
   },

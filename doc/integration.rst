@@ -235,8 +235,12 @@ To hide the rebuild, the table of chunk ``c + 1`` should be sent while
 chunk ``c`` is still being sent, at any point after its first data page.
 With the table sent after all of chunk ``c``'s data, the lanes idle at
 each chunk boundary for about the rebuild's length. The last page of a
-pass carries the pass end flag, and the host waits for ``status.pass
-active`` to fall before writing the next query's bounds.
+pass carries the pass end flag and is sent whole, and the host waits for
+``status.pass active`` to fall before writing the next query's bounds.
+The pass stays active until that page's last beat has been taken, even
+when its results have all left. The next pass's first page may be offered
+at once: it waits at its header beat until the next commit (Interface
+document, Passes).
 
 Throughput
 ----------
@@ -334,9 +338,5 @@ These stand in ``signoff/pending`` with their figures:
   so a scan whose blocks vary this much in length runs at about half rate.
 - No whole sign-off run of the top has passed.
 
-A pass can also end before the ingress has taken the beats that follow
-the pass end page's data, an order that the Interface document does not
-fix, so the host should offer the whole pass-end page without gaps and
-wait for pass active to fall before the next pass. A table should not be
-sent for a chunk that has no data page before the pass end (README, Open
-items).
+A table should not be sent for a chunk that has no data page before the
+pass end (README, Open items).

@@ -327,10 +327,32 @@ Passes
 
 A pass starts at an accepted commit: the core copies the ``predicate``
 registers into its own registers, which hold them for the pass, and sets
-pass active. The core takes pages only while a pass is active. It stops
-taking pages after the header of a page with pass end and clears pass
-active once that page's last result beat has left. ``status.pass active``
-is 1 from the commit's acknowledge until then.
+pass active. The core takes pages only while a pass is active. The page
+with pass end is taken whole, all 128 beats, and no page after it is
+taken in the same pass. Pass active is cleared once that page's last
+result beat has left and its last beat has been taken, whichever comes
+later. ``status.pass active`` is 1 from the commit's acknowledge until
+then.
+
+The beats after the pass-end page's data carry nothing, but the host may
+send them with gaps, so its results can leave first. The pass then stays
+active until the host has sent the page's last beat. Every order in
+which these beats, the end of the pass and the host's next accesses can
+meet gives one outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the host
+     - the filter
+   * - sends the rest of the pass-end page before its results have left
+     - takes the beats, and ends the pass when the last result beat leaves
+   * - holds back the rest of the pass-end page after its results have left
+     - keeps the pass active, refuses bound, ``predicate`` and ``commit`` writes, and ends the pass when the page's last beat is taken
+   * - offers the next page (a table or data page) before the pass has ended, before its bound writes or before its commit
+     - holds ``in_ready`` low at that page's header beat and takes nothing of it until the commit of the next pass has set pass active, then takes it as that pass's first page
+   * - asserts ``rst_n`` at any point
+     - drops the pass, the pages held and the beat offered, as Resets says
 
 The page order within a pass is: each column chunk's table, then its
 data pages. The table of chunk ``c + 1`` may also be sent at any point

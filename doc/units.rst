@@ -51,10 +51,14 @@ Signals between the top's units, all on ``clk`` unless said:
      - ``rf_csr``
      - ``rf_dispatch``
      - the core's copy of the ``predicate`` registers, held for the pass
-   * - ``pass_done``
+   * - ``results_done``
      - ``rf_egress``
-     - ``rf_csr``
+     - ``rf_ingress``
      - one-cycle pulse: the pass end beat has left
+   * - ``pass_done``
+     - ``rf_ingress``
+     - ``rf_csr``
+     - one-cycle pulse: the pass has ended, its last result beat has left and the pass-end page's last beat has been taken
    * - ``err_header``
      - ``rf_page_parser``
      - ``rf_csr``

@@ -39,6 +39,7 @@ OP_REBUILD_SYNC = 14
 OP_CONFIG_BEGIN = 15
 OP_CONFIG_END = 16
 OP_RELEASE = 17
+OP_OFFER_NEXT = 18
 
 # Ingress flags
 FLAG_PAGE_START = 1
@@ -225,6 +226,7 @@ class Case:
             words = [word or 0 for word in self.words]
         beats = [beat for page in pages for beat in page]
         result = m.run_pass(predicates, words, beats)
+        assert result.taken == len(beats), 'beats after the pass-end page'
         in_start = len(self.ingress)
         out_start = len(self.egress)
         for number, page in enumerate(pages):
@@ -1095,23 +1097,78 @@ def case_compares():
     # Rows longer than a word, with the ingress idle before each data beat. A
     # lane then often holds only two words while the bit pointer is already in
     # the second one, and must wait for the third before it reads the row.
-    # The pass end page has no gaps, because the pass may end before the beats
-    # after its data end have been taken.
     lane_rows = [long_rows(rng, coded, 2 * m.BLOCK_ROWS) for _ in range(16)]
     chunk = 0x92
     pages = list(table_beats(table, chunk)) + lane_pages(rng, chunk, lane_rows, True)
-    last = len(pages) - 1
-    gaps = lambda page, beat: rng.randint(0, 4) if page < last else 0
+    gaps = lambda page, beat: rng.randint(0, 4)
     _, result = case.add_pass(predicates, bounds, pages, gaps=gaps)
     case.do(OP_WAIT_IDLE)
     rebuild_counts(case, 3, result.rebuilds[0])
     return case
 
 
+def case_pass_end():
+    """The end of a pass against the beats of its pass-end page, the next
+    pass's pages and the host's bound writes, in each order they can meet."""
+    rng = random.Random(1111)
+    case = Case('pass_end')
+    table = make_table(rng, 200, 0xB0)
+    bounds = mixed_bounds(rng, table)
+    predicates = predicates_all(rng, bounds)
+    coded = encoded_bounds(table, bounds)
+    lengths = workload_lengths(rng)
+    case.do(OP_OUT_READY, 0)
+
+    def short_pages(chunk, count):
+        pages = list(table_beats(table, chunk))
+        for n in range(count):
+            last = n == count - 1
+            rows = random_rows(rng, 200 if last else 1000, lengths, coded, 0.05)
+            pages.append(m.data_page(chunk, rows, last))
+        return pages
+
+    def trailing_gaps(pages, long_gap):
+        """Short gaps in the pass-end page's data and long ones after it."""
+        last = len(pages) - 1
+        data_end = pages[last][0] >> 48 & 0xFFFF
+        first_idle = (data_end + 255) // 256
+
+        def gaps(page, beat):
+            if page < last:
+                return 0
+            return long_gap if beat >= first_idle else rng.randint(0, 6)
+        return gaps
+
+    # The pass-end page's results leave while the host holds back the beats
+    # after its data: the pass stays active and a bound write is refused.
+    pages = short_pages(0x20, 2)
+    _, result = case.add_pass(predicates, bounds, pages, gaps=trailing_gaps(pages, 40))
+    case.do(OP_WAIT_OUT, 0, len(result.beats))
+    case.read(ADDR_STATUS, 1, 1)
+    case.write(0, 0x5A5A_5A5A_5A5A_5A5A, refused=True)
+    case.do(OP_WAIT_IDLE)
+
+    # The next pass's table page is offered straight after the pass-end page.
+    # It waits through the end of the pass and the bound writes, and is taken
+    # once the next commit has started that pass.
+    pages = short_pages(0x21, 2)
+    case.add_pass(predicates, bounds, pages, gaps=trailing_gaps(pages, 8))
+    case.do(OP_OFFER_NEXT, len(case.segments))
+    case.do(OP_WAIT_IDLE)
+    bounds = mixed_bounds(rng, table)
+    predicates = predicates_all(rng, bounds, groups=[(p + 1) % 4 for p in range(PREDICATES)])
+    coded = encoded_bounds(table, bounds)
+    pages = short_pages(0x22, 1)
+    case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_IDLE)
+    case.read(ADDR_ERRORS, 0)
+    return case
+
+
 def main():
     cases = [case_workload(), case_port16(), case_tables(), case_ties(), case_chunks(),
              case_malformed(), case_reset('reset_core', 701), case_reset('reset_reg', 702),
-             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares()]
+             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares(), case_pass_end()]
     total = 0
     for case in cases:
         case.save()

@@ -263,6 +263,7 @@ class PassResult:
         self.pages = []
         self.rows = []
         self.page_results = []
+        self.taken = 0
 
 
 def rebuild_chunk(number, table, count, predicates, words):
@@ -379,7 +380,12 @@ def pack_beats(results, pass_end):
 
 
 def run_pass(predicates, words, beats):
-    """Model one pass over its ingress beats (whole pages)."""
+    """Model one pass over its ingress beats (whole pages).
+
+    The pass takes every beat of its pass-end page, those after the page's
+    data too, and none after it: taken counts them. A later beat waits for
+    the next commit and belongs to the next pass.
+    """
     result = PassResult()
     tables = {}
     complete = {}
@@ -441,6 +447,7 @@ def run_pass(predicates, words, beats):
         result.rows.append(page_rows)
         result.page_results.append(page_results)
         result.beats.extend(pack_beats(page_results, pass_end))
+        result.taken = first + PAGE_BEATS
         if pass_end:
             break
     return result

@@ -18,6 +18,8 @@ module rf_ingress
 
   // Pass control
   input  logic         pass_start,
+  input  logic         results_done,
+  output logic         pass_done,
 
   // Beat stream to the parser
   output logic         beat_valid,
@@ -189,6 +191,25 @@ module rf_ingress
       taking <= 1'b1;
     end else if (header_now && header_kind == KIND_DATA && beat_data[2]) begin
       taking <= 1'b0;
+    end
+  end
+
+  // Pass end
+  // The pass ends once the pass-end page's last result beat has left and its
+  // last beat has been taken, whichever comes later. The host may leave gaps
+  // after the page's data, so its results can leave first, and pass active
+  // then stays set so that no bound write or commit meets those beats.
+  logic page_open;
+  logic results_left;
+
+  assign page_open = ~taking & (beat_count != 7'd0);
+  assign pass_done = (results_done | results_left) & ~page_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_late_n) begin
+      results_left <= 1'b0;
+    end else begin
+      results_left <= (results_done | results_left) & page_open;
     end
   end
 

@@ -92,6 +92,7 @@ module rf_top
   logic [5*PREDICATES-1:0] cfg_high_length;
   logic                    pass_start;
   logic                    pass_done;
+  logic                    results_done;
   logic                    err_header;
 
   // Ingress to parser and dispatch
@@ -284,6 +285,8 @@ module rf_top
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .pass_start    (pass_start),
+    .results_done  (results_done),
+    .pass_done     (pass_done),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .beat_data     (beat_data),
@@ -433,7 +436,7 @@ module rf_top
     .out_data      (out_data),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
-    .pass_done     (pass_done)
+    .pass_done     (results_done)
   );
 
   // Slices

@@ -38,6 +38,7 @@ module rf_top_tb;
   localparam int OP_CONFIG_BEGIN = 15;
   localparam int OP_CONFIG_END = 16;
   localparam int OP_RELEASE = 17;
+  localparam int OP_OFFER_NEXT = 18;
 
   // Figure records
   localparam int FIG_REBUILD = 1;
@@ -253,6 +254,9 @@ module rf_top_tb;
   bit  in_gap_loaded;
   bit  ready_check;
   int  in_retarget;
+  int  in_pass_last;
+  int  in_next;
+  bit  in_early;
   int  in_taken;
   bit  transfer;
 
@@ -268,6 +272,9 @@ module rf_top_tb;
     if (transfer && core_was_reset && !in_frozen) begin
       if (!in_active || in_index > in_last) begin
         fail("ingress beat taken with no beat of a pass offered");
+      end
+      if (in_early) begin
+        fail($sformatf("ingress beat %0d of the next pass taken before its commit", in_index));
       end
       if (ingress_mem[in_index][268]) begin
         in_hold = 1'b1;
@@ -287,6 +294,7 @@ module rf_top_tb;
       // Offer the next pass's first beat in the first cycle after the reset
       in_index = segment_in_first[in_retarget];
       in_last = in_index + segment_in_count[in_retarget] - 1;
+      in_pass_last = in_last;
       in_active = 1'b1;
       in_frozen = 1'b0;
       in_retarget = -1;
@@ -306,6 +314,15 @@ module rf_top_tb;
       end else begin
         present(in_index);
       end
+    end else if (in_active && in_index > in_last && in_next >= 0) begin
+      // The next pass's first beat, offered straight after this pass's last
+      in_index = segment_in_first[in_next];
+      in_last = in_index + segment_in_count[in_next] - 1;
+      in_next = -1;
+      in_early = 1'b1;
+      in_gap_loaded = 1'b1;
+      in_gap = 0;
+      present(in_index);
     end else begin
       in_valid <= 1'b0;
     end
@@ -533,6 +550,8 @@ module rf_top_tb;
   task automatic open_ingress(input int segment);
     in_index = segment_in_first[segment];
     in_last = in_index + segment_in_count[segment] - 1;
+    in_pass_last = in_last;
+    in_early = 1'b0;
     in_gap_loaded = 1'b0;
     in_frozen = 1'b0;
     in_active = 1'b1;
@@ -573,8 +592,8 @@ module rf_top_tb;
     if (out_got != out_count) begin
       fail($sformatf("pass ended after %0d of %0d egress beats", out_got, out_count));
     end
-    if (in_index <= in_last) begin
-      fail($sformatf("pass ended with %0d ingress beats not taken", in_last + 1 - in_index));
+    if (in_index <= in_pass_last) begin
+      fail($sformatf("pass ended with %0d ingress beats not taken", in_pass_last + 1 - in_index));
     end
   endtask
 
@@ -1034,6 +1053,9 @@ module rf_top_tb;
         OP_RELEASE: begin
           in_hold = 1'b0;
         end
+        OP_OFFER_NEXT: begin
+          in_next = arg;
+        end
         default: begin
           fail($sformatf("unknown script operation %0d", code));
         end
@@ -1078,6 +1100,9 @@ module rf_top_tb;
     in_retarget = -1;
     in_index = 0;
     in_last = -1;
+    in_pass_last = -1;
+    in_next = -1;
+    in_early = 1'b0;
     out_open = 1'b0;
     out_mode = 0;
     out_stretch = 1;
