@@ -82,8 +82,7 @@
       "+test=reset_both",
       "+test=csr",
       "+test=uneven",
-      "+test=compares",
-      "+test=pass_end"
+      "+test=compares"
     ],
     "timescale": "1ns/1ps"
   },

@@ -945,6 +945,9 @@ def case_csr():
     case.do(OP_WAIT_IDLE)
     case.read(ADDR_STATUS, 0, 0x3)
     rebuild_counts(case, 2, result.rebuilds[0])
+
+    pass_end_passes(case, rng)
+    rebuild_counts(case, 5)
     return case
 
 
@@ -1107,11 +1110,9 @@ def case_compares():
     return case
 
 
-def case_pass_end():
+def pass_end_passes(case, rng):
     """The end of a pass against the beats of its pass-end page, the next
     pass's pages and the host's bound writes, in each order they can meet."""
-    rng = random.Random(1111)
-    case = Case('pass_end')
     table = make_table(rng, 200, 0xB0)
     bounds = mixed_bounds(rng, table)
     predicates = predicates_all(rng, bounds)
@@ -1162,13 +1163,12 @@ def case_pass_end():
     case.add_pass(predicates, bounds, pages)
     case.do(OP_WAIT_IDLE)
     case.read(ADDR_ERRORS, 0)
-    return case
 
 
 def main():
     cases = [case_workload(), case_port16(), case_tables(), case_ties(), case_chunks(),
              case_malformed(), case_reset('reset_core', 701), case_reset('reset_reg', 702),
-             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares(), case_pass_end()]
+             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares()]
     total = 0
     for case in cases:
         case.save()

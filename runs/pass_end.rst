@@ -23,8 +23,9 @@ Runs
 ----
 
 ``compares`` now has gaps of 0 to 4 cycles on every data beat of its
-third pass, the pass-end page included. The new run ``pass_end`` has
-three passes:
+third pass, the pass-end page included. The ``csr`` run ends with three
+more passes, since the sign-off command takes at most twelve testbench
+runs and the register port's run is where bound writes are tested:
 
 - The first holds back the 120 beats after its pass-end page's data for
   40 cycles each. Once every result beat has left, ``status`` must read
@@ -40,7 +41,7 @@ three passes:
 
    * - run
      - RTL
-     - ``pass_end``
+     - ``csr``
      - ``compares``
      - other runs
    * - bench-4
@@ -50,12 +51,12 @@ three passes:
      - 11 of 11 pass, figures unchanged (15.835, 8.765, 13.406)
    * - bench-4-old
      - before this change
-     - fail: ``read of 141 gave 0000000000000100, expected 0000000000000001 under mask 0000000000000001``
+     - fail: ``read of 141 gave 0000000000000300, expected 0000000000000001 under mask 0000000000000001``
      - fail: ``pass ended with 13 ingress beats not taken``
      - pass
    * - bench-4-control
      - this change, with ``in_ready`` at a page boundary no longer waiting for a pass
-     - fail: ``ingress beat 768 of the next pass taken before its commit``
+     - fail: ``ingress beat 1920 of the next pass taken before its commit``
      - pass
      - ``reset_core`` and ``reset_both`` fail
 
