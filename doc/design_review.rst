@@ -142,8 +142,8 @@ below has a test.
    * - T7
      - A table for a chunk with no data pages before the pass end leaves a rebuild reading the bound memory after pass active falls, and the next pass's first rebuild waits for a marker that never comes.
      - minor
-     - Forbid that page order in the Interface document, or have a commit drop pending tables. Open.
-     - none: open
+     - The Interface document, Passes, now forbids that page order. The filter does not detect it.
+     - none: a rule for the host, not tested
 
 Results
 -------

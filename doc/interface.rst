@@ -359,7 +359,10 @@ data pages. The table of chunk ``c + 1`` may also be sent at any point
 after the first data page of chunk ``c``, so that its rebuild runs while
 chunk ``c`` is filtered. Chunk numbers of consecutive chunks differ. A
 data page whose chunk number differs from the last data page's starts a
-new chunk.
+new chunk. Every table sent in a pass must be followed by at least one
+data page of its chunk before the pass-end page's header: a table sent
+for a chunk that gets no data page leaves its rebuild waiting, and the
+next pass's first rebuild never starts.
 
 Resets
 ------
