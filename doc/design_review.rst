@@ -137,8 +137,8 @@ below has a test.
    * - T6
      - After ``rst_n`` alone the register side can take about 6.5 ``reg_clk`` cycles to see pass active fall (two snapshots in turn), against the 4 that the Interface document states.
      - minor
-     - State the true bound or give pass active its own synchronizer. Open.
-     - none: open
+     - None needed in the built design, by a reading of ``rf_csr`` and ``rf_reset_sync``: pass active and the core's early reset reach the register side on two-flop synchronizers of their own, not through the status snapshot that the case follows, and ``status.pass active`` is masked while the core is in reset. After ``rst_n`` falls, the early reset falls at the third ``clk`` edge and the register side sees it at the second ``reg_clk`` edge after that, at most about 2.5 ``reg_clk`` cycles in all.
+     - none: the bound is not measured by a run
    * - T7
      - A table for a chunk with no data pages before the pass end leaves a rebuild reading the bound memory after pass active falls, and the next pass's first rebuild waits for a marker that never comes.
      - minor
