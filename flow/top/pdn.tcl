@@ -34,11 +34,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Straps at row ends beside the spine macros
 # The rows stop at each spine macro's halo, and pdngen drops a core M5 strap
-# that comes within one spacing of the halo. Where the nearest kept strap of
-# a rail is then more than half the pitch from the row end, the rail there
-# is fed from one side only and drops more than in the middle of a full span
-# (east of the last ingress pair the VSS rail ran 5.4 um). Such a rail gets a
-# strap of its own just inside the row end.
+# that comes within one spacing of the halo. The rail at such a row end is
+# fed from one side only, and over a length L it drops 4 L^2 / pitch^2 times
+# as much as the middle of a full span. Where the nearest kept strap of a
+# rail is more than pitch / sqrt(2) (3.8 um) away, which at least doubles the
+# drop, the rail gets a strap of its own just inside the row end. East of the
+# last ingress pair the VSS rail ran 5.4 um.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($units)}]
@@ -104,7 +105,7 @@ foreach row_end [lsort -unique -real -index 0 $row_ends] {
         set nearest [expr {min($nearest, $x - $low)}]
       }
     }
-    if {$nearest <= $m5_pitch / 2} continue
+    if {$nearest <= $m5_pitch / sqrt(2)} continue
 
     # First place inward of the row end that clears every strap so far
     set low [expr {$side > 0 ? $x + $clearance : $x - $clearance - $m5_width}]
