@@ -217,3 +217,177 @@ Top-16 was not kept. The worst path runs from ``out_ready`` to
 tree already clocks late for that fan-out. The thread count also differs
 from top-15's, so not all of the change is the grid's. Flat timing, the
 whole sign-off run and the drc deck were not run on top-16.
+
+Straps at the row ends
+----------------------
+
+What the routed top-15 shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the core grid's M5 straps and the rows beside every spine macro
+from the routed database. In each pair of the 5.4 um pattern the VSS strap
+comes first and the VDD strap follows 0.192 um to the east. East of
+``u_ingress.g_bank[1].g_macro[3]`` the halo ends at x 465.712 um and the
+rows start at 465.75. The pair there put its VSS strap at 465.72, 0.008 um
+from the halo, so pdngen dropped it, and the VDD strap at 465.912 stayed.
+West of the other macro of that pair the VDD strap came 0.04 um from the
+halo and was dropped, while VSS stayed. The rows east of the last ingress
+pair hold the busiest cells of the spine's east end (the VDD worst of ir-5
+is there too), so that is where VSS reads worst. West of the pair the cells
+draw less and the long VDD rail stays under VDD's worst.
+
+Seven of the twelve row ends beside spine macros had a rail more than half
+the pitch from its nearest strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row end (x, um)
+     - beside
+     - VSS strap (um)
+     - VDD strap (um)
+   * - 10.044, rows west
+     - ``u_bound_server``
+     - 3.32
+     - 3.13
+   * - 83.430, rows east
+     - ingress pair 0
+     - 4.41
+     - 4.60
+   * - 173.340, rows west
+     - ingress pair 1
+     - 4.62
+     - 4.43
+   * - 266.112, rows east
+     - ``u_merge``
+     - 5.33
+     - 5.52
+   * - 338.310, rows east
+     - ingress pair 2
+     - 3.33
+     - 3.52
+   * - 428.220, rows west
+     - ingress pair 3
+     - 0.30
+     - 5.51
+   * - 465.750, rows east
+     - ingress pair 3
+     - 5.49
+     - 0.28
+
+The other five ends had both rails within 0.3 to 2.5 um. A rail fed from one
+side over a length L drops 4 L\ :sup:`2` / pitch\ :sup:`2` times as much as
+the middle of a full span, so 5.4 um of rail drops four times as much.
+Moving the whole pattern does not cure it: the best offset still leaves a
+rail 4.9 um from its strap at one of the twelve ends.
+
+The change
+~~~~~~~~~~
+
+``flow/top/pdn.tcl`` now finds the rows that end at each spine macro's
+halo, works out which regular straps pdngen keeps there, and adds a
+single strap of the core grid (``add_pdn_stripe -nets`` with
+``-number_of_straps 1``) for each rail whose nearest kept strap is too far.
+The added strap sits just inside the row end and runs the spine's height,
+so it gets the same M2 to M5 and M5 to M6 vias as the regular straps
+(144 and 8 on each, read back from the database). pdngen dropped an added
+strap that was 0.096 or 0.144 um from a strap of another definition and
+kept it at 0.2 um, so the added straps keep 0.2 um from every other.
+
+We built two thresholds from the floorplan to the routed layout, each with
+8 router threads as top-15:
+
+* top-17 adds a strap where the nearest was more than half the pitch
+  (2.7 um) away, 12 straps at the seven ends of the table. Every row end
+  then has both rails within 2.5 um.
+* top-18 adds one only where one-sided feed at least doubles the drop,
+  more than pitch / sqrt(2) (3.8 um), 8 straps at five ends. The ends at
+  10.044 and 338.310 keep their 3.1 to 3.5 um.
+
+On the placed layouts (run ir-6) the check's timer power has no clock tree
+yet and reads 6 to 9% on both layouts, so only the places count there:
+top-15's worst VDD and VSS were the row ends at 428.2 and 465.75 um, and
+top-17's were elsewhere.
+
+Results
+~~~~~~~
+
+Runs ir-7 and ir-8 are ``make check-ir`` on the routed top-17 and top-18.
+The same check rerun on top-15 in this build folder gave ir-5's figures
+exactly. Both control runs of ``make check-ir-fault`` still fail as they
+should on top-18 (run ir-10): 300 times the SRAMs' power fails VDD at
+6.87%, and 40 times the slices' power fails at the slice joins at 5.27%
+VDD and 5.28% VSS. On top-17 (run ir-9) they failed at 6.85% VDD and
+at 5.27% and 5.28% at the joins.
+
+The sign-off command's ir check alone on top-18 (run signoff-top-8, with
+``-j 2``) passes at 1.24% VDD and 1.30% VSS. As in signoff-top-6, ``--only
+ir`` gives the slices no power, so this says nothing about the tool row
+``rf_top:ir``::
+
+    PASS  ir           2 of 2 items passed, 974 s
+        note: nothing fails under the pending row rf_top:ir in signoff 1.6d: remove the row if its fault is mended
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-15 (ir-5)
+     - top-17 (ir-7)
+     - top-18 (ir-8)
+   * - VDD
+     - 1.578%, ``rebuffer8424`` (469.69, 40.77)
+     - 1.358%, ``load_slew42015`` (231.61, 78.03)
+     - 1.428%, ``rebuffer4829`` (231.44, 78.03)
+   * - VSS
+     - 2.181%, ``rebuffer568`` (466.51, 41.04)
+     - 1.314%, ``rebuffer8425`` (466.61, 40.50)
+     - 1.344%, ``rebuffer6530`` (339.01, 17.82)
+   * - slice joins
+     - 0.132%
+     - 0.132%
+     - 0.132%
+   * - routed setup WNS, TNS
+     - +2.2 ps, 0
+     - +0.7 ps, 0
+     - +0.9 ps, 0
+   * - routed hold, slow and fast
+     - +21.7, +5.7 ps
+     - +16.6, +3.8 ps
+     - +25.4, +7.7 ps
+   * - global-route overflow, after repair
+     - 4, 3
+     - 16, 674
+     - 68, 50
+   * - router markers
+     - 0
+     - 0
+     - 1 (V6 cut spacing)
+   * - cells
+     - 93,884
+     - 100,690
+     - 98,588
+
+Both layouts take the VSS miss away in the project's check, and VDD drops
+too. With top-18 the worst VSS moves to the row end at 338.31 um that it
+leaves without a strap.
+
+Both cost setup. Top-17 ends 1.5 ps and top-18 1.3 ps below top-15, while
+the change may cost about 1 ps. The cost does not sit at the new straps. In
+both runs the worst path before detailed routing is again ``out_ready`` to
+the egress port registers, and the extra cells are hold buffers. The clock
+tree stage's hold repair found 8,682 (top-17) and 8,808 (top-18) failing
+endpoints where top-15 had 7,889, and at top-17 it stopped at its buffer
+limit (15,136 buffers, against top-15's 12,081). The router's hold repair
+then added 9,068 and 7,788 buffers where top-15 added 6,569. Top-17's
+overflow after repair lies in the band from y 60 to 80 um under the
+slices, away from every added strap, and top-18's marker is a signal
+net's V6 at (243.26, 82.72) um, above the spine's M5. Both come with the
+extra hold buffers, so we take them as the placement's changed hold
+repair rather than the straps' own tracks, but a run of top-15's grid with
+the same perturbation was not made to prove it.
+
+Top-18's figures narrowly miss the 1 ps allowance and carry one router
+marker, so the change is not yet clean enough to replace top-15's grid on
+its own measure. Flat timing, the whole sign-off run and the drc deck were
+not run on top-17 or top-18.
