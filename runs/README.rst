@@ -658,6 +658,102 @@ typical only.
      - 14,837.3
      - 93,884
      -
+   * - ir-6
+     - ``rf_top``
+     - the IR check on the placed top-15 and top-17 (no clock tree, 6 to 9% on both): top-15's worst spots at the row ends beside ingress pair 3, top-17's elsewhere
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - top-17
+     - ``rf_top``
+     - trial, floorplan to route with an M5 strap at every row end beside a spine macro whose rail had no strap within 2.7 um (12 straps), 8 threads; not kept
+     - +0.7
+     - 0
+     - +3.8
+     - 674
+     - 0
+     - 153,845
+     - 15,504.1
+     - 100,690
+     - ir_grid
+   * - ir-7
+     - ``rf_top``
+     - the IR check as CI runs it on top-17: 1.36% VDD, 1.31% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-9
+     - ``rf_top``
+     - the IR control runs on top-17: both caught (6.85% VDD, 5.27% VDD at the slice joins)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - top-18
+     - ``rf_top``
+     - floorplan to route with the row-end straps only where a rail's nearest strap is beyond 3.8 um (8 straps), 8 threads
+     - +0.9
+     - 0
+     - +7.7
+     - 50
+     - 1
+     - 153,845
+     - 15,456.0
+     - 98,588
+     - ir_grid
+   * - ir-8
+     - ``rf_top``
+     - the IR check as CI runs it on top-18: 1.43% VDD, 1.34% VSS, 0.13% at the slice joins
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-10
+     - ``rf_top``
+     - the IR control runs on top-18: both caught (6.87% VDD with 300 times the SRAMs' power, 5.27% VDD at the slice joins with 40 times the slices')
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - signoff-top-8
+     - ``rf_top``
+     - ir alone on top-18: passes at 1.24% VDD, 1.30% VSS with the slices at 0 W
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
