@@ -754,6 +754,78 @@ typical only.
      -
      -
      - ir_grid
+   * - bench-4
+     - ``rf_top``
+     - testbench after the end-of-pass change: 12 of 12 pass, the ``csr`` run's three new passes and ``compares`` with gaps on its pass-end page included; figures unchanged (15.835, 8.765, 13.406); the same case files fail on the RTL before the change
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - pass_end
+   * - top-19
+     - ``rf_top``
+     - synthesis to route after the end-of-pass change, with the grid of top-15, 8 router threads
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - pass_end
+   * - flat-5
+     - ``rf_top``
+     - flat timing of top-19 with the slice: +4.4 ps setup, +2.8 ps hold (FF), both modes pass
+     - +4.4
+     - 0
+     - +2.8
+     -
+     -
+     -
+     -
+     -
+     - pass_end
+   * - signoff-top-9
+     - ``rf_top``
+     - corners, slack, clocks and electrical on top-19: pass at every corner in both modes, +10.9 ps setup, +2.6 ps hold (``in_data[0]`` to its port register); levels failed, since no slice run had judged that build's slice GDS
+     - +10.9
+     -
+     - +2.6
+     -
+     -
+     -
+     -
+     -
+     - pass_end
+   * - signoff-slice-5
+     - ``rf_slice``
+     - whole run of the slice in sign-off version 1.6d on the layout of slice-6: SIGNOFF PASS, 29 checks
+     - +11.8
+     -
+     - +4.5
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - signoff-top-10
+     - ``rf_top``
+     - levels, power and ir on top-15 after signoff-slice-5, in sign-off version 1.6d: levels and power pass (439.7 mW), ir again 3.79% VDD and 8.26% VSS at the slices' pin nodes, open on its tool row
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

@@ -391,3 +391,23 @@ Top-18's figures narrowly miss the 1 ps allowance and carry one router
 marker, so the change is not yet clean enough to replace top-15's grid on
 its own measure. Flat timing, the whole sign-off run and the drc deck were
 not run on top-17 or top-18.
+
+Sign-off version 1.6d
+---------------------
+
+Version 1.6d of the sign-off command asked for every tool row to be tried
+again. A whole run of the slice in that version (signoff-slice-5) gave
+SIGNOFF PASS on the layout of slice-6, so that the top's levels check
+could give each slice the power of its own run. Levels, power and ir on
+top-15 then gave the same figures as before (signoff-top-10)::
+
+    PASS  power        4 of 4 items passed, 516 s
+            note: each rf_slice counts with the 81.19 mW of its own run
+    OPEN  ir           0 of 2 items passed, 879 s
+            fail drop/VDD: 3.7944 % (at most 2), 26.6 mV at u_slice0 (63.292, 190.08)
+            fail drop/VSS: 8.2596 % (at most 2), 57.8 mV at u_slice1 (190.54, 190.077)
+
+The solver still joins each slice at the middle of its M5 pins, so the
+``rf_top:ir`` row stays, with this run added to its reason. A run of ir
+alone passes at 1.24% and 1.30% only because the slices then draw no
+power.
