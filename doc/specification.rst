@@ -207,10 +207,5 @@ and the two reorder-buffer register files alone 18 mW in 17 by 34 um. The top's
 grid is therefore dense above them. Each rail's M6 to M9 straps lie on
 common lines every 10.8 um, so that the vias between them stack, with
 0.544 um straps on M6 and M7, and each SRAM has M5 straps of its own
-every 1.08 um across its M4 supply pins. The spine's cells take their
-supply from M5 straps every 5.4 um. Where the rows end at a macro's halo
-and a rail's nearest strap is more than 3.8 um from the row end, that rail
-gets a strap of its own just inside the row end, because one-sided feed
-over that length at least doubles the rail's drop. The grid takes about
-13% of the M5 to M7 tracks in the spine and of the M6 and M7 tracks over
-the slices.
+every 1.08 um across its M4 supply pins. The grid takes about 13% of the
+M5 to M7 tracks in the spine and of the M6 and M7 tracks over the slices.

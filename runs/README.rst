@@ -826,6 +826,18 @@ typical only.
      -
      -
      - ir_grid
+   * - top-20
+     - ``rf_top``
+     - floorplan to route with the row-end straps of top-18 on the end-of-pass netlist, 8 threads: 3 shorts left, extraction refused, timing on global-route estimates; not kept
+     - -35.0
+     - -148.5
+     - +7.0
+     - 260
+     - 3
+     - 153,708
+     - 15,528.5
+     - 97,970
+     - ir_grid
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

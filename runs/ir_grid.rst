@@ -411,3 +411,24 @@ The solver still joins each slice at the middle of its M5 pins, so the
 ``rf_top:ir`` row stays, with this run added to its reason. A run of ir
 alone passes at 1.24% and 1.30% only because the slices then draw no
 power.
+
+Row-end straps with the end-of-pass RTL
+---------------------------------------
+
+The row-end straps of top-18 were built once more on the netlist of the
+end-of-pass change (run top-20, 8 router threads). Detailed routing left
+three shorts in the spine at about (136.6, 76.5) um, on M4 and M6, so
+the extraction was refused and the route report fell back to global-route
+parasitics (-35.0 ps setup on estimates)::
+
+    Violations left: 2 Short on M6, 1 Short on M4.
+    route: extraction refused (RCX-0577), timing on global-route parasitics
+
+The same netlist with top-15's grid (top-19) routed clean at +4.4 ps.
+Three grid changes have now been tried against the VSS miss: M5 straps
+every 2.7 um (top-16), row-end straps at 2.7 um (top-17) and at 3.8 um
+(top-18, and top-20 on the new netlist). Each took the miss away in the
+project's check, and each cost the spine's routing: setup below the
+allowance, overflow after repair, or router markers. The grid of top-15
+is therefore kept, and ``ir-rf_top-VSS`` stays listed with the best
+figure of a clean layout and what limits it.
