@@ -9,8 +9,6 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-# SIGNOFF_FLAGS=--release applies the release bars at both levels
-SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_SCRIPTS := scan-sim xprop check-flat check-ir check-floorplan check-flow check-withdrawn
 
@@ -31,10 +29,10 @@ signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
 
 # The command at each level, on the layouts that the flow has just built
 signoff-rf_slice: slice
-	@$(call signoff_step,rf_slice,$(SIGNOFF) run signoff/rf_slice.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
+	@$(call signoff_step,rf_slice,$(SIGNOFF) run signoff/rf_slice.toml --record -j $(SIGNOFF_JOBS))
 
 signoff-rf_top: top signoff-rf_slice
-	@$(call signoff_step,rf_top,$(SIGNOFF) run signoff/rf_top.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
+	@$(call signoff_step,rf_top,$(SIGNOFF) run signoff/rf_top.toml --record -j $(SIGNOFF_JOBS))
 
 # The project's own scripts, one after another. Each is its CI target, made
 # again once the flow is done, so it finds its inputs up to date. Running two
