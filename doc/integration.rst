@@ -4,10 +4,11 @@ Integration notes
 ``rf_top`` is one range filter, placed as a hard macro behind one
 column-scan engine. The chip carries eight copies, each with its own
 clocks, resets, register port and scan chains, and the copies share
-nothing. A copy is 511.488 by 300.780 um, holds four hardened
+nothing. A copy is 511.488 by 300.510 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
-(see the README), so these files come from the best routed layouts.
+(see the README), so these files come from the routed layouts of the
+release build, which are those of runs slice-6 and top-19.
 
 Hand-off files
 --------------
@@ -16,7 +17,8 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-1 (``runs/handoff.rst``).
+come from run handoff-2 (``runs/handoff.rst``) and from the build it was
+made from, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -53,14 +55,14 @@ come from run handoff-1 (``runs/handoff.rst``).
      - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
 
 ``make handoff-compare`` held the top's LEF to its routed DEF, its
-Liberty's port timing to the routed timing (within 1.9 ps at every
+Liberty's port timing to the routed timing (within 1.1 ps at every
 corner) and each SDC for the chip to the full SDC. Every Liberty file
 carries a header comment that its SRAM arcs are estimates.
 
 Outline and pins
 ----------------
 
-The outline is the routed DEF's die, 511.488 by 300.780 um with its
+The outline is the routed DEF's die, 511.488 by 300.510 um with its
 origin at the south-west corner. The LEF obstructs M1 to M9 over the
 whole block, so the chip routes nothing across it and joins it only at
 its pins.
@@ -112,10 +114,11 @@ The port budgets of the constraints count from the mean clock arrival at
 the block's registers, not from the clock pin, so the chip's tree must
 clock the scan engine's port registers at about that arrival. The Liberty
 views carry the block's insertion as clock-tree arcs (at the slow corner
-395 to 466 ps for a rising ``clk`` at no input slew), which the chip's
+396.6 to 481.3 ps for a rising ``clk`` at no input slew), which the chip's
 tree builder can balance against. Read alone with an ideal clock at the
-pin, the SDC for the chip shows the outputs about 430 ps short at the
-slow corner. That is the insertion, not a fault of the block.
+pin, the SDC for the chip shows the outputs 282 to 344 ps short at the
+slow corner (``compare/timing.txt`` of run handoff-2). That is the
+insertion, not a fault of the block.
 
 .. list-table::
    :header-rows: 1
@@ -125,21 +128,49 @@ slow corner. That is the insertion, not a fault of the block.
      - mean register arrival, slow / typical / fast (ps)
    * - ``clk``
      - 689.6 ps
-     - 432.9 / 327.9 / 268.8
+     - 443.2 / 334.7 / 273.5
    * - ``reg_clk``
      - 5 ns
-     - 88.1 / 66.3 / 54.0
+     - 96.8 / 72.7 / 59.1
 
 These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
-440.8 ps and 103.7 ps at the slow corner.
+451.0 ps and 113.8 ps at the slow corner.
 
-The 126 port registers along the south edge stay within 7.7 ps (slow),
-7.4 ps (typical) and 8.8 ps (fast) of their own mean, which lies 17.8,
-14.1 and 12.1 ps after the mean of every ``clk`` register (run top-15's
-clock report). The egress and ``in_ready`` registers are clocked one
-buffer late for ``out_ready``'s fan-out. Sign-off's port skew check found
-at most 21.4 ps against its limit of 34.5 ps, 5% of the period.
+The 110 port registers along the south edge are clocked close together,
+and their mean lies about 11 to 17 ps after the mean of every ``clk``
+register. The figures below are from the routed top's clock report, with
+the driver of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port registers' mean (ps)
+     - largest distance from that mean (ps)
+     - mean of every ``clk`` register (ps)
+   * - slow
+     - 468.3
+     - 14.7
+     - 451.0
+   * - typical
+     - 353.6
+     - 13.5
+     - 340.2
+   * - fast
+     - 288.3
+     - 12.8
+     - 277.3
+
+The egress and ``in_ready`` registers are clocked one buffer late for
+``out_ready``'s fan-out. Sign-off's port skew check found at most 26.2 ps
+in mode ``func`` (slow corner, at the ``out_valid`` register) against its
+limit of 34.5 ps, 5% of the period. That figure is from run
+signoff-top-9, a partial sign-off run on a routed DEF identical to this
+one (same sha256), and not from the sign-off run of the release build
+(make-signoff-2), which had not finished when these notes were written.
+
+The constraints give each port this much of the period outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -273,16 +304,16 @@ clocks or clock edges, so the chains have no lockup latches.
      - clock
      - flops
      - path
-   * - 0 to 2
+   * - 0 and 2
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
      - 20,301 each
      - chain ``k`` of each slice in turn (4 x 3,804), then 5,085 top flops
-   * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
+   * - 1 and 3
+     - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 20,302
-     - chain 3 of each slice in turn, then 5,086 top flops
+     - 20,302 each
+     - chain ``k`` of each slice in turn, then 5,086 top flops
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``reg_clk``
@@ -298,24 +329,50 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are M9 straps over the full height of the block
-(1.071 to 299.709 um), 47 a rail, 1.6 um wide every 10.8 um, each VSS
+(1.071 to 299.439 um), 47 a rail, 1.6 um wide every 10.8 um, each VSS
 strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
-should place each rail's bumps on these straps. Sign-off's workload gives
+should place each rail's bumps on these straps. Sign-off's workload gave
 439.7 mW a copy, 81.2 mW in each slice and about 115 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies. These figures take the
-specification's SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all
-active) and are estimates.
+logic and SRAMs, or about 3.5 W for eight copies. That was measured on the
+earlier top-15 layout (run signoff-top-10), since no power run has been
+made on the release layout yet. These figures take the specification's
+SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
+estimates.
 
 The static IR-drop limit is 3% a rail, and the specification shares it as
 1% within a slice and 2% at the top. The drops add, so the chip's own drop
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.37% on
-VDD and 0.35% on VSS (run signoff-slice-4), and the top's grid 1.58% on
-VDD and 2.18% on VSS at its cells with the slices left out (run ir-1),
-which leaves the chip about 1.0% on VDD and 0.5% on VSS. The slices'
-current through the top's grid is measured by neither figure.
+VDD and 0.35% on VSS (run signoff-slice-4, the same slice layout). The
+project's IR check of the top (the check-ir step of run make-signoff-2)
+takes cell power from the timer at an input activity of 0.2 and puts each
+slice's current on its join vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst at the top's cells
+     - place
+     - at the slice joins
+   * - ``VDD``
+     - 2.138%, over the top's 2%
+     - ``rebuffer1461`` (338.55, 22.41)
+     - 0.156%
+   * - ``VSS``
+     - 1.933%
+     - ``_079035_`` (338.55, 18.36)
+     - 0.132%
+
+That leaves the chip about 0.5% on VDD and 0.7% on VSS. The worst spot
+lies just east of an ingress SRAM's halo, where the rows end and the grid
+drops the M5 strap of one rail. Sign-off's own IR analysis read 3.79% on
+VDD and 8.26% on VSS at the slices' pin nodes on the earlier top-15
+layout (runs make-signoff-1 and signoff-top-10). It has not been run on
+the release layout, and its figure stands open as a fault of its model
+(see Open items).
 
 SRAM views
 ----------
@@ -329,9 +386,13 @@ Open items
 
 These stand in ``signoff/pending`` with their figures:
 
-- The top's VSS drop of 2.18% misses its 2% share, and sign-off's own IR
-  figure is left open because its solver joins each slice to the grid at
-  one node.
+- The top's VDD drop of 2.14% in the project's IR check misses its 2%
+  share. Three grid changes removed the miss and each cost the spine's
+  routing, so none was kept (``runs/ir_grid.rst``).
+- Sign-off's own IR figure is left open because its solver puts each
+  slice's current at the middle of the slice's M5 supply pins and carries
+  it along them to the top's nearest strap, instead of through the top's
+  join vias.
 - Throughput is 15.835 rows a cycle against 16 at 12 bits a row, and 8.765
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
   A long mini-block fills its lane's buffer and stops the in-order reader,
