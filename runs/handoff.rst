@@ -1,14 +1,50 @@
-Hand-off views (run handoff-1)
+Hand-off views (run handoff-2)
 ==============================
 
-``make handoff`` ran at commit d2857f1 on the layouts built at commit
-1c39cca, whose routed summaries equal those of runs slice-6 (+11.4 ps,
-73,952 cells) and top-15 (+2.2 ps setup, +5.7 ps fast hold, 93,884
-cells). It wrote 27 files into ``build/handoff`` with their manifest. The
-withdrawn-macro check passed on both final netlists and both routed DEFs,
-the kit copy's manifest lists ``fakeram_256x64`` and
+The release build was made in a clean clone from a clean checkout of
+commit 0da18fa. The clone was then pulled to commit 7f6b2f5, which changes
+only ``signoff/pending``, so nothing was rebuilt. ``make handoff`` and
+``make handoff-compare`` then ran at 7f6b2f5. Make found every hand-off
+file current and wrote only the manifest again, which gives commit
+7f6b2f5 and 27 files. The views, SDCs and checks are therefore those
+that the build at 0da18fa wrote. The manifest names the run ``unnamed``, since
+``HANDOFF_RUN`` was not set.
+
+The layouts are those of runs slice-6 and top-19. Their route summaries
+in this build are the same as those runs' rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - cells
+     - routed setup
+     - routed hold (FF)
+   * - ``rf_slice``
+     - 120.528 x 219.240
+     - 73,952 (11,599.3 um2)
+     - +11.4 ps
+     - +4.5 ps
+   * - ``rf_top``
+     - 511.488 x 300.510
+     - 96,932 (15,515.5 um2)
+     - +4.4 ps
+     - +4.1 ps
+
+The top's route summary counts 0 router markers.
+
+The flat timing of this build (run flat-6) gave the figures of flat-5,
++4.4 ps setup and +2.8 ps hold (FF), and passed in both modes. The top's
+routed DEF has the sha256 that the partial sign-off run signoff-top-9
+recorded for its input, so that run's +10.9 ps setup and +2.6 ps hold
+apply to this layout. The sign-off run of the release build
+(make-signoff-2) had not finished when this record was written.
+
+The withdrawn-macro check passed on both final netlists and both routed
+DEFs, the kit copy's manifest lists ``fakeram_256x64`` and
 ``fakeregfile_128x64`` and nothing of ``fakeram_256x128``, and the top's
-GDS holds ``rf_slice`` four times with 20,970,095 shapes on 35 layers.
+GDS holds ``rf_slice`` four times with 20,966,975 shapes on 33 layers.
 
 No sign-off check reads the top's own LEF and Liberty or the SDC written
 for the chip, so ``make handoff-compare`` held each once to what it was
@@ -24,11 +60,11 @@ LEF against the routed DEF
      - LEF
      - routed DEF
    * - size (um)
-     - 511.488 x 300.780
-     - 511.488 x 300.780
+     - 511.488 x 300.510
+     - 511.488 x 300.510
    * - pins
      - 547
-     - 547, none differing in shape, layer or direction
+     - 547, none differing in shape or direction
    * - pin layers
      - M4 157, M5 388, M9 2 (VDD, VSS)
      - the same
@@ -58,59 +94,74 @@ corner. Some lines of ``compare/timing.txt`` (ps):
    * - slow
      - ``out_data[0]``
      - clock to output
-     - 687.2
-     - 687.9
-     - +0.7
+     - 646.3
+     - 647.2
+     - +0.9
+   * - slow
+     - ``out_valid``
+     - clock to output
+     - 702.5
+     - 703.1
+     - +0.6
    * - slow
      - ``in_ready``
      - clock to output
-     - 663.3
-     - 663.9
+     - 640.4
+     - 641.0
      - +0.6
    * - slow
      - ``csr_ack``
      - clock to output
-     - 271.3
-     - 272.2
-     - +0.9
+     - 282.5
+     - 283.6
+     - +1.1
    * - slow
      - ``in_data[0]``
      - setup slack
-     - 542.6
-     - 541.3
-     - -1.3
+     - 606.4
+     - 606.1
+     - -0.3
    * - slow
      - ``out_ready``
      - setup slack
-     - 487.0
-     - 486.9
-     - -0.1
+     - 505.1
+     - 505.1
+     - 0.0
    * - slow
      - ``csr_wdata[0]``
      - setup slack
-     - 2,025.0
-     - 2,025.2
+     - 2,090.1
+     - 2,090.3
      - +0.2
+   * - slow
+     - ``csr_req``
+     - hold slack
+     - -74.3
+     - -75.0
+     - -0.7
    * - fast
      - ``out_data[0]``
      - clock to output
-     - 397.5
-     - 397.8
-     - +0.3
+     - 376.5
+     - 376.7
+     - +0.2
    * - fast
      - ``in_data[0]``
      - hold slack
-     - -215.4
-     - -213.5
-     - +1.9
+     - -255.5
+     - -255.3
+     - +0.2
 
-The largest difference over the 72 figures is 1.9 ps, at ``in_data[0]``,
-against the check's 5 ps. The slacks are negative or large because the
-chip's SDC counts its port delays from the clock edge at the pin. In the
-full SDC they count from the registers' mean arrival (440.8 ps at the slow
-corner), which the chip reproduces only when its tree balances ``clk``
-against the Liberty's clock-tree arcs. Every figure rests on the
-typical-only SRAM views and is an estimate.
+The largest difference over the 72 figures is 1.1 ps, at ``csr_ack`` at
+the slow corner, against the check's 5 ps. The slacks are negative or
+large because the chip's SDC counts its port delays from the clock edge at
+the pin, so the outputs' setup slacks at the slow corner lie between
+-281.8 ps (``in_ready``) and -343.9 ps (``out_valid``). In the full SDC
+the delays count from the registers' mean arrival (451.0 ps for ``clk``
+and 113.8 ps for ``reg_clk`` at the slow corner), which the chip
+reproduces only when its tree balances ``clk`` against the Liberty's
+clock-tree arcs. Every figure rests on the typical-only SRAM views and is
+an estimate.
 
 SDC for the chip against the full SDC
 -------------------------------------
@@ -119,14 +170,58 @@ Each mode's SDC was written out by the timer on the routed level, reduced
 to ports and clocks, read back on the same level and written again. The
 clocks, uncertainties, case analysis, loads, drivers, port delays,
 crossing and reset bounds and global derates of the two are the same
-commands (top ``func``: 2 clocks, 676 input and 402 output delays, 4
-maximum delays, 3 false paths). Left out are the commands that name cells
-inside the block: the SRAM derates (4 at the top, 2 in the slice), the
-false setup path through the slices' scan pins in ``func`` and the hold
-exception to the reset synchronizers' first stages in ``shift``.
+commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - clocks
+     - input delays
+     - output delays
+     - maximum delays
+     - false paths
+     - left out
+   * - ``rf_top`` ``func``
+     - 2
+     - 676
+     - 402
+     - 4
+     - 3
+     - 5
+   * - ``rf_top`` ``shift``
+     - 2
+     - 680
+     - 402
+     - 2
+     - 2
+     - 5
+   * - ``rf_slice`` ``func``
+     - 1
+     - 1,152
+     - 330
+     - 0
+     - 0
+     - 2
+   * - ``rf_slice`` ``shift``
+     - 1
+     - 1,152
+     - 330
+     - 0
+     - 0
+     - 2
+
+Left out are the commands that name cells inside the block: the SRAM
+derates (4 at the top, 2 in the slice), the false setup path through the
+slices' scan pins in ``func`` and the hold exception to the reset
+synchronizers' first stages in ``shift``.
 
 Checks seen failing
 -------------------
+
+These bad inputs were tried in run handoff-1 and not again in this run.
+The hand-off make file and scripts are unchanged between that run's
+commit and 7f6b2f5.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +239,6 @@ Checks seen failing
    * - one output delay of the chip's SDC changed to 300 ps
      - sdc fails on that command
 
-The scratch folder first took the build's small files as copies, and the
-content stamps name the build folder, so make rebuilt both levels there
-from synthesis. That rebuild gave the same summaries (slice +11.4 ps and
-73,952 cells, top +2.2 ps and 93,884 cells).
-
 Not compared
 ------------
 
@@ -161,3 +251,10 @@ compared here, since sign-off of the top reads them (levels). Neither GDS
 was compared with its DEF beyond the slice count, and no DRC or LVS ran on
 the hand-off copies. The GDS, DEF and databases are byte copies of the
 files that sign-off reads, as the manifest's sha256 shows.
+
+Earlier run
+-----------
+
+Run handoff-1 ran ``make handoff`` at commit d2857f1 on the layouts built
+at commit 1c39cca, those of slice-6 and top-15 (511.488 x 300.780 um,
+93,884 cells). Its figures are replaced by the ones above.
