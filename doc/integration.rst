@@ -334,10 +334,9 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-439.7 mW a copy, 81.2 mW in each slice and about 115 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies. That was measured on the
-earlier top-15 layout (run signoff-top-10), since no power run has been
-made on the release layout yet. These figures take the specification's
+441.3 mW a copy, 81.2 mW in each slice and about 116 mW in the top's own
+logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-2).
+These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
 
@@ -368,11 +367,10 @@ slice's current on its join vias.
 
 That leaves the chip about 0.5% on VDD and 0.7% on VSS. The worst spot
 lies just east of an ingress SRAM's halo, where the rows end and the grid
-drops the M5 strap of one rail. Sign-off's own IR analysis read 3.79% on
-VDD and 8.26% on VSS at the slices' pin nodes on the earlier top-15
-layout (runs make-signoff-1 and signoff-top-10). It has not been run on
-the release layout, and its figure stands open as a fault of its model
-(see Open items).
+drops the M5 strap of one rail. Sign-off's own IR analysis read 2.79% on
+VDD and 8.06% on VSS at the slices' pin nodes on the release layout (run
+make-signoff-2), and its figure stands open as a fault of its model (see
+Open items).
 
 SRAM views
 ----------
@@ -384,7 +382,8 @@ through an SRAM, as well as the power and IR-drop figures, is an estimate.
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures:
+These stand in ``signoff/pending`` with their figures, the last one
+aside:
 
 - The top's VDD drop of 2.14% in the project's IR check misses its 2%
   share. Three grid changes removed the miss and each cost the spine's
@@ -397,7 +396,10 @@ These stand in ``signoff/pending`` with their figures:
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
   A long mini-block fills its lane's buffer and stops the in-order reader,
   so a scan whose blocks vary this much in length runs at about half rate.
-- No whole sign-off run of the top has passed.
+- No whole sign-off run of the top has passed. In the release run the
+  top's drc failed on one marker of rule V0.M1.AUX.3 inside the cell
+  ``_082475_`` at (475.78, 68.44) um, which is not mended and not in the
+  pending list (README, Open items).
 
 A table should not be sent for a chunk that has no data page before the
 pass end (README, Open items).

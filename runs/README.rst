@@ -838,6 +838,66 @@ typical only.
      - 15,528.5
      - 97,970
      - ir_grid
+   * - ci-5
+     - both
+     - ``.ci/run`` on a clean clone of 0da18fa with an empty HOME: CI FAIL in 36.3 minutes, since the IR check missed on VDD (2.138%) on the new layout, an item that was not yet listed; every other check passed
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
+   * - make-signoff-2
+     - both
+     - the release run: clean clone of 0da18fa built, pulled to 7f6b2f5, ``make -j2 signoff``; rf_slice SIGNOFF PASS (28 checks), rf_top SIGNOFF FAIL (26 passed; drc failed on one V0.M1.AUX.3 marker; ir and goals open); scripts pass but check-ir, on its listed VDD row; the top's step was run again by hand after the disk filled
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
+   * - flat-6
+     - ``rf_top``
+     - flat timing in make-signoff-2: +4.4 ps setup, +2.8 ps hold (FF), as flat-5
+     - +4.4
+     - 0
+     - +2.8
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - release-slice-1
+     - ``rf_slice``
+     - ``signoff run --release`` on the release build: SIGNOFF PASS, 29 checks passed, record included
+     - +11.8
+     -
+     - +4.5
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - handoff-2
+     - both
+     - ``make handoff`` and ``make handoff-compare`` on the release build at 7f6b2f5: 27 files, every comparison passed (largest Liberty difference 1.1 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -867,6 +927,14 @@ layouts gave the same route summaries as slice-6 and top-15, and ir-5
 from a build of the same layouts; the README's sign-off figures are those
 of make-signoff-1.
 
-RTL freeze: the RTL is frozen as of commit a2e3d2f, the last commit that
-changed ``rtl/``. A later RTL change needs a reason from a report, a
-review or a failing test.
+The rows top-19, flat-5 and signoff-top-9 come from the end-of-pass
+layout built at commit 8d27639, whose RTL and flow equal the release's.
+The rows make-signoff-2, flat-6, release-slice-1 and handoff-2, and the
+README's figures, come from the release build: a clean clone of commit
+0da18fa, built from an empty build folder, then pulled to the release
+commit 7f6b2f5, which changes only ``signoff/pending``, so that nothing
+was rebuilt. Its route summaries equal those of slice-6 and top-19.
+
+RTL freeze: the RTL was frozen at commit a2e3d2f. The one change since is
+the end of a pass (``runs/pass_end.rst``), whose reason was a failing
+testbench run; the RTL last changed at commit 0e5a0c1.
