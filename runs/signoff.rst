@@ -175,3 +175,85 @@ item is the listed VSS miss, so the summary counts it as a failure.
 
 Not run: ``signoff run --release`` at either level, and a second whole
 run with another window draw (``--seed``).
+
+Release run (make-signoff-2)
+----------------------------
+
+The release build is a clean clone of commit 0da18fa, built by ``make
+-j2 signoff`` from an empty build folder, and then pulled to the release
+commit 7f6b2f5, which changes only ``signoff/pending``. The content stamps
+found every stage current, so nothing was rebuilt, and every route summary
+equals slice-6's and top-19's. Three things went wrong on the way:
+
+- The first run passed ``--release`` with ``--record``. The command
+  refuses that at both levels (``SIGNOFF ERROR: CI and releases compare
+  figures with the record; write it in a run of your own``), so
+  ``make signoff`` no longer takes extra flags, and the release runs were
+  made apart.
+- In that first run the project's IR check missed on VDD (2.138%), which
+  was not yet listed; the pending list of 7f6b2f5 lists it, since the
+  cause and the three grid attempts are those of the earlier VSS miss.
+- The second ``make -j2 signoff`` at 7f6b2f5 gave the slice's run and the
+  scripts, but the disk filled during the top's run (``errno=28`` in the
+  drc windows). The top's step was run again by hand with the same command
+  (``signoff run signoff/rf_top.toml --record -j 6``) into the same log,
+  and the summary script was run on the logs afterwards.
+
+The summary::
+
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rf_top (not signed off): 26 passed; failed: drc; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  scan-sim
+    PASS  xprop
+    PASS  check-flat
+    FAIL  check-ir: passed with 1 item(s) open in signoff/pending: ir-rf_top-VDD
+    PASS  check-floorplan
+    PASS  check-flow
+    PASS  check-withdrawn
+
+The top's failed and open checks::
+
+    FAIL  drc          3 of 4 items passed, 3930 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (475.78, 68.44) in rf_top; stock blocks have none
+            note: the deck ran on 323 of the die's 1612 windows; --seed draws others
+    OPEN  ir           0 of 2 items passed, 1388 s
+            fail drop/VDD: 2.7874 % (at most 2), 19.5 mV at u_slice0 (63.292, 189.81)
+            fail drop/VSS: 8.058 % (at most 2), 56.4 mV at u_slice1 (190.54, 189.807)
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail bench_rows_per_cycle: 15.835 (at least 16)
+            fail bench_uneven_rows_per_cycle: 8.765 (at least 16)
+
+The drc marker lies inside the top's cell ``_082475_``
+(``OR2x2_ASAP7_75t_L`` at 475.524 to 475.848 um, 68.310 to 68.580 um,
+R180), read from the routed database. Which shape makes the cut too narrow
+(the router's pin access or the cell's own V0) was not read. The router's
+own check found no marker, and top-15's run had none. It is not listed in
+the pending list: the next step is a scripted ECO that reroutes the nets
+of that cell on the routed database, and drc alone on the result.
+
+Everything else passed at the top: lvs, levels (on the slice's run of the
+same GDS), timing at every corner in both modes (+10.9 ps setup, +2.6 ps
+hold, ``in_data[0]`` to its port register), clocks (port skew at most
+26.2 ps against 34.5 ps, clock-pin slew at most 29.0 ps), gate-level
+runs, mutants (26 of 30 and 17 of 20), power 441.3 mW with each slice at
+its own run's 81.19 mW, and the outline goal (153,707 um2). The slice
+passed with the figures of its earlier runs: +11.8 ps setup, +4.5 ps
+hold, 0.37% IR drop, 81.19 mW, mutants 26 of 30 and 19 of 20. Both
+levels' figures are in ``runs/signoff.csv``, written by this run.
+
+Release runs
+------------
+
+``signoff run signoff/rf_slice.toml --release -j 4 --out
+build/signoff_release/rf_slice`` on the same build gave SIGNOFF PASS with
+29 checks passed, the record among them (run release-slice-1).
+``signoff run signoff/rf_top.toml --release -j 3 --out
+build/signoff_release/rf_top`` ran beside the top's record run and was
+stopped after 60 minutes, at the end of the working session, before its
+mutants, drc, levels, goals and record checks had finished. By then lock,
+size, design, structure, grid, equiv, crossings, rtl, placement, lvs,
+bench, electrical, parasitics, slack, corners, coverage, power, macros,
+routing, gatesim, exceptions, constrained, clocks and sdc had passed, and
+ir had failed on its tool row, since the release bars allow no open item.
+The top's release verdict was not reached; with the pending rows and the
+drc marker above it cannot pass.
