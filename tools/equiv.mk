@@ -6,7 +6,7 @@ EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET ?= 1200
 EQUIV_OUT = $(realpath $(BUILD))/equiv
 EQUIV_SLICE_NETLIST ?= $(SLICE)/rf_slice_final.v
-EQUIV_TOP_NETLIST ?= $(TOP)/route.v
+EQUIV_TOP_NETLIST ?= $(TOP_FINAL).v
 
 EQUIV_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
   OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,$(KIT)/lib/asap7sc7p5t_$(group).lib))
