@@ -46,7 +46,7 @@ ci-checks: check-floorplan check-flow check-withdrawn xprop scan-sim scan-sim-fa
 	check-ir check-ir-fault
 
 equiv-slice equiv-fault: $(SLICE)/rf_slice_final.v
-equiv-top: $(TOP)/route.odb
+equiv-top: $(TOP_FINAL).odb
 
 check-floorplan: check-floorplan-slice check-floorplan-top
 
@@ -54,27 +54,27 @@ check-floorplan-slice: $(SLICE)/route.odb
 	openroad -python -exit scripts/check_floorplan.py --level slice --kit $(KIT) \
 	  --floorplan $(SLICE)/scan.def --placed $(SLICE)/place.def --routed $(SLICE)/route.def
 
-check-floorplan-top: $(TOP)/route.odb $(TOP)/pins.txt $(SLICE)/rf_slice.lef
+check-floorplan-top: $(TOP_FINAL).odb $(TOP)/pins.txt $(SLICE)/rf_slice.lef
 	openroad -python -exit scripts/check_floorplan.py --level top --kit $(KIT) \
 	  --floorplan $(TOP)/floorplan.def --placed $(TOP)/place.def --slice-lef $(SLICE)/rf_slice.lef \
-	  --pin-order $(TOP)/pins.txt $(if $(wildcard $(TOP)/route.def),--routed $(TOP)/route.def)
+	  --pin-order $(TOP)/pins.txt $(if $(wildcard $(TOP_FINAL).def),--routed $(TOP_FINAL).def)
 
-check-flow: $(SLICE)/route.odb $(TOP)/route.odb $(SLICE)/rf_slice.lef
+check-flow: $(SLICE)/route.odb $(TOP_FINAL).odb $(SLICE)/rf_slice.lef
 	openroad -python -exit scripts/check_flow.py --level rf_slice --kit $(KIT) --out $(SLICE) --stage route
 	openroad -python -exit scripts/check_flow.py --level rf_top --kit $(KIT) --out $(TOP) \
-	  --extra-lef $(SLICE)/rf_slice.lef --stage route
+	  --extra-lef $(SLICE)/rf_slice.lef --stage eco
 
 # The withdrawn macro in every netlist of both levels, synthesis to routing.
 # The flow checks each file as it is written; this covers them together.
 WITHDRAWN_NETLISTS ?= $(SLICE)/rf_slice.v $(SLICE)/route.def $(SLICE)/rf_slice_final.v \
-  $(TOP)/rf_top.v $(TOP)/floorplan.v $(TOP)/place.v $(TOP)/route.v $(TOP)/route.def
+  $(TOP)/rf_top.v $(TOP)/floorplan.v $(TOP)/place.v $(TOP_FINAL).v $(TOP_FINAL).def
 
-check-withdrawn: $(SLICE)/rf_slice_final.v $(TOP)/route.odb
+check-withdrawn: $(SLICE)/rf_slice_final.v $(TOP_FINAL).odb
 	python3 scripts/check_withdrawn.py $(WITHDRAWN_NETLISTS)
 
 # Flat timing of the routed top with every slice copy's netlist and
 # parasitics, after the flow
-check-flat: $(TOP)/route.odb $(SLICE_VIEWS)
+check-flat: $(TOP_FINAL).odb $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory flat-timing
 	python3 scripts/check_flat.py --flat $(FLAT)
 
@@ -88,12 +88,12 @@ xprop:
 # Scan shift through every chain of the routed netlists: the slice alone, then
 # the top with its four slices
 SCAN_OUT := $(BUILD)/scan
-SCAN_TOP_NETLIST ?= $(TOP)/route.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL).v
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --sim '$(SCAN_SIM)' --timeout 600
 
-scan-sim: $(SLICE)/rf_slice_final.v $(TOP)/route.odb
+scan-sim: $(SLICE)/rf_slice_final.v $(TOP_FINAL).odb
 	$(SCAN_SHIFT) --netlist $(SLICE)/rf_slice_final.v --model models/fakeram_256x64.sv --out $(SCAN_OUT)/rf_slice
 	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --partition $(SLICE)/rf_slice_final.v \
 	  --model models/fakeram_256x64.sv --model models/fakeregfile_128x64.sv --out $(SCAN_OUT)/rf_top
@@ -128,14 +128,14 @@ IR_OUT := $(BUILD)/ir
 IR_POWER ?=
 IR_SLICE_MW ?= 81.19
 ir_session = env OUT=$(1) POWER_SCALE=$(2) SLICE_POWER_SCALE=$(3) SLICE_POWER_MW=$(IR_SLICE_MW) POWER_FILE=$(IR_POWER) \
-  KIT=$(KIT) DEF=$(TOP)/route.def SLICE_LEF=$(SLICE)/rf_slice.lef \
+  KIT=$(KIT) DEF=$(TOP_FINAL).def SLICE_LEF=$(SLICE)/rf_slice.lef \
   SLICE_LIB=$(SLICE)/rf_slice_typical.lib SDC=constraints/rf_top_func.sdc INPUT_ACTIVITY=0.2 \
   openroad -no_init -no_splash -exit scripts/ir_top.tcl
 
-check-ir: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
+check-ir: $(TOP_FINAL).odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
 	python3 scripts/check_ir.py --out $(IR_OUT)/top -- $(call ir_session,$(IR_OUT)/top,1,1)
 
-check-ir-fault: $(TOP)/route.odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
+check-ir-fault: $(TOP_FINAL).odb $(SLICE)/rf_slice.lef $(SLICE)/rf_slice_typical.lib
 	@mkdir -p $(IR_OUT)
 	@python3 scripts/check_ir.py --pending /dev/null --out $(IR_OUT)/fault -- $(call ir_session,$(IR_OUT)/fault,300,1) \
 	  > $(IR_OUT)/fault.out 2>&1; status=$$?; cat $(IR_OUT)/fault.out; \

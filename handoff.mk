@@ -6,9 +6,10 @@ VIEW_CORNERS := slow typical fast
 MODES := func shift
 
 # Top views, one corner a session, as the slice's are written
-TOP_VIEW_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) THREADS=$(THREADS) MACROS="$(TOP_MACROS)" SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF)
+TOP_VIEW_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) DATABASE=$(TOP_FINAL).odb THREADS=$(THREADS) MACROS="$(TOP_MACROS)" \
+  SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF)
 
-$(TOP)/rf_top_%.lib: $(TOP)/route.odb $(SLICE)/rf_slice_%.lib flow/top/views.tcl $(TOP_SDC)
+$(TOP)/rf_top_%.lib: $(TOP_FINAL).odb $(SLICE)/rf_slice_%.lib flow/top/views.tcl $(TOP_SDC)
 	$(TOP_VIEW_ENV) CORNER=$(CORNER_$*) VIEW=$* SLICE_LIB=$(SLICE)/rf_slice_$*.lib \
 	  $(LAYOUT) $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
 
@@ -25,12 +26,14 @@ $(SLICE)/rf_slice_%.spef: $(SLICE)/rf_slice_%.lib
 # Each mode's SDC as the timer holds it on the routed level, reduced to ports
 # and clocks for the level above
 SDC_ENV_rf_top = $(TOP_VIEW_ENV) SLICE_LIB=$(SLICE_LIB) SPEF=$(TOP)/rf_top_slow.spef
-SDC_ENV_rf_slice = KIT=$(KIT) FLOW=flow OUT=$(SLICE) THREADS=$(THREADS) MACROS="$(SLICE_MACROS)" SPEF=$(SLICE)/rf_slice_slow.spef
+SDC_ENV_rf_slice = KIT=$(KIT) FLOW=flow OUT=$(SLICE) DATABASE=$(SLICE)/route.odb THREADS=$(THREADS) MACROS="$(SLICE_MACROS)" SPEF=$(SLICE)/rf_slice_slow.spef
 LEVEL_DIR_rf_top = $(TOP)
 LEVEL_DIR_rf_slice = $(SLICE)
+DATABASE_rf_top = $(TOP_FINAL).odb
+DATABASE_rf_slice = $(SLICE)/route.odb
 
 define chip_sdc
-$(HANDOFF)/work/$(1)_$(2)_written.sdc: $$(LEVEL_DIR_$(1))/route.odb $$(LEVEL_DIR_$(1))/$(1)_slow.spef constraints/$(1)_$(2).sdc flow/common/sdc_written.tcl
+$(HANDOFF)/work/$(1)_$(2)_written.sdc: $$(DATABASE_$(1)) $$(LEVEL_DIR_$(1))/$(1)_slow.spef constraints/$(1)_$(2).sdc flow/common/sdc_written.tcl
 	@mkdir -p $$(@D)
 	$$(SDC_ENV_$(1)) MODE_SDC=constraints/$(1)_$(2).sdc WRITTEN=$$@ \
 	  $$(LAYOUT) $(HANDOFF)/work/$(1)_$(2)_written.log flow/common/sdc_written.tcl > /dev/null
@@ -46,8 +49,8 @@ HANDOFF_COPIES := \
   rf_top/rf_top.gds:$(TOP)/rf_top.gds:$(TOP)/gds.log \
   rf_top/rf_top.lef:$(TOP)/rf_top.lef:$(TOP)/views_slow.log \
   rf_top/rf_top.v:$(TOP)/rf_top_final.v:$(TOP)/views_slow.log \
-  rf_top/route.odb:$(TOP)/route.odb:$(TOP)/route.log \
-  rf_top/route.def:$(TOP)/route.def:$(TOP)/route.log \
+  rf_top/route.odb:$(TOP_FINAL).odb:$(TOP)/eco.log \
+  rf_top/route.def:$(TOP_FINAL).def:$(TOP)/eco.log \
   $(foreach corner,$(VIEW_CORNERS),rf_top/rf_top_$(corner).lib:$(TOP)/rf_top_$(corner).lib:$(TOP)/views_$(corner).log \
     rf_top/rf_top_$(corner).spef:$(TOP)/rf_top_$(corner).spef:$(TOP)/views_$(corner).log) \
   rf_slice/rf_slice.gds:$(SLICE)/rf_slice.gds:$(SLICE)/gds.log \

@@ -58,19 +58,26 @@ TOP_EARLY_REGISTERS ?= u_dispatch.cbo_ready*
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
+# Cells moved by the ECO stage on the routed layout, with their reasons
+TOP_ECO_CELLS ?= flow/top/eco_cells.txt
+
+# The final database: the routed layout after the ECO stage. GDS, views,
+# flat timing, hand-off and sign-off read it.
+TOP_FINAL := $(TOP)/eco
 
 TOP_ENV = KIT=$(KIT) FLOW=flow OUT=$(TOP) THREADS=$(THREADS) MACROS="$(TOP_MACROS)" SDC=$(TOP_SDC) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_TYPICAL_LIB=$(SLICE_TYPICAL_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) NETLIST=$(TOP)/rf_top.v
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-pin-order
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-eco top-gds top-pin-order
 top-synth: $(TOP)/rf_top.v
 top-floorplan: $(TOP)/floorplan.odb $(TOP)/floorplan.png
 top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb $(TOP)/cts.png
 top-route: $(TOP)/route.odb $(TOP)/route.png
+top-eco: $(TOP_FINAL).odb $(TOP_FINAL).png
 top-gds: $(TOP)/rf_top.gds
 top-pin-order: $(TOP)/pins.txt
-top: top-floorplan top-place top-cts top-route top-gds
+top: top-floorplan top-place top-cts top-route top-eco top-gds
 
 # Synthesis, which reads the slice's slow view
 $(TOP)/sources.sum: FORCE $(SLICE_LIB)
@@ -148,10 +155,20 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(TOP_LAYOUT_HOOKS) flow/top
 	python3 scripts/check_withdrawn.py $(TOP)/route.def
 	@cat $(TOP)/route_summary.rpt
 
-# GDS: the routed DEF with the kit's cells and the slice's own GDS. The
+# ECO on the routed layout: the listed cells move, their nets are routed
+# again, and fill, parasitics and the reports follow as after routing
+$(TOP_FINAL).odb: $(TOP)/route.odb flow/top/eco.tcl $(TOP_ECO_CELLS) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
+  flow/top/clock_report.tcl flow/top/corner_summary.tcl flow/top/port_paths.tcl flow/common/report.tcl
+	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
+	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+	  $(LAYOUT) $(TOP)/eco.log flow/top/eco.tcl > /dev/null
+	python3 scripts/check_withdrawn.py $(TOP_FINAL).def
+	@cat $(TOP)/eco_summary.rpt
+
+# GDS: the final DEF with the kit's cells and the slice's own GDS. The
 # SRAM abstracts have no layout in the kit, so they stay empty cells.
-$(TOP)/rf_top.gds: $(TOP)/route.odb flow/top/gds.py $(SLICE_GDS)
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(TOP)/route.def -rd out=$@ -rd kit=$(KIT) \
+$(TOP)/rf_top.gds: $(TOP_FINAL).odb flow/top/gds.py $(SLICE_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(TOP_FINAL).def -rd out=$@ -rd kit=$(KIT) \
 	  -rd lefs="$(KIT)/lef/asap7_tech_1x.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(SLICE_LEF)" \
 	  -rd gds="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(SLICE_GDS)" \
@@ -167,7 +184,7 @@ $(TOP)/%.png: $(TOP)/%.odb flow/top/image.tcl
 # outlined and named from the routed DEF
 .PHONY: doc-picture
 doc-picture: $(TOP)/rf_top.gds flow/top/picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/rf_top.gds -rd def_file=$(TOP)/route.def \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/rf_top.gds -rd def_file=$(TOP_FINAL).def \
 	  -rd lefs="$(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(SLICE_LEF)" -rd out=doc/layout.png \
 	  -r flow/top/picture.py > $(TOP)/doc_picture.log 2>&1 || (tail -20 $(TOP)/doc_picture.log; exit 1)
 	@tail -1 $(TOP)/doc_picture.log
@@ -178,8 +195,8 @@ doc-picture: $(TOP)/rf_top.gds flow/top/picture.py
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
-FLAT_TOP_NETLIST ?= $(TOP)/route.v
-FLAT_TOP_SPEF ?= $(TOP)/route.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
 FLAT_SLICE_NETLIST ?= $(SLICE)/rf_slice_final.v
 FLAT_SLICE_SPEFS ?= $(SLICE)
 FLAT_COLUMNS := setup_wns_ps hold_wns_ps into_slices_setup_wns_ps into_slices_hold_wns_ps \

@@ -102,15 +102,15 @@ def main():
             report(share <= SLVT_MAX_PCT, args.level, "slvt", "%.1f%% of cells are SLVT at %s (at most %.0f%%)" % (
                 share, args.stage, SLVT_MAX_PCT), pending)
 
-    if args.stage == "route":
-        drc = os.path.join(args.out, "route_drc.rpt")
+    if args.stage in ("route", "eco"):
+        drc = os.path.join(args.out, args.stage + "_drc.rpt")
         if not os.path.exists(drc):
             report(False, args.level, "drc", drc + " is missing", pending)
         else:
             with open(drc) as handle:
                 markers = sum(1 for line in handle if line.lower().startswith("violation type"))
             report(markers == 0, args.level, "drc", "%d router DRC markers" % markers, pending)
-        routed = os.path.join(args.out, "route.def")
+        routed = os.path.join(args.out, args.stage + ".def")
         if not os.path.exists(routed):
             report(False, args.level, "unrouted", routed + " is missing", pending)
         else:

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/top/rf_top.v"
-def = "build/top/route.def"
+def = "build/top/eco.def"
 gds = "build/top/rf_top.gds"
 
 [[mode]]

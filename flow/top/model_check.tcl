@@ -6,7 +6,7 @@ read_lef $::env(SLICE_LEF)
 read_liberty $::env(SLICE_LIB)
 
 if {$::env(SOURCE) eq "routed"} {
-  read_db $::env(OUT)/route.odb
+  read_db $::env(DATABASE)
   set ::clock_tree_built 1
   read_sdc $::env(CHIP_SDC)
   set_propagated_clock [all_clocks]

@@ -66,8 +66,7 @@ detailed_route -output_drc $drc -bottom_routing_layer M1 -top_routing_layer M7 \
 # A few markers that the rounds leave are mended one by one, and the
 # report is written again from what remains.
 if {[drt::detailed_route_num_drvs] > 0} {
-  set left [finish_route]
-  puts "route: $left markers after finish_route"
+  hook finish
   detailed_route -check_only -output_drc $drc -verbose 0
 }
 

@@ -4,7 +4,7 @@
 source $::env(FLOW)/common/setup.tcl
 read_lef $::env(SLICE_LEF)
 read_liberty $::env(SLICE_LIB)
-read_db $::env(OUT)/route.odb
+read_db $::env(DATABASE)
 
 # The top's SDC sets a driving cell on every input, which the model would
 # count into every arc, so the view reads a copy without that line.

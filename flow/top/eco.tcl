@@ -1,0 +1,173 @@
+# rf_top ECO on the routed database: the cells that TOP_ECO_CELLS lists (a
+# file of names, each with its reason) move to the nearest free place in their
+# row, their nets lose their wires and are routed
+# again, and fill, parasitics and the routed reports follow as after routing.
+# The netlist is not changed.
+
+source $::env(FLOW)/top/corners.tcl
+load_stage $::env(OUT)/route.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
+
+set block [ord::get_db_block]
+set site_width 54
+foreach row [$block getRows] {
+  set site_width [[$row getSite] getWidth]
+  break
+}
+
+# Nearest place in the same row, a whole number of sites away, where the
+# cell overlaps no other cell (fillers are removed by then)
+proc eco_free_place {inst} {
+  set block [ord::get_db_block]
+  lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] x0 y0 x1 y1
+  set width [expr {$x1 - $x0}]
+  set reach [expr {200 * $::site_width}]
+  set row_box {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      set row_box [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {$row_box eq {}} {
+    error "eco: no row holds [$inst getName]"
+  }
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach} {
+      lappend near [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend near [list [$box xMin] [$box xMax]]
+    }
+  }
+  for {set step 1} {$step <= 200} {incr step} {
+    foreach sign {1 -1} {
+      set x [expr {$x0 + $sign * $step * $::site_width}]
+      if {$x < [lindex $row_box 0] || $x + $width > [lindex $row_box 1]} {
+        continue
+      }
+      set free 1
+      foreach span $near {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [expr {$x - $x0}]
+      }
+    }
+  }
+  error "eco: no free place for [$inst getName] within 200 sites"
+}
+
+remove_fillers
+global_route -start_incremental -allow_congestion
+set moved {}
+set names {}
+set handle [open $::env(TOP_ECO_CELLS)]
+foreach line [split [read $handle] "\n"] {
+  regsub {#.*$} $line "" line
+  if {[string trim $line] ne ""} {
+    lappend names [lindex $line 0]
+  }
+}
+close $handle
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  set shift [eco_free_place $inst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  lappend moved "$name [format %.3f [expr {$shift / 1000.0}]]"
+  puts "eco: $name moved [format %.3f [expr {$shift / 1000.0}]] um"
+}
+global_route -end_incremental -allow_congestion
+
+set drc $::env(OUT)/eco_drc.rpt
+file delete -force $drc
+set_thread_count $::env(TOP_ROUTE_THREADS)
+detailed_route -output_drc $drc -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT) -verbose 1
+if {[drt::detailed_route_num_drvs] > 0} {
+  hook finish
+  detailed_route -check_only -output_drc $drc -verbose 0
+}
+set_thread_count $::env(THREADS)
+if {![file exists $drc]} {
+  close [open $drc w]
+}
+
+# Fill as after routing
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+set legal [expr {![catch {check_placement} message]}]
+if {!$legal} {
+  puts "eco: check_placement failed: $message"
+}
+
+write_stage eco
+write_verilog $::env(OUT)/eco.v
+
+set parasitics extracted
+if {[catch {extract_parasitics -ext_model_file $kit/rc/rcx_patterns.rules} message]} {
+  puts "eco: extraction refused ($message), timing on global-route parasitics"
+  set parasitics estimated
+  estimate_parasitics -global_routing
+} else {
+  write_spef $::env(OUT)/eco.spef
+  foreach scene $corners {
+    read_spef -corner $scene $::env(OUT)/eco.spef
+  }
+}
+
+source $::env(FLOW)/common/report.tcl
+source $::env(FLOW)/top/corner_summary.tcl
+source $::env(FLOW)/top/port_paths.tcl
+source $::env(FLOW)/top/clock_report.tcl
+
+set markers 0
+set handle [open $drc]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^violation type:} $line]} {
+    incr markers
+  }
+}
+close $handle
+set summary [open $::env(OUT)/eco_summary.rpt a]
+puts $summary "parasitics $parasitics"
+puts $summary "placement_legal $legal"
+puts $summary "drc_markers $markers"
+foreach entry $moved {
+  puts $summary "moved [lindex $entry 0] [lindex $entry 1]"
+}
+close $summary
+puts [exec cat $::env(OUT)/eco_summary.rpt]
