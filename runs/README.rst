@@ -492,7 +492,7 @@ typical only.
      - mutants_baseline
    * - bench-3
      - ``rf_top``
-     - testbench, 12 runs at PREDICATES 13 with every rebuild printed: all pass
+     - testbench, 12 runs at PREDICATES 13 with every rebuild printed: all pass; the rebuild record now holds the tables of make-signoff-2, whose 148 rebuilds have the same figures
      -
      -
      -

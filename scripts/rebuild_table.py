@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Rebuild tables of runs/rebuild.rst from one run's testbench logs."""
+
+import argparse
+import os
+import re
+import sys
+
+REBUILD = re.compile(
+    r"REBUILD slice (\d+) chunk ([0-9a-f]{2}) searches (\d+) cycles (\d+) "
+    r"budget (\d+) margin (-?\d+) seen at cycle (\d+)")
+CHECKED = re.compile(r"rebuilds checked (\d+), not read in time (\d+)")
+LOG_NAME = re.compile(r"run\.test=(\w+)\.log")
+
+# A case line holds the testbench's flags, wait byte and beat, so bit 264 is
+# its page-start flag and the beat is the low 256 bits.
+PAGE_START = 1 << 264
+BEAT_MASK = (1 << 256) - 1
+KIND_TABLE = 1
+
+
+class Refused(Exception):
+    pass
+
+
+def read_log(path):
+    """The run's rebuilds as dicts, in the order printed."""
+    with open(path, errors="replace") as log:
+        lines = log.read().splitlines()
+    name = os.path.basename(path)
+
+    # Verdict
+    failed = [line for line in lines if line.startswith("BENCH FAIL")]
+    if failed:
+        raise Refused(f"{name}: the run did not pass ({failed[0].strip()})")
+    stops = [line for line in lines if line.startswith(("%Error", "%Fatal"))]
+    if stops:
+        raise Refused(f"{name}: the simulator stopped the run ({stops[0].strip()})")
+    if "BENCH PASS" not in (line.strip() for line in lines):
+        raise Refused(f"{name}: no verdict line (BENCH PASS or BENCH FAIL)")
+
+    # Rebuild lines
+    rebuilds = []
+    checked = None
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if CHECKED.fullmatch(text):
+            checked = CHECKED.fullmatch(text)
+            continue
+        if not re.match(r"REBUILD\s", text):
+            continue
+        match = REBUILD.fullmatch(text)
+        if not match:
+            raise Refused(f"{name}:{number}: not a rebuild line: {text!r}")
+        slice_, chunk, searches, cycles, budget, margin, _ = match.groups()
+        entry = dict(slice=int(slice_), chunk=chunk, searches=int(searches),
+                     cycles=int(cycles), budget=int(budget), margin=int(margin))
+        if entry["budget"] != 20 * entry["searches"] + 8:
+            raise Refused(f"{name}:{number}: budget {budget} is not 20 x {searches} + 8")
+        if entry["margin"] != entry["budget"] - entry["cycles"]:
+            raise Refused(f"{name}:{number}: margin {margin} is not {budget} - {cycles}")
+        rebuilds.append(entry)
+
+    # Count against the testbench's own
+    if rebuilds and checked is None:
+        raise Refused(f"{name}: rebuild lines but no 'rebuilds checked' line")
+    if checked:
+        if int(checked[1]) != len(rebuilds):
+            raise Refused(f"{name}: the testbench checked {checked[1]} rebuilds, "
+                          f"the log prints {len(rebuilds)}")
+        if int(checked[2]) != 0:
+            raise Refused(f"{name}: {checked[2]} rebuilds were not read in time, "
+                          "so the log does not hold every rebuild")
+    return rebuilds
+
+
+def table_sizes(path):
+    """{chunk: set of N} from the header beats of the code-table pages."""
+    sizes = {}
+    with open(path) as hex_file:
+        for number, line in enumerate(hex_file, 1):
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            try:
+                word = int(text, 16)
+            except ValueError:
+                raise Refused(f"{path}:{number}: not a hex word: {text[:40]!r}")
+            beat = word & BEAT_MASK
+            if not word & PAGE_START or beat & 3 != KIND_TABLE:
+                continue
+            chunk = "%02x" % ((beat >> 8) & 0xFF)
+            # Entries of the whole table
+            sizes.setdefault(chunk, set()).add((beat >> 48) & 0x3FF)
+    return sizes
+
+
+def table_size(sizes, run, chunk, path):
+    found = sizes.get(chunk, set())
+    if not found:
+        raise Refused(f"{run}: no code-table page of chunk {chunk} in {path}")
+    if len(found) > 1:
+        listed = join([str(size) for size in sorted(found)])
+        raise Refused(f"{run}: chunk {chunk} has tables of {listed} entries in {path}, "
+                      "so its rebuilds cannot be matched to one")
+    return next(iter(found))
+
+
+def places(rows, least):
+    """Where the least margin was seen, by run and slice."""
+    groups = {}
+    for row in rows:
+        if row["margin"] == least:
+            groups.setdefault((row["run"], row["slice"]), []).append(row["chunk"])
+    parts = []
+    for (run, slice_), chunks in groups.items():
+        unique = list(dict.fromkeys(chunks))
+        noun = "chunk" if len(unique) == 1 else "chunks"
+        parts.append(f"slice {slice_} of the {run} run ({noun} {join(['``%s``' % c for c in unique])})")
+    return join(parts)
+
+
+def join(items):
+    if len(items) == 1:
+        return items[0]
+    return ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def fragment(run_name, runs, rows):
+    lines = [f".. Generated by scripts/rebuild_table.py from run {run_name}'s testbench logs. "
+             "Do not edit by hand.", ""]
+
+    # Per-run summary
+    lines += [".. list-table::", "   :header-rows: 1", ""]
+    heading = ["run", "rebuilds", "table entries", "searches", "least margin"]
+    lines.append("   * - " + heading[0])
+    lines += [f"     - {cell}" for cell in heading[1:]]
+    for run in runs:
+        own = [row for row in rows if row["run"] == run]
+        if own:
+            searches = [row["searches"] for row in own]
+            sizes = ", ".join(str(size) for size in sorted({row["entries"] for row in own}))
+            cells = [run, len(own), sizes, f"{min(searches)} to {max(searches)}",
+                     min(row["margin"] for row in own)]
+        else:
+            cells = [run, "none", "", "", ""]
+        lines.append(f"   * - {cells[0]}")
+        lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
+    lines.append("")
+
+    # Least margin
+    if rows:
+        least = min(row["margin"] for row in rows)
+        rates = [row["cycles"] / row["searches"] for row in rows if row["searches"]]
+        lines += [f"The least margin in run {run_name} is {least} cycles, in {places(rows, least)}.",
+                  f"Over a whole rebuild, the cycles divided by the searches came to {min(rates):.1f} "
+                  f"to {max(rates):.1f}, against the budget's 20.", ""]
+    else:
+        lines += [f"No run of {run_name} holds a rebuild.", ""]
+
+    # Every rebuild
+    if rows:
+        lines += [".. csv-table::",
+                  "   :header: run, slice, chunk, table entries, searches, cycles, budget, margin", ""]
+        for row in rows:
+            lines.append(f"   {row['run']}, {row['slice']}, ``{row['chunk']}``, {row['entries']}, "
+                         f"{row['searches']}, {row['cycles']}, {row['budget']}, {row['margin']}")
+    return "\n".join(lines).rstrip() + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--logs", required=True, metavar="DIR", help="folder of run.test=NAME.log files")
+    parser.add_argument("--cases", required=True, metavar="DIR", help="folder of NAME.in.hex files")
+    parser.add_argument("--run", required=True, metavar="RUNNAME", help="name of the run, printed into the output")
+    parser.add_argument("--out", required=True, metavar="FILE", help="reStructuredText fragment to write")
+    args = parser.parse_args()
+
+    try:
+        # Logs
+        if not os.path.isdir(args.logs):
+            raise Refused(f"{args.logs}: no such folder")
+        logs = sorted(name for name in os.listdir(args.logs) if LOG_NAME.fullmatch(name))
+        if not logs:
+            raise Refused(f"{args.logs}: no run.test=NAME.log files")
+
+        # Rebuilds with their table sizes
+        runs = []
+        rows = []
+        for log in logs:
+            run = LOG_NAME.fullmatch(log)[1]
+            runs.append(run)
+            rebuilds = read_log(os.path.join(args.logs, log))
+            if not rebuilds:
+                continue
+            ingress = os.path.join(args.cases, run + ".in.hex")
+            if not os.path.isfile(ingress):
+                raise Refused(f"{run}: no ingress file {ingress} for its table sizes")
+            sizes = table_sizes(ingress)
+            for entry in rebuilds:
+                entry.update(run=run, entries=table_size(sizes, run, entry["chunk"], ingress))
+                rows.append(entry)
+        with open(args.out, "w") as out:
+            out.write(fragment(args.run, runs, rows))
+    except (Refused, OSError) as error:
+        print(f"rebuild_table: {error}", file=sys.stderr)
+        return 1
+
+    least = min((row["margin"] for row in rows), default=None)
+    print(f"rebuild_table: {len(runs)} runs, {len(rows)} rebuilds, least margin {least}, wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
