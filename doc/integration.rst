@@ -46,7 +46,7 @@ made from, unless another run is named.
      - the full SDC as the timer reads it on the routed top, without the commands that name cells inside
    * - ``route.odb``, ``route.def``
      - routed database
-     - the files that sign-off reads
+     - the files that sign-off reads: at the top, the routed layout after its ECO stage (``runs/eco.rst``)
    * - ``kit/manifest.json``
      - the kit copy's files and digests
      - the technology set-up, which leaves out every view of ``fakeram_256x128``

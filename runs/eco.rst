@@ -1,0 +1,60 @@
+ECO on the routed top
+=====================
+
+Sign-off of the release 1.0 layout (run make-signoff-2) failed drc at the
+top on one marker of rule V0.M1.AUX.3, which asks that a V0 cut be exactly
+as wide as the M1 over it, across the M1's length. The marker lay at
+(475.78, 68.44) um, inside the top's cell ``_082475_`` (OR2x2_ASAP7_75t_L),
+and the router had reported no marker there.
+
+Cause
+-----
+
+The cell's output pin has a short horizontal M1 stub, 18 nm high, over a
+V0. The output drives two loads (``_094971_`` B and ``_082476_`` C1), and
+the router dropped one M1-M2 via on the stub for each, one with its M1
+enclosure reaching 18 nm below the stub and one 18 nm above it. Merged, the
+M1 then overhangs the V0 on every side, so no M1 edge is flush with it.
+Either via alone leaves one edge flush and passes. The router's own rule
+set has no such rule, so it sees nothing wrong.
+
+Fix
+---
+
+The flow has an ECO stage after routing (``flow/top/eco.tcl``). It reads
+the routed database, removes the fillers, moves each cell that
+``flow/top/eco_cells.txt`` lists to the nearest free place in its row,
+removes its nets' wires, routes them again in an incremental global and
+detailed route, and then fills, extracts and writes the same reports as
+the route stage. The netlist does not change. The list holds
+``_082475_`` alone, with its reason.
+
+Run eco-1 applied the stage to the release layout (top-19) by hand, before
+it was part of ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-19 (routed)
+     - eco-1
+   * - cell moved
+     -
+     - ``_082475_``, 0.702 um west (13 sites)
+   * - router markers
+     - 0
+     - 0
+   * - setup, slow corner (ps)
+     - +4.4
+     - +4.4
+   * - hold, fast corner (ps)
+     - +4.1
+     - +4.1
+   * - detailed route
+     -
+     - 45 s on 8 threads
+
+A KLayout run of the kit deck's V0.M1.AUX.3 rule alone over a 40 um square
+around the cell found the marker in top-19's GDS and none in eco-1's. That
+run is not part of the flow. The sign-off command's drc check on the rebuilt
+layout is in ``runs/signoff.rst``.
