@@ -8,7 +8,8 @@ nothing. A copy is 511.488 by 300.510 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release build, which are those of runs slice-6 and top-19.
+release 1.1 build, which are those of runs slice-6 and top-19, the top's
+after its ECO stage.
 
 Hand-off files
 --------------
@@ -17,7 +18,7 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-2 (``runs/handoff.rst``) and from the build it was
+come from run handoff-4 (``runs/handoff.rst``) and from the build it was
 made from, unless another run is named.
 
 .. list-table::
@@ -117,7 +118,7 @@ views carry the block's insertion as clock-tree arcs (at the slow corner
 396.6 to 481.3 ps for a rising ``clk`` at no input slew), which the chip's
 tree builder can balance against. Read alone with an ideal clock at the
 pin, the SDC for the chip shows the outputs 282 to 344 ps short at the
-slow corner (``compare/timing.txt`` of run handoff-2). That is the
+slow corner (``compare/timing.txt`` of run handoff-4). That is the
 insertion, not a fault of the block.
 
 .. list-table::
@@ -165,10 +166,7 @@ the driver of the constraints.
 The egress and ``in_ready`` registers are clocked one buffer late for
 ``out_ready``'s fan-out. Sign-off's port skew check found at most 26.2 ps
 in mode ``func`` (slow corner, at the ``out_valid`` register) against its
-limit of 34.5 ps, 5% of the period. That figure is from run
-signoff-top-9, a partial sign-off run on a routed DEF identical to this
-one (same sha256), and not from the sign-off run of the release build
-(make-signoff-2), which had not finished when these notes were written.
+limit of 34.5 ps, 5% of the period (run make-signoff-4).
 
 The constraints give each port this much of the period outside the block.
 
@@ -335,7 +333,7 @@ the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
 441.3 mW a copy, 81.2 mW in each slice and about 116 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-2).
+logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-4).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -345,7 +343,7 @@ The static IR-drop limit is 3% a rail, and the specification shares it as
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.37% on
 VDD and 0.35% on VSS (run signoff-slice-4, the same slice layout). The
-project's IR check of the top (the check-ir step of run make-signoff-2)
+project's IR check of the top (the check-ir step of run make-signoff-4)
 takes cell power from the timer at an input activity of 0.2 and puts each
 slice's current on its join vias.
 
@@ -369,7 +367,7 @@ That leaves the chip about 0.5% on VDD and 0.7% on VSS. The worst spot
 lies just east of an ingress SRAM's halo, where the rows end and the grid
 drops the M5 strap of one rail. Sign-off's own IR analysis read 2.79% on
 VDD and 8.06% on VSS at the slices' pin nodes on the release layout (run
-make-signoff-2), and its figure stands open as a fault of its model (see
+make-signoff-4), and its figure stands open as a fault of its model (see
 Open items).
 
 SRAM views
@@ -382,8 +380,7 @@ through an SRAM, as well as the power and IR-drop figures, is an estimate.
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures, the last one
-aside:
+These stand in ``signoff/pending`` with their figures:
 
 - The top's VDD drop of 2.14% in the project's IR check misses its 2%
   share. Three grid changes removed the miss and each cost the spine's
@@ -396,10 +393,8 @@ aside:
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
   A long mini-block fills its lane's buffer and stops the in-order reader,
   so a scan whose blocks vary this much in length runs at about half rate.
-- No whole sign-off run of the top has passed. In the release run the
-  top's drc failed on one marker of rule V0.M1.AUX.3 inside the cell
-  ``_082475_`` at (475.78, 68.44) um, which is not mended and not in the
-  pending list (README, Open items).
+- No whole sign-off run of the top has passed: in the release run these
+  items stay open, and every other check, drc among them, passes.
 
 A table should not be sent for a chunk that has no data page before the
 pass end (README, Open items).

@@ -898,6 +898,126 @@ typical only.
      -
      -
      - handoff
+   * - eco-1
+     - ``rf_top``
+     - the ECO stage by hand on the release 1.0 layout (top-19): ``_082475_`` moved 0.702 um, its nets routed again in 45 s, 0 router markers, timing unchanged; the drc marker gone in a run of its rule alone around the cell
+     - +4.4
+     - 0
+     - +4.1
+     - 
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - eco
+   * - make-signoff-3
+     - both
+     - ``make -j2 signoff`` on a clean clone of 1bf3970 (ECO of ``_082475_``): rf_slice SIGNOFF PASS (28), rf_top SIGNOFF OPEN (27 passed, drc among them; ir and goals open); scripts pass but check-ir, on its listed VDD row
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
+   * - ci-6
+     - both
+     - ``.ci/run`` on a clean clone of b9b2435 with an empty HOME, at low priority beside sign-off runs: CI PASS in 42.8 minutes
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
+   * - make-signoff-4
+     - both
+     - the release 1.1 run: ``make -j2 signoff`` on a clean clone of b9b2435 (ECO of ``_082475_`` and ``_062664_``), started a second time in the same clone after the first lost its slice run to the out-of-memory killer: rf_slice SIGNOFF PASS (28), rf_top SIGNOFF OPEN (27 passed, drc among them; ir and goals open); scripts pass but check-ir, on its listed VDD row
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
+   * - flat-7
+     - ``rf_top``
+     - flat timing in make-signoff-4: +4.4 ps setup, +2.8 ps hold (FF), as flat-5
+     - +4.4
+     - 0
+     - +2.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff
+   * - rule-scan-1
+     - ``rf_top``
+     - the kit deck's rule V0.M1.AUX.3 alone in KLayout over the whole GDS of release 1.0 (make-signoff-2): two markers, at ``_082475_`` and ``_062664_``, none in the slices
+     -
+     -
+     -
+     -
+     - 2
+     -
+     -
+     -
+     - eco
+   * - rule-scan-2
+     - ``rf_top``
+     - the same rule alone over the whole GDS of make-signoff-4: no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - eco
+   * - release-slice-2
+     - ``rf_slice``
+     - ``signoff run --release`` on the release 1.1 build: SIGNOFF PASS, 29 checks passed, record included
+     - +11.8
+     -
+     - +4.5
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
+   * - release-top-1
+     - ``rf_top``
+     - ``signoff run --release`` on the release 1.1 build: SIGNOFF FAIL, 28 checks passed (drc, levels and record among them); failed ir (its tool row) and goals (the two throughput figures), which the release bars do not let stay open
+     - +10.9
+     -
+     - +2.6
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
+   * - handoff-4
+     - both
+     - ``make handoff`` and ``make handoff-compare`` on the release 1.1 build at b9b2435: 27 files, every comparison passed (largest Liberty difference 1.1 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -934,6 +1054,13 @@ README's figures, come from the release build: a clean clone of commit
 0da18fa, built from an empty build folder, then pulled to the release
 commit 7f6b2f5, which changes only ``signoff/pending``, so that nothing
 was rebuilt. Its route summaries equal those of slice-6 and top-19.
+
+The rows eco-1 and rule-scan-1 read the release 1.0 build. The rows
+make-signoff-3 and ci-6 come from clean clones of commits 1bf3970 and
+b9b2435. The rows make-signoff-4, flat-7, rule-scan-2, release-slice-2,
+release-top-1 and handoff-4, and the README's figures, come from the
+release 1.1 build, a clean clone of b9b2435 whose route summaries equal
+those of slice-6 and top-19.
 
 RTL freeze: the RTL was frozen at commit a2e3d2f. The one change since is
 the end of a pass (``runs/pass_end.rst``), whose reason was a failing

@@ -26,8 +26,8 @@ the routed database, removes the fillers, moves each cell that
 ``flow/top/eco_cells.txt`` lists to the nearest free place in its row,
 removes its nets' wires, routes them again in an incremental global and
 detailed route, and then fills, extracts and writes the same reports as
-the route stage. The netlist does not change. The list holds
-``_082475_`` alone, with its reason.
+the route stage. The netlist does not change. The list gives each cell
+with its reason.
 
 Run eco-1 applied the stage to the release layout (top-19) by hand, before
 it was part of ``make``:
@@ -55,6 +55,18 @@ it was part of ``make``:
      - 45 s on 8 threads
 
 A KLayout run of the kit deck's V0.M1.AUX.3 rule alone over a 40 um square
-around the cell found the marker in top-19's GDS and none in eco-1's. That
-run is not part of the flow. The sign-off command's drc check on the rebuilt
-layout is in ``runs/signoff.rst``.
+around the cell found the marker in top-19's GDS and none in eco-1's.
+
+The sign-off deck runs on 323 of the top's 1,612 windows, so the same rule
+was also run alone over the whole of top-19's GDS (run rule-scan-1, 103
+minutes on one thread, not part of the flow). It found two markers at the top and none
+inside the slices: the one above and a second at (217.30, 25.24) um, in
+the OR2x2 ``_062664_``, whose output stub has a via below it and a wire
+above it, again with two loads. The first ECO build (make-signoff-3) moved
+``_082475_`` alone, and its sign-off drc passed, since the second site is
+in no window that the deck ran. The list now holds both cells, and the
+release build moves both (make-signoff-4, ``runs/signoff.rst``). There
+``_062664_`` moved one site east. The same run of the rule alone over the
+whole GDS of make-signoff-4 (run rule-scan-2, 101 minutes) found no marker, and the router
+reported none. The sign-off deck's other rules are still judged only in
+its drawn windows.

@@ -1,17 +1,14 @@
-Hand-off views (run handoff-2)
+Hand-off views (run handoff-4)
 ==============================
 
-The release build was made in a clean clone from a clean checkout of
-commit 0da18fa. The clone was then pulled to commit 7f6b2f5, which changes
-only ``signoff/pending``, so nothing was rebuilt. ``make handoff`` and
-``make handoff-compare`` then ran at 7f6b2f5. Make found every hand-off
-file current and wrote only the manifest again, which gives commit
-7f6b2f5 and 27 files. The views, SDCs and checks are therefore those
-that the build at 0da18fa wrote. The manifest names the run ``unnamed``, since
-``HANDOFF_RUN`` was not set.
+The release 1.1 build is a clean clone of commit b9b2435, built by ``make
+-j2 signoff`` (run make-signoff-4). ``make handoff HANDOFF_RUN=handoff-4``
+and ``make handoff-compare`` then ran in the same clone. The manifest gives
+commit b9b2435, run handoff-4 and 27 files.
 
-The layouts are those of runs slice-6 and top-19. Their route summaries
-in this build are the same as those runs' rows.
+The layouts are those of runs slice-6 and top-19, the top's after its ECO
+stage (``runs/eco.rst``), which moved two cells and left the routed timing
+as it was.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +29,15 @@ in this build are the same as those runs' rows.
      - +4.4 ps
      - +4.1 ps
 
-The top's route summary counts 0 router markers.
+The top's ECO summary counts 0 router markers. The flat timing of this
+build (run flat-7) gave +4.4 ps setup and +2.8 ps hold (FF) and passed in
+both modes, and sign-off's own timing of the same layout gave +10.9 ps
+setup and +2.6 ps hold (make-signoff-4).
 
-The flat timing of this build (run flat-6) gave the figures of flat-5,
-+4.4 ps setup and +2.8 ps hold (FF), and passed in both modes. The top's
-routed DEF has the sha256 that the partial sign-off run signoff-top-9
-recorded for its input, so that run's +10.9 ps setup and +2.6 ps hold
-apply to this layout. The sign-off run of the release build
-(make-signoff-2) had not finished when this record was written.
+Against handoff-2, the views of release 1.0, the top's LEF and the SDCs
+for the chip are the same files, and the top's Liberty views differ in
+44, 22 and 24 lines of table values (slow, typical, fast). The comparisons below gave the same figures as in
+handoff-2, line for line.
 
 The withdrawn-macro check passed on both final netlists and both routed
 DEFs, the kit copy's manifest lists ``fakeram_256x64`` and

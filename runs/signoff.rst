@@ -257,3 +257,86 @@ routing, gatesim, exceptions, constrained, clocks and sdc had passed, and
 ir had failed on its tool row, since the release bars allow no open item.
 The top's release verdict was not reached; with the pending rows and the
 drc marker above it cannot pass.
+
+ECO builds (make-signoff-3 and make-signoff-4)
+----------------------------------------------
+
+The top now has an ECO stage after routing (``runs/eco.rst``). Run
+make-signoff-3 is ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone of
+commit 1bf3970, whose ECO moved ``_082475_`` alone. Both levels' route
+summaries equal slice-6's and top-19's, so the routed layouts are those of
+release 1.0, and the ECO changed no timing figure. The run took 98
+minutes::
+
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  scan-sim
+    PASS  xprop
+    PASS  check-flat
+    FAIL  check-ir: passed with 1 item(s) open in signoff/pending: ir-rf_top-VDD
+    PASS  check-floorplan
+    PASS  check-flow
+    PASS  check-withdrawn
+
+Drc passed at the top (3 of 3 items, on the same 323 of 1,612 windows),
+and every other figure equals make-signoff-2's. The ir check's tool row
+was tried again in this run, with version 1.6d of the command: 2.7874%
+VDD and 8.058% VSS, as before. A run of the V0.M1.AUX.3 rule alone over
+the whole GDS of release 1.0 then found a second site of the same kind
+outside the drawn windows (``runs/eco.rst``), so the ECO list took that
+cell too.
+
+Run make-signoff-4 is the release 1.1 build: a clean clone of commit
+b9b2435, whose ECO moves both cells. The first ``make -j2 signoff`` in
+that clone lost its slice run to the out-of-memory killer, while a CI run
+and the slice's release run of make-signoff-3's build went beside it. The
+make was stopped during the top's clock-tree stage, the other runs were
+stopped, and ``make -j2 signoff SIGNOFF_JOBS=6`` was started again in the
+same clone (97 minutes). Stages already done were kept, and every step of
+sign-off ran whole in the second call. The route summaries again equal
+slice-6's and top-19's, and the ECO summary reads::
+
+    setup_wns_ps 4.4
+    hold_wns_ps_fast 4.1
+    placement_legal 1
+    drc_markers 0
+    moved _082475_ -0.702
+    moved _062664_ 0.054
+
+The summary of make-signoff-4 is line for line that of make-signoff-3
+above: the slice SIGNOFF PASS with 28 checks, the top SIGNOFF OPEN with 27
+passed, drc among them (3 of 3 items), and ir and goals open on their
+pending rows, and every script passed but check-ir, whose one miss is
+listed. Against make-signoff-3 the top's figures moved only within the
+rerouted nets: 0.7 um more wire, 18 more vias, hold at the typical corner
+4.1 ps in place of 4.5 ps, and power unchanged at 441.3 mW. Setup (+10.9
+ps) and hold (+2.6 ps, at the fast corner) are unchanged. Both levels'
+recorded figures equal those in ``runs/signoff.csv``.
+
+The top is still not signed off. Its open items are the ir check's tool
+row (2.7874% VDD and 8.058% VSS at the slices' pin nodes, the same in
+make-signoff-3 and make-signoff-4 with version 1.6d) and the two
+throughput goals (15.835 and 8.765 against 16).
+
+Release 1.1 runs
+----------------
+
+On the release 1.1 build (make-signoff-4), ``signoff run
+signoff/rf_slice.toml --release -j 4 --out build/signoff_release/rf_slice``
+gave SIGNOFF PASS with 29 checks passed, the record among them, in 45
+minutes, beside the top's step of make-signoff-4 (run release-slice-2).
+``signoff run signoff/rf_top.toml --release -j 6 --out
+build/signoff_release/rf_top`` then took 61 minutes, beside the end of the
+slice's run and the hand-off (run release-top-1)::
+
+    FAIL  ir           0 of 2 items passed, 1412 s
+    PASS  mutants      3 of 3 items passed, 3050 s
+    PASS  drc          3 of 3 items passed, 3632 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL rf_top (not signed off): 28 passed; failed: ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The two failures are the items that ``signoff/pending`` lists, which the
+release bars do not let stay open. Every other check passed, and the
+record check found the run's figures equal to ``runs/signoff.csv``.
