@@ -1006,6 +1006,18 @@ typical only.
      -
      -
      - signoff
+   * - ci-7
+     - both
+     - ``.ci/run`` on a clean clone of 0329fe8 (release 1.1 with its records) with an empty HOME, alone on the machine: CI PASS in 32.5 minutes
+     - +4.4
+     - 0
+     - +4.1
+     - 150
+     - 0
+     - 153,708
+     - 15,515.5
+     - 96,932
+     - signoff
    * - handoff-4
      - both
      - ``make handoff`` and ``make handoff-compare`` on the release 1.1 build at b9b2435: 27 files, every comparison passed (largest Liberty difference 1.1 ps)
@@ -1056,8 +1068,8 @@ commit 7f6b2f5, which changes only ``signoff/pending``, so that nothing
 was rebuilt. Its route summaries equal those of slice-6 and top-19.
 
 The rows eco-1 and rule-scan-1 read the release 1.0 build. The rows
-make-signoff-3 and ci-6 come from clean clones of commits 1bf3970 and
-b9b2435. The rows make-signoff-4, flat-7, rule-scan-2, release-slice-2,
+make-signoff-3, ci-6 and ci-7 come from clean clones of commits 1bf3970,
+b9b2435 and 0329fe8. The rows make-signoff-4, flat-7, rule-scan-2, release-slice-2,
 release-top-1 and handoff-4, and the README's figures, come from the
 release 1.1 build, a clean clone of b9b2435 whose route summaries equal
 those of slice-6 and top-19.
