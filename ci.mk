@@ -81,9 +81,8 @@ check-flat: $(TOP_FINAL).odb $(SLICE_VIEWS)
 # Four-state simulation: no control output unknown after reset
 xprop:
 	@mkdir -p $(CI_OUT)
-	$(SIM) sim --timescale 1ns/1ps $(SIM_FILES) tests/xprop/rf_xprop_tb.sv --top rf_xprop_tb > $(CI_OUT)/xprop.log 2>&1 || (tail -5 $(CI_OUT)/xprop.log; exit 1)
-	@grep -q "XPROP PASS" $(CI_OUT)/xprop.log
-	@tail -1 $(CI_OUT)/xprop.log
+	python3 scripts/check_xprop.py --log $(CI_OUT)/xprop.log -- \
+	  $(SIM) sim --timescale 1ns/1ps $(SIM_FILES) tests/xprop/rf_xprop_tb.sv --top rf_xprop_tb
 
 # Scan shift through every chain of the routed netlists: the slice alone, then
 # the top with its four slices
@@ -100,13 +99,14 @@ scan-sim: $(SLICE)/rf_slice_final.v $(TOP_FINAL).odb
 
 # Control run on slice copies with chain 1 broken at its middle flop, once by
 # a scan input tied low and once by a scan enable tied low. Each copy must end
-# in SCAN FAIL on chain 1 alone.
+# in SCAN FAIL on chain 1 alone, with an empty pending list so that no listed
+# chain can turn the fault into OPEN.
 scan-sim-fault: $(SLICE)/rf_slice_final.v
 	@mkdir -p $(SCAN_OUT)
 	@for fault in cut enable; do \
 	  log=$(SCAN_OUT)/fault_$$fault.log; \
 	  $(SCAN_SHIFT) --netlist $(SLICE)/rf_slice_final.v --model models/fakeram_256x64.sv \
-	    --fault $$fault --fault-chain 1 --out $(SCAN_OUT)/fault_$$fault > $$log 2>&1; \
+	    --fault $$fault --fault-chain 1 --pending /dev/null --out $(SCAN_OUT)/fault_$$fault > $$log 2>&1; \
 	  status=$$?; \
 	  cat $$log; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  chain 1:" $$log || [ "$$(grep -c '^FAIL' $$log)" -ne 1 ]; then \

@@ -3,9 +3,12 @@
 # Every step writes its log and exit status under SIGNOFF_LOG and itself
 # always succeeds, so that one failure leaves the other steps to run; a step
 # whose build failed is not run at all. The summary then judges the logs and
-# gives the exit status. With -j2 the slice's sign-off runs beside the top's
-# layout. The top's run waits for the slice's, because its levels check reads
-# that run, and two whole runs at once would not fit in memory.
+# gives the exit status, which only a failed step makes non-zero: a level or
+# script that ends on OPEN holds items of signoff/pending and leaves the
+# design not signed off, as the summary's last line says. With -j2 the
+# slice's sign-off runs beside the top's layout. The top's run waits for the
+# slice's, because its levels check reads that run, and two whole runs at
+# once would not fit in memory.
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -22,10 +25,11 @@ signoff:
 
 signoff-steps: signoff-rf_slice signoff-rf_top signoff-scripts signoff-xprop
 
-# One step: $(call signoff_step,NAME,COMMAND)
+# One step: $(call signoff_step,NAME,COMMAND). The line it prints gives
+# every verdict line of the log, since a step can check both levels.
 signoff_step = { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_LOG)/$(1).status; \
-  echo "$(1): exit $$(cat $(SIGNOFF_LOG)/$(1).status), $$(tail -1 $(SIGNOFF_LOG)/$(1).log)"
+  python3 scripts/signoff_summary.py --log $(SIGNOFF_LOG) --step $(1)
 
 # The command at each level, on the layouts that the flow has just built
 signoff-rf_slice: slice

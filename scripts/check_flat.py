@@ -7,13 +7,15 @@ Setup is judged at the slow corner and hold at every corner. Negative slack fail
 unless signoff/pending lists the item under flat-rf_top-MODE-CORNER-CHECK.
 A missing report or summary, a summary line that does not parse, a wrong
 number of slice copies, and a driven net without parasitics fail whatever
-the pending list says. Prints one line an item and FLAT PASS or FLAT FAIL
-last.
+the pending list says. Prints one line an item and FLAT PASS, FLAT OPEN
+with the listed items, or FLAT FAIL last.
 """
 
 import argparse
 import os
 import sys
+
+import pending
 
 
 MODES = ("func", "shift")
@@ -27,25 +29,15 @@ TIMES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
 REPORTS = ("setup", "hold", "boundary")
 
 failures = []
+opened = []
 
 
-def pending_keys(path):
-    keys = set()
-    if not os.path.exists(path):
-        return keys
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
-
-
-def report(key, ok, detail, pending, may_be_open=True):
+def report(key, ok, detail, listed, may_be_open=True):
     if ok:
         print("PASS  %s: %s" % (key, detail))
-    elif may_be_open and key in pending:
-        print("OPEN  %s: %s (listed in signoff/pending)" % (key, detail))
+    elif may_be_open and key in listed:
+        print("OPEN  %s: %s (listed in the pending list)" % (key, detail))
+        opened.append(key)
     else:
         print("FAIL  %s: %s" % (key, detail))
         failures.append(key)
@@ -91,7 +83,7 @@ def main():
     parser.add_argument("--flat", default="build/flat")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args(sys.argv[1:])
-    pending = pending_keys(args.pending)
+    listed = pending.keys(args.pending, "FLAT")
 
     for mode in MODES:
         sessions = {}
@@ -101,16 +93,17 @@ def main():
                 sessions[corner] = read_session(args.flat, mode, corner)
             figures, problem = sessions[corner]
             if figures is None:
-                report(key, False, problem, pending, may_be_open=False)
+                report(key, False, problem, listed, may_be_open=False)
                 continue
             worst = figures[check + "_wns_ps"]
             detail = "%.1f ps worst, %d endpoints below 0, %.1f ps total; across slice edges %.1f ps in, %.1f ps out" % (
                 worst, figures[check + "_violations"], figures[check + "_tns_ps"],
                 figures["into_slices_%s_wns_ps" % check], figures["out_of_slices_%s_wns_ps" % check])
-            report(key, worst >= 0.0, detail, pending)
+            report(key, worst >= 0.0, detail, listed)
 
-    print("FLAT " + ("FAIL " + ", ".join(failures) if failures else "PASS"))
-    sys.exit(1 if failures else 0)
+    line, status = pending.closing("FLAT", failures, opened)
+    print(line)
+    sys.exit(status)
 
 
 main()

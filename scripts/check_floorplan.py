@@ -6,8 +6,9 @@ Run with the layout tool's Python:
   openroad -python -exit scripts/check_floorplan.py --level top --kit build/kit \
       --floorplan build/top/floorplan.def --placed build/top/place.def --slice-lef build/slice/rf_slice.lef \
       --pin-order build/top/pin_order.txt [--routed build/top/route.def]
-Prints one line a check and FLOORPLAN PASS or FLOORPLAN FAIL last; exits 1 on a failure that
-signoff/pending does not list under floorplan-LEVEL-CHECK (spaces as dashes).
+Prints one line a check and FLOORPLAN PASS, FLOORPLAN OPEN with the keys that
+signoff/pending lists under floorplan-LEVEL-CHECK (spaces as dashes, no backslashes), or FLOORPLAN FAIL
+last, and exits 1 on a failure that the list does not hold.
 
 The slice's starting utilization is read from --floorplan as placement
 starts, with the scan flops already swapped in, since those are the cells
@@ -20,6 +21,8 @@ import os
 import sys
 
 import odb
+
+import pending
 
 
 SLICE_UTILIZATION = 0.63
@@ -36,25 +39,18 @@ WEST_PORTS = ("csr_", "clk", "reg_clk", "rst_n", "reg_rst_n", "scan_", "test_mod
 CLOCK_CELLS = ("BUF", "INV", "ICG", "HB", "CKINV")
 
 failures = []
-pending = set()
+opened = []
+listed = set()
 level_name = ""
 
 
-def read_pending(path):
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words and not words[0].startswith("#"):
-                    pending.add(words[0])
-
-
-def report(ok, name, detail):
-    key = "floorplan-%s-%s" % (level_name, name.replace(" ", "-"))
+def report(ok, name, detail, may_be_open=True):
+    key = "floorplan-%s-%s" % (level_name, name.replace(" ", "-").replace("\\", ""))
     if ok:
         print("PASS  " + name + ": " + detail)
-    elif key in pending:
-        print("OPEN  " + name + ": " + detail + " (" + key + " in signoff/pending)")
+    elif may_be_open and key in listed:
+        print("OPEN  " + name + ": " + detail + " (" + key + " in the pending list)")
+        opened.append(key)
     else:
         print("FAIL  " + name + ": " + detail)
         failures.append(name)
@@ -325,17 +321,18 @@ def main():
     args = parser.parse_args(sys.argv[1:])
     global level_name
     level_name = "rf_" + args.level
-    read_pending(args.pending)
+    listed.update(pending.keys(args.pending, "FLOORPLAN"))
     for path in (args.floorplan, args.placed, args.routed, args.slice_lef, args.pin_order):
         if path is not None and not os.path.exists(path):
-            report(False, "input", path + " is missing")
+            report(False, "input", path + " is missing", may_be_open=False)
     if not failures:
         if args.level == "slice":
             check_slice(args)
         else:
             check_top(args)
-    print("FLOORPLAN " + ("FAIL " + ", ".join(failures) if failures else "PASS"))
-    sys.exit(1 if failures else 0)
+    line, status = pending.closing("FLOORPLAN", failures, opened)
+    print(line)
+    sys.exit(status)
 
 
 main()

@@ -3,8 +3,8 @@
 Run with the layout tool's Python:
   openroad -python -exit scripts/check_flow.py --level rf_slice --kit build/kit --out build/slice --stage route
 It fails on negative setup or hold slack at either corner, on an SLVT share above the specification's
-32% of cells, on router DRC markers and on unrouted signal nets, unless signoff/pending lists the item under the key flow-LEVEL-ITEM. A missing report fails.
-Prints one line a check and FLOW PASS or FLOW FAIL last.
+32% of cells, on router DRC markers and on unrouted signal nets, unless signoff/pending lists the item under the key flow-LEVEL-ITEM. A missing report or figure fails whatever the list says.
+Prints one line a check and FLOW PASS, FLOW OPEN with the listed items, or FLOW FAIL last.
 """
 
 import argparse
@@ -14,29 +14,22 @@ import sys
 
 import odb
 
+import pending
+
 
 SLVT_MAX_PCT = 32.0
 
 failures = []
+opened = []
 
 
-def pending_keys(path):
-    keys = set()
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words and not words[0].startswith("#"):
-                    keys.add(words[0])
-    return keys
-
-
-def report(ok, level, item, detail, pending):
+def report(ok, level, item, detail, listed, may_be_open=True):
     key = "flow-%s-%s" % (level, item)
     if ok:
         print("PASS  %s: %s" % (key, detail))
-    elif key in pending:
-        print("OPEN  %s: %s (listed in signoff/pending)" % (key, detail))
+    elif may_be_open and key in listed:
+        print("OPEN  %s: %s (listed in the pending list)" % (key, detail))
+        opened.append(key)
     else:
         print("FAIL  %s: %s" % (key, detail))
         failures.append(key)
@@ -79,47 +72,48 @@ def main():
     parser.add_argument("--extra-lef", action="append", default=[])
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args(sys.argv[1:])
-    pending = pending_keys(args.pending)
+    listed = pending.keys(args.pending, "FLOW")
 
     summary = os.path.join(args.out, args.stage + "_summary.rpt")
     if not os.path.exists(summary):
-        report(False, args.level, "summary", summary + " is missing", pending)
+        report(False, args.level, "summary", summary + " is missing", listed, may_be_open=False)
     else:
         figures = read_summary(summary)
         for name in ("setup_wns_ps", "hold_wns_ps_slow", "hold_wns_ps_fast"):
             if name not in figures:
-                report(False, args.level, name, "not in " + summary, pending)
+                report(False, args.level, name, "not in " + summary, listed, may_be_open=False)
                 continue
             value = float(figures[name])
             item = "setup" if name == "setup_wns_ps" else "hold-" + name.rsplit("_", 1)[1]
-            report(value >= 0.0, args.level, item, "%s %.1f ps at %s" % (name, value, args.stage), pending)
+            report(value >= 0.0, args.level, item, "%s %.1f ps at %s" % (name, value, args.stage), listed)
 
         # SLVT share of the logic cells, against the specification's 32%
         if "slvt_pct" not in figures:
-            report(False, args.level, "slvt", "slvt_pct not in " + summary, pending)
+            report(False, args.level, "slvt", "slvt_pct not in " + summary, listed, may_be_open=False)
         else:
             share = float(figures["slvt_pct"])
             report(share <= SLVT_MAX_PCT, args.level, "slvt", "%.1f%% of cells are SLVT at %s (at most %.0f%%)" % (
-                share, args.stage, SLVT_MAX_PCT), pending)
+                share, args.stage, SLVT_MAX_PCT), listed)
 
     if args.stage in ("route", "eco"):
         drc = os.path.join(args.out, args.stage + "_drc.rpt")
         if not os.path.exists(drc):
-            report(False, args.level, "drc", drc + " is missing", pending)
+            report(False, args.level, "drc", drc + " is missing", listed, may_be_open=False)
         else:
             with open(drc) as handle:
                 markers = sum(1 for line in handle if line.lower().startswith("violation type"))
-            report(markers == 0, args.level, "drc", "%d router DRC markers" % markers, pending)
+            report(markers == 0, args.level, "drc", "%d router DRC markers" % markers, listed)
         routed = os.path.join(args.out, args.stage + ".def")
         if not os.path.exists(routed):
-            report(False, args.level, "unrouted", routed + " is missing", pending)
+            report(False, args.level, "unrouted", routed + " is missing", listed, may_be_open=False)
         else:
             missing = unrouted_nets(args.kit, args.extra_lef, routed)
             report(not missing, args.level, "unrouted", "%d unrouted signal nets%s" % (
-                len(missing), ": " + ", ".join(missing[:5]) if missing else ""), pending)
+                len(missing), ": " + ", ".join(missing[:5]) if missing else ""), listed)
 
-    print("FLOW " + ("FAIL " + ", ".join(failures) if failures else "PASS"))
-    sys.exit(1 if failures else 0)
+    line, status = pending.closing("FLOW", failures, opened)
+    print(line)
+    sys.exit(status)
 
 
 main()

@@ -8,7 +8,9 @@ against --limit (per cent of the supply) over the top's cell terminals and
 the taps that carry the slices' current where the top's grid lands on their
 pins. The macros' and slices' own terminals are printed and not judged. A
 session that fails, a missing or empty file and a line that does not parse
-fail the check. Prints one line a rail and IR PASS or IR FAIL last.
+fail the check. A rail over the limit is open when --pending lists it as
+ir-rf_top-NET. Prints one line a rail and IR PASS, IR OPEN with the listed
+rails, or IR FAIL last.
 """
 
 import argparse
@@ -16,6 +18,8 @@ import csv
 import os
 import subprocess
 import sys
+
+import pending
 
 
 def main():
@@ -30,6 +34,7 @@ def main():
     if not command:
         print("IR FAIL: no session to run")
         return 1
+    listed = pending.keys(args.pending, "IR")
 
     os.makedirs(args.out, exist_ok=True)
     for name in ("ir_VDD.csv", "ir_VSS.csv", "ir_macros.txt", "ir_taps.txt"):
@@ -55,14 +60,8 @@ def main():
         print(f"IR FAIL: {taps_path} names no slice tap")
         return 1
 
-    pending = set()
-    if os.path.exists(args.pending):
-        for line in open(args.pending):
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                pending.add(words[0])
-
-    failed = False
+    failed = []
+    opened = []
     for net, ground in (("VDD", False), ("VSS", True)):
         path = os.path.join(args.out, f"ir_{net}.csv")
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -107,16 +106,20 @@ def main():
             where = f"the slice join {joins[1]}"
         percent = 100.0 * max(worst[0], joins[0]) / args.supply
         key = f"ir-rf_top-{net}"
-        verdict = "PASS" if percent <= args.limit else "OPEN" if key in pending else "FAIL"
-        failed |= verdict == "FAIL"
-        listed = " (listed in signoff/pending)" if verdict == "OPEN" else ""
-        print(f"{verdict}  {key}{listed}: {percent:.3f}% (at most {args.limit}%) at {where}")
+        verdict = "PASS" if percent <= args.limit else "OPEN" if key in listed else "FAIL"
+        if verdict == "FAIL":
+            failed.append(key)
+        if verdict == "OPEN":
+            opened.append(key)
+        note = f" (listed in {args.pending})" if verdict == "OPEN" else ""
+        print(f"{verdict}  {key}{note}: {percent:.3f}% (at most {args.limit}%) at {where}")
         print(f"      cells: {100.0 * worst[0] / args.supply:.3f}% ({1000 * worst[0]:.2f} mV) at {worst[1]}, over {nodes} terminals")
         print(f"      slice joins: {100.0 * joins[0] / args.supply:.3f}% ({1000 * joins[0]:.2f} mV) at {joins[1]},"
               f" over {tapped} taps")
         print(f"      not judged: {100.0 * terminal[0] / args.supply:.3f}% at the macro terminal {terminal[1]}")
-    print("IR FAIL" if failed else "IR PASS")
-    return 1 if failed else 0
+    line, status = pending.closing("IR", failed, opened)
+    print(line)
+    return status
 
 
 if __name__ == "__main__":

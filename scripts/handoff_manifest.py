@@ -72,12 +72,17 @@ def main():
     if kit_macros != ["fakeram_256x64", "fakeregfile_128x64"]:
         faults.append(f"the kit copy's macros are {kit_macros}")
 
+    # A withdrawn macro that signoff/pending lists leaves its check OPEN. The
+    # views are still written, with that line in the manifest.
     checks = {}
+    accepted = {"withdrawn": ("WITHDRAWN PASS", "WITHDRAWN OPEN "), "gds": ("gds_cells: PASS",)}
     for label, path in (("withdrawn", arguments.withdrawn_check), ("gds", arguments.gds_check)):
         lines = open(path).read().splitlines()
         checks[label] = lines[-1] if lines else ""
-        if "PASS" not in checks[label]:
+        if not checks[label].startswith(accepted[label]):
             faults.append(f"the {label} check did not pass: {checks[label]}")
+        elif checks[label].startswith("WITHDRAWN OPEN "):
+            print(f"handoff_manifest: the {label} check is open: {checks[label]}")
 
     if faults:
         for fault in faults:

@@ -12,6 +12,8 @@ import sys
 import time
 from pathlib import Path
 
+import pending
+
 TOKEN = re.compile(
     r"//[^\n]*|/\*.*?\*/"
     r"|(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[^\s\w])",
@@ -463,21 +465,24 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulator")
     parser.add_argument("--fault", choices=["cut", "enable"], help="break the middle flop of one chain first")
     parser.add_argument("--fault-chain", type=int, default=1)
+    parser.add_argument("--pending", default="signoff/pending", help="list whose scan-LEVEL-chain-N keys may stay open")
     args = parser.parse_args()
+    listed = pending.keys(args.pending, "SCAN")
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     try:
-        failed = run(args, out)
+        failed, opened = run(args, out, listed)
     except Exception as error:
         print(f"scan shift: {type(error).__name__}: {error}")
         print("SCAN FAIL")
         sys.exit(2)
-    print("SCAN FAIL" if failed else "SCAN PASS")
-    sys.exit(1 if failed else 0)
+    line, status = pending.closing("SCAN", failed, opened)
+    print(line)
+    sys.exit(status)
 
 
-def run(args, out):
+def run(args, out, listed):
     for name in [args.netlist] + args.partition + args.model:
         if not Path(name).is_file():
             raise NetlistError(f"missing file {name}")
@@ -524,7 +529,8 @@ def run(args, out):
         raise NetlistError(f"{out / 'scan_out.txt'}: {len(rows)} samples of {cycles} cycles")
     print(f"{netlist.module}: {len(chains)} chains, {cycles} shifts simulated in {seconds:.0f} s")
 
-    failed = 0
+    failed = []
+    opened = []
     for chain in chains:
         if chain.index in outputs:
             column = outputs.index(chain.index)
@@ -541,9 +547,16 @@ def run(args, out):
         else:
             traced = f"traced {chain.flops} flops to {chain.end}, {polarity(chain.inverting)}"
             ok = seen == (chain.flops, chain.inverting) and chain.end == f"scan_out[{chain.index}]"
-        failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'}  chain {chain.index}: {traced}; {shown}")
-    return failed
+        key = f"scan-{netlist.module}-chain-{chain.index}"
+        if ok:
+            print(f"PASS  chain {chain.index}: {traced}; {shown}")
+        elif key in listed:
+            print(f"OPEN  chain {chain.index}: {traced}; {shown} ({key} in the pending list)")
+            opened.append(key)
+        else:
+            print(f"FAIL  chain {chain.index}: {traced}; {shown}")
+            failed.append(key)
+    return failed, opened
 
 
 if __name__ == "__main__":

@@ -3,7 +3,11 @@
 
 import argparse
 import os
+import re
 import sys
+
+# The sign-off command's verdict line and every project check's last line
+VERDICT = re.compile(r"^([A-Z]+) (PASS|OPEN|FAIL)\b(.*)")
 
 
 def read_step(folder, name):
@@ -20,45 +24,90 @@ def read_step(folder, name):
     return status, lines
 
 
+def verdicts(lines):
+    return [line for line in lines if VERDICT.match(line)]
+
+
+def step_line(folder, name):
+    """The line that make signoff prints as a step ends: its exit status and
+    every verdict line of its log, since some steps run a check at each level."""
+    status, lines = read_step(folder, name)
+    found = verdicts(lines)
+    shown = "; ".join(found) if found else (lines[-1] if lines else "no output")
+    return f"{name}: exit {status}, {shown}"
+
+
 def level_line(folder, name):
     status, lines = read_step(folder, name)
     if status is None:
-        return False, f"SIGNOFF FAIL {name}: not run, since its build failed (see make's output)"
-    verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
-    if not verdicts:
-        return False, f"SIGNOFF FAIL {name}: the run ended with exit {status} and no verdict line"
-    return verdicts[-1].startswith("SIGNOFF PASS"), verdicts[-1]
+        return "FAIL", f"SIGNOFF FAIL {name}: not run, since its build failed (see make's output)"
+    found = [line for line in lines if line.startswith("SIGNOFF ")]
+    if not found:
+        return "FAIL", f"SIGNOFF FAIL {name}: the run ended with exit {status} and no verdict line"
+    match = VERDICT.match(found[-1])
+    word = match.group(2) if match and match.group(1) == "SIGNOFF" else "FAIL"
+    return word, found[-1]
 
 
 def script_line(folder, name):
     log = os.path.join(folder, name + ".log")
     status, lines = read_step(folder, name)
     if status is None:
-        return False, f"FAIL  {name}: not run, since the flow failed"
+        return "FAIL", f"FAIL  {name}: not run, since the flow failed"
     if status != 0:
-        return False, f"FAIL  {name}: exit {status}, see {log}"
+        return "FAIL", f"FAIL  {name}: exit {status}, see {log}"
+    found = verdicts(lines)
+    if not found:
+        return "FAIL", f"FAIL  {name}: exit 0 but no verdict line, see {log}"
+    words = [VERDICT.match(line).group(2) for line in found]
+    if "FAIL" in words:
+        return "FAIL", f"FAIL  {name}: exit 0 with a failed verdict, see {log}"
 
-    # A miss that signoff/pending lists lets the script pass, but not sign-off
-    open_items = [line.split()[1].rstrip(":") for line in lines if line.startswith("OPEN ") and len(line.split()) > 1]
-    if open_items:
-        return False, f"FAIL  {name}: passed with {len(open_items)} item(s) open in signoff/pending: {' '.join(open_items)}"
-    return True, f"PASS  {name}"
+    # A miss that signoff/pending lists lets the script end on OPEN and exit
+    # 0, but the design is not signed off with it. An item line that says
+    # OPEN counts too, in case a verdict line says less than its items.
+    items = [line.split()[1].rstrip(":") for line in lines if line.startswith("OPEN  ") and len(line.split()) > 1]
+    if "OPEN" in words:
+        return "OPEN", f"OPEN  {name}: " + "; ".join(line for line in found if " OPEN " in line)
+    if items:
+        return "OPEN", f"OPEN  {name}: {len(items)} item(s) open: {' '.join(items)}"
+    return "PASS", f"PASS  {name}"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
-    parser.add_argument("--levels", nargs="+", required=True)
-    parser.add_argument("--scripts", nargs="+", required=True)
+    parser.add_argument("--step")
+    parser.add_argument("--levels", nargs="+", default=[])
+    parser.add_argument("--scripts", nargs="+", default=[])
     args = parser.parse_args()
+    if args.step:
+        print(step_line(args.log, args.step))
+        return 0
+    if not args.levels or not args.scripts:
+        parser.error("--levels and --scripts are needed without --step")
 
-    results = [level_line(args.log, name) for name in args.levels]
-    results += [script_line(args.log, name) for name in args.scripts]
+    results = [(name,) + level_line(args.log, name) for name in args.levels]
+    results += [(name,) + script_line(args.log, name) for name in args.scripts]
     print()
     print("make signoff:")
-    for passed, line in results:
+    for _name, _word, line in results:
         print(line)
-    return 0 if all(passed for passed, _ in results) else 1
+
+    failed = [name for name, word, _line in results if word == "FAIL"]
+    opened = [name for name, word, _line in results if word == "OPEN"]
+    if failed:
+        closing = "make signoff: FAIL, not signed off; failed: " + ", ".join(failed)
+        if opened:
+            closing += "; open: " + ", ".join(opened)
+    elif opened:
+        closing = "make signoff: OPEN, not signed off; open: " + ", ".join(opened)
+    else:
+        closing = "make signoff: PASS, every level gave SIGNOFF PASS and every script PASS"
+    print(closing)
+
+    # Open items are known and listed, so only a failure fails the run
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

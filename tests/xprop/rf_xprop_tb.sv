@@ -24,17 +24,20 @@ module rf_xprop_tb;
   logic test_mode = 1'b0;
   logic [4:0] scan_in = '0;
   logic [4:0] scan_out;
-  int failures = 0;
+  int checks = 0;
 
   always #0.3448 clk = ~clk;
   always #2.5 reg_clk = ~reg_clk;
 
   rf_top dut (.*);
 
+  // One line a point in time, which scripts/check_xprop.py judges
   task automatic check_known(input string when);
+    checks++;
     if ($isunknown({in_ready, out_valid, csr_ack, csr_err})) begin
-      failures++;
-      $display("XPROP unknown control output %s: in_ready=%b out_valid=%b csr_ack=%b csr_err=%b", when, in_ready, out_valid, csr_ack, csr_err);
+      $display("XPROP unknown %s: in_ready=%b out_valid=%b csr_ack=%b csr_err=%b", when, in_ready, out_valid, csr_ack, csr_err);
+    end else begin
+      $display("XPROP known %s", when);
     end
   endtask
 
@@ -60,18 +63,13 @@ module rf_xprop_tb;
     repeat (20) @(posedge clk);
     check_known("after a read");
 
-    if (failures == 0) begin
-      $display("XPROP PASS");
-    end else begin
-      $display("XPROP FAIL: %0d unknown control outputs", failures);
-      $fatal(1);
-    end
+    $display("XPROP DONE %0d checks", checks);
     $finish;
   end
 
   initial begin
     #20000;
-    $display("XPROP FAIL: watchdog");
+    $display("XPROP watchdog: no end after 20 us");
     $fatal(1);
   end
 
