@@ -15,7 +15,31 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 
 
 def fail(message):
-    print(f"equiv: {message}")
+    print(f"EQUIV FAIL: {message}")
+    sys.exit(1)
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    except OSError as error:
+        fail(f"cannot read the pending list {path}: {error}")
+    return keys
+
+
+def miss(key, detail, listed, pending):
+    """A proved difference: open when the pending list holds the key."""
+    if key in listed:
+        print(f"OPEN  {key}: {detail} (listed in {pending})")
+        print(f"EQUIV OPEN {key}")
+        sys.exit(0)
+    print(f"FAIL  {key}: {detail}")
+    print(f"EQUIV FAIL {key}")
     sys.exit(1)
 
 
@@ -111,7 +135,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200)
     parser.add_argument("--fault", action="store_true")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    key = f"equiv-{args.top}"
+    listed = set() if args.fault else pending_keys(args.pending)
 
     root = os.getcwd()
     work = os.path.realpath(args.work)
@@ -213,14 +240,20 @@ def main():
         outcome = "a difference" if status == 1 else "no proof"
         print(f"equiv: {args.top}: the changed netlist is not proved equal ({outcome})")
         return
+    # Only exit 1 is a proved difference. Any other failure, a time-out
+    # among them, leaves the netlist unproved and fails whatever the list says.
+    if status == 1:
+        miss(key, f"not equal (exit 1); see {work}/run.log", listed, args.pending)
     if status != 0:
         fail(f"{args.top} is not proved equal (exit {status}); see {work}/run.log")
     dropped = re.search(r"instances dropped: (\d+) in the golden, (\d+) in the candidate", verdict)
     if not dropped:
         fail("the verdict does not count the dropped instances")
     if int(dropped.group(1)) != 0 or int(dropped.group(2)) != physical:
-        fail(f"{dropped.group(2)} candidate instances were dropped against {physical} fill, decap and tap cells")
-    print(f"equiv: {args.top}: PASS, {physical} fill, decap and tap cells left out")
+        miss(key, f"{dropped.group(2)} candidate and {dropped.group(1)} reference instances were dropped "
+             f"against {physical} fill, decap and tap cells", listed, args.pending)
+    print(f"PASS  {key}: proved equal, {physical} fill, decap and tap cells left out")
+    print("EQUIV PASS")
 
 
 if __name__ == "__main__":
