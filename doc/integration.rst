@@ -92,14 +92,14 @@ its pins.
      - M9
      - 47 straps a rail (see Power)
 
-The scan engine's port order was not given to us as a drawing, so we
-assume one and derive our pin order from it. From west to east the
-engine's edge presents sixteen groups. Group ``k`` holds two bytes of the
-engine's output, which are our ``in_data`` bytes ``2k`` and ``2k+1``, and
-one byte of its input, which is our ``out_data`` byte ``k``, bit 0
-westmost in each byte. The four handshake pins stand between groups 7 and
-8. Our south edge mirrors that order pin for pin, so the engine's wires
-run straight down to it. The Pin order document lists every pin with its
+The scan engine's port order was not supplied as a drawing, so one is
+assumed and the filter's pin order is derived from it. From west to east
+the engine's edge presents sixteen groups. Group ``k`` holds two bytes of
+the engine's output, which are the filter's ``in_data`` bytes ``2k`` and
+``2k+1``, and one byte of its input, which is the filter's ``out_data``
+byte ``k``, bit 0 westmost in each byte. The four handshake pins stand
+between groups 7 and 8. The filter's south edge mirrors that order pin for
+pin, so the engine's wires run straight down to it. The Pin order document lists every pin with its
 position and is written by the pin-order script from this rule. If the
 engine's real order differs, only that script's rule changes, and the top
 is laid out again. Each bus spans the whole width of the die, which is
