@@ -1030,237 +1030,9 @@ typical only.
      -
      -
      - handoff
-   * - open-1
-     - ``rf_top``
-     - IR check on the release session's files with a pending copy that lists ``ir-rf_top-VDD``: IR OPEN ir-rf_top-VDD, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-2
-     - ``rf_top``
-     - the same with the key unlisted: IR FAIL ir-rf_top-VDD, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-3
-     - ``rf_top``
-     - flat check on the release reports with -3.0 ps func setup at the slow corner, listed: FLAT OPEN, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-4
-     - ``rf_top``
-     - the same unlisted: FLAT FAIL flat-rf_top-func-slow-setup, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-5
-     - ``rf_slice``
-     - floorplan check on the slice's placed DEF with one east-column macro turned to S, listed: FLOORPLAN OPEN, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-6
-     - ``rf_slice``
-     - the same unlisted: FLOORPLAN FAIL on that macro, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-7
-     - ``rf_slice``
-     - flow check with -1.5 ps fast hold in the route summary, listed: FLOW OPEN flow-rf_slice-hold-fast, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-8
-     - ``rf_slice``
-     - the same unlisted: FLOW FAIL flow-rf_slice-hold-fast, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-9
-     - ``rf_slice``
-     - withdrawn-macro check on the slice netlist and the test netlist that names the macro, listed: WITHDRAWN OPEN, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-10
-     - ``rf_slice``
-     - the same unlisted: WITHDRAWN FAIL withdrawn-fakeram_256x128, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-11
-     - ``rf_slice``
-     - scan shift with chain 1 cut at its middle flop, listed: SCAN OPEN scan-rf_slice-chain-1, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-12
-     - ``rf_slice``
-     - the same unlisted: SCAN FAIL scan-rf_slice-chain-1 on chain 1 alone, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-13
-     - ``rf_top``
-     - four-state check on the RTL with ``out_valid`` unreset, its three points listed: XPROP OPEN, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-14
-     - ``rf_top``
-     - the same unlisted: XPROP FAIL on all three points, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-15
-     - ``rf_slice``
-     - equivalence of the slice netlist with one register's D tied high, listed: EQUIV OPEN equiv-rf_slice, exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-16
-     - ``rf_slice``
-     - the same unlisted: EQUIV FAIL equiv-rf_slice, exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-17
+   * - open-1 to open-20
      - both
-     - make signoff's summary on the release step logs with check-ir, check-withdrawn and xprop run again: check-ir OPEN, last line OPEN (rf_top, check-ir), exit 0
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-18
-     - both
-     - the same with the check-ir log of open-2: last line FAIL (check-ir), exit 1
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-19
-     - ``rf_top``
-     - ``make signoff-xprop`` on the RTL of open-13, listed: xprop: exit 0, XPROP OPEN
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - own_checks
-   * - open-20
-     - ``rf_top``
-     - the same unlisted: xprop: exit 2, XPROP FAIL
+     - each project check on copies of release 1.1 inputs with one miss put in: it ends on OPEN with the miss listed in a scratch copy of signoff/pending, and on FAIL with it unlisted; make signoff's summary shows an open and a failed check-ir
      -
      -
      -
