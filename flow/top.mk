@@ -26,6 +26,11 @@ TOP_PIN_KEEPOUT ?= 4.0
 TOP_MACRO_LIFT ?= 8.1
 TOP_MACRO_GAP ?= 6.0
 TOP_MACRO_HALO ?= 2.0
+# Farthest that a row end beside a spine macro may lie from a strap of
+# either rail (a quarter of the 5.4 um strap pitch)
+TOP_ROW_END_FEED ?= 1.35
+# Gap between an added M6 strap and the regular one beside it (flow/top/pdn.tcl)
+TOP_M6_STRAP_GAP ?= 0.2
 TOP_BOUND_X ?= 12.096
 TOP_WEST_PINS ?= 2-60
 TOP_INGRESS_PATTERN ?= u_ingress\D+g_bank\D*([01])\D+g_macro\D*([0-3])
@@ -120,7 +125,7 @@ $(TOP)/floorplan.odb: $(TOP)/rf_top.v.sum $(TOP)/slice_lef.sum $(TOP)/outline.js
   flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/setup.tcl flow/top/rc.tcl flow/common/setup.tcl \
   flow/top/scan_swap.tcl $(TOP_SDC)
 	$(TOP_ENV) TOP_OUTLINE=$(TOP)/outline.tcl TOP_PIN_ORDER=$(TOP)/pins.txt TOP_SPINE_GAP=$(TOP_SPINE_GAP) \
-	  TOP_MACRO_LIFT=$(TOP_MACRO_LIFT) TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_BOUND_X=$(TOP_BOUND_X) \
+	  TOP_MACRO_LIFT=$(TOP_MACRO_LIFT) TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_ROW_END_FEED=$(TOP_ROW_END_FEED) TOP_M6_STRAP_GAP=$(TOP_M6_STRAP_GAP) TOP_BOUND_X=$(TOP_BOUND_X) \
 	  TOP_WEST_PINS=$(TOP_WEST_PINS) TOP_INGRESS_PATTERN='$(TOP_INGRESS_PATTERN)' \
 	  TOP_REORDER_PATTERN='$(TOP_REORDER_PATTERN)' TOP_BOUND_PATTERN='$(TOP_BOUND_PATTERN)' \
 	  $(LAYOUT) $(TOP)/floorplan.log flow/top/floorplan.tcl > /dev/null
