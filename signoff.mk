@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_SCRIPTS := scan-sim xprop check-flat check-ir check-floorplan check-flow check-withdrawn
 
-.PHONY: signoff signoff-steps signoff-rf_slice signoff-rf_top signoff-scripts signoff-xprop
+.PHONY: signoff signoff-steps signoff-rf_slice signoff-rf_top signoff-scripts signoff-check-ir signoff-xprop
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG)
@@ -23,7 +23,7 @@ signoff:
 	-@$(MAKE) --no-print-directory -k signoff-steps
 	@python3 scripts/signoff_summary.py --log $(SIGNOFF_LOG) --levels rf_slice rf_top --scripts $(SIGNOFF_SCRIPTS)
 
-signoff-steps: signoff-rf_slice signoff-rf_top signoff-scripts signoff-xprop
+signoff-steps: signoff-rf_slice signoff-rf_top signoff-scripts signoff-check-ir signoff-xprop
 
 # One step: $(call signoff_step,NAME,COMMAND). The line it prints gives
 # every verdict line of the log, since a step can check both levels.
@@ -42,9 +42,14 @@ signoff-rf_top: top signoff-rf_slice
 # again once the flow is done, so it finds its inputs up to date. Running two
 # at once would let both redo the flow's content stamps in one folder.
 signoff-scripts: slice top
-	@for check in $(filter-out xprop,$(SIGNOFF_SCRIPTS)); do \
+	@for check in $(filter-out xprop check-ir,$(SIGNOFF_SCRIPTS)); do \
 	  $(call signoff_step,$$check,$(MAKE) --no-print-directory $$check); \
 	done
+
+# The IR check takes its cell power from the top's sign-off power table, so
+# it waits for that run, and for the other scripts, which share its stamps
+signoff-check-ir: signoff-rf_top signoff-scripts
+	@$(call signoff_step,check-ir,$(MAKE) --no-print-directory check-ir IR_POWER=$(BUILD)/signoff/rf_top/power/instances.tsv)
 
 # The four-state check reads only the RTL, so it runs even when the flow fails
 signoff-xprop:
