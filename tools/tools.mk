@@ -25,5 +25,8 @@ TOP_LAYOUT_HOOKS = $(LAYOUT_HOOKS) tools/top_hooks.tcl
 # thread keep a run within three cores.
 SCAN_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads 1 --top {top} -f {files}
 
+# Unit testbenches in four states; the unit target adds -f LIST and --top
+UNIT_SIM = $(SIM) sim --timescale 1ns/1ps
+
 # Equivalence of the last netlists with the RTL
 include tools/equiv.mk
