@@ -5,7 +5,7 @@ SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv)
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
 .PHONY: ci ci-run ci-function ci-function-top ci-function-slice ci-flow ci-early ci-early-slice ci-early-top \
-	ci-checks xprop check-floorplan check-floorplan-slice check-floorplan-top check-flow check-withdrawn \
+	ci-checks unit xprop check-floorplan check-floorplan-slice check-floorplan-top check-flow check-withdrawn \
 	scan-sim scan-sim-fault check-flat check-ir check-ir-fault
 
 # Every check waits only for the files it reads, so the function checks run
@@ -18,7 +18,7 @@ ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-run
 	@echo "CI PASS"
 
-ci-run: ci-function ci-flow ci-early ci-checks
+ci-run: ci-function unit ci-flow ci-early ci-checks
 
 # Testbench, coverage, mutants and the lock, at both levels. The mutant runs
 # go eight at a time.
@@ -77,6 +77,28 @@ check-withdrawn: $(SLICE)/rf_slice_final.v $(TOP_FINAL).odb
 check-flat: $(TOP_FINAL).odb $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory flat-timing
 	python3 scripts/check_flat.py --flat $(FLAT)
+
+# Unit testbenches: each LIST.f in UNIT_DIR runs module LIST_tb, which must
+# exit 0 and end on a PASS line. The older benches report a failure by a
+# FAIL line alone, so any FAIL line fails the bench too.
+UNIT_DIR ?= tb/unit
+UNIT_OUT := $(BUILD)/unit
+UNIT_BENCHES ?= $(basename $(notdir $(wildcard $(UNIT_DIR)/*.f)))
+
+unit:
+	@mkdir -p $(UNIT_OUT)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  log=$(UNIT_OUT)/$$bench.log; \
+	  if $(UNIT_SIM) -f $(UNIT_DIR)/$$bench.f --top $${bench}_tb > $$log 2>&1 \
+	     && tail -1 $$log | grep -q PASS && ! grep -q FAIL $$log; then \
+	    echo "PASS  $$bench: $$(tail -1 $$log)"; \
+	  else \
+	    echo "FAIL  $$bench: $$(grep -m1 FAIL $$log || tail -1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Four-state simulation: no control output unknown after reset
 xprop:
