@@ -1030,6 +1030,54 @@ typical only.
      -
      -
      - handoff
+   * - unit-1
+     - both
+     - ``make unit``: the eleven unit benches on the RTL, every one passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_baseline
+   * - unit-2
+     - both
+     - ``make unit`` on hand copies of ten survivors of make-signoff-4, each in its own unit: every copy failed its bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_baseline
+   * - mutants-2
+     - ``rf_slice``
+     - sign-off bench and mutants after the unit benches: 26 of 30 and 19 of 20 caught, the draw and verdicts of make-signoff-4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_baseline
+   * - mutants-3
+     - ``rf_top``
+     - sign-off bench and mutants after the unit benches: 26 of 30 and 17 of 20 caught, the draw and verdicts of make-signoff-4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_baseline
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

@@ -12,9 +12,9 @@ baseline failed in every run, for example::
 Cause
 -----
 
-We wrote the flat reading out again with its signal names kept, and ran it
-and the RTL in Verilator side by side, with the same probes added to a
-scratch copy of the testbench. The register port, the commit crossing, the
+The flat reading was written out again with its signal names kept, and it
+and the RTL were run in Verilator side by side, with the same probes added
+to a scratch copy of the testbench. The register port, the commit crossing, the
 core's configuration copy and the slices' configuration registers matched
 exactly (``cfg_enable`` reached 1fff in both at 1101 ns), and so did the
 bound server's reads. The first signal that differed was ``current_bytes``
@@ -132,8 +132,8 @@ all modules. These mutants survived that run:
 Survivors
 ---------
 
-We took each survivor to the ports by applying its change by hand to a
-scratch copy of the RTL and running the bench on it. We checked each copy
+Each survivor was taken to the ports by applying its change by hand to a
+scratch copy of the RTL and running the bench on it. Each copy was checked
 against the flat reading that the check mutates, and the aligner's copy
 took the reset away in every lane rather than in one. Two survivors change
 results that the Interface document fixes, and the bench now catches
@@ -159,8 +159,9 @@ after a core reset. ``compares`` reads the count, the chunk and the
 searches after each of its passes. The copy fails ``csr`` at the first
 read of ``rebuild[0]`` (0x20 against 0).
 
-The other seven change nothing that the specification fixes, so we wrote
-no test for them:
+The other seven change nothing that the specification fixes at the top's
+ports, so no test of the top's bench was written for them (see Unit
+benches and proofs below for what was done later):
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ no test for them:
        Only ``rebuild_cycles`` can change, and the Interface document
        bounds it by ``20 S + 8`` alone. No figure of the bench moved.
 
-Our first copy of the ``rf_compare_bank`` survivor cleared ``copy_long``
+The first copy of the ``rf_compare_bank`` survivor cleared ``copy_long``
 outside reset and failed ten runs, which the real mutant had not done.
 The flat reading showed the second write, and the copy made to match it
 passes every run.
@@ -285,7 +286,7 @@ not taken``: pass active falls once the pass end page's last result has
 left, which can be before the beats after its data end have been taken.
 The Interface document does not say which of the two must come first.
 
-We also looked at number 103 of the control draw, which passes. It gives
+Number 103 of the control draw, which passed, was also studied. It gives
 every mini-block of lane 8 the same tag, so a mini-block that starts
 straight after an overrun one is taken for the dead one in its first cycle.
 Its first row is then flushed without moving the pointer, and every later
@@ -331,8 +332,8 @@ ports:
        same bit of ``errors``, and only a clear that lands between the
        status snapshots of the two pulses could tell them apart.
 
-To check these reasons we made scratch copies of the RTL with each of the
-four changes in every slice and lane, not only in the one that the check
+To check these reasons, scratch copies of the RTL were made with each of
+the four changes in every slice and lane, not only in the one that the check
 mutates. A probe in a scratch copy of the testbench logged every valid
 ``up_result`` with ``up_last``, the ``dn_credit`` pulses and the
 ``sts_block_overrun`` pulses of each slice, and the twelve runs were
@@ -393,8 +394,292 @@ Not checked
 ^^^^^^^^^^^
 
 No tool has proved the four remaining survivors or survivor 112 of the
-control draw, which we did not study. The hand copies put each change into
+control draw, which was not studied then. The hand copies put each change into
 every instance, which is wider than the check's mutant, and their logs are
-not kept. The pass end behaviour above is left to the specification. We
-ran no other seed of the draw, and neither gate-level simulation nor
-coverage on the new passes.
+not kept. The pass end behaviour above is left to the specification. No other
+seed of the draw was run, and neither gate-level simulation nor coverage
+on the new passes.
+
+Unit benches and proofs
+-----------------------
+
+The whole runs of make-signoff-4 left twelve survivors: eight in the draws
+over all modules (four at each level) and four in the control draws, all
+named above. The top's testbench is locked, and the reasons above show
+that none of them reaches the top's ports, so each was taken to the
+smallest unit that holds it. In that unit a documented rule shows ten of
+them, and six new unit benches in ``tb/unit`` check those rules. Two
+remain open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check and draw
+     - number
+     - place
+     - answer
+   * - top, all
+     - 1
+     - ``rf_dispatch.sv`` line 532
+     - open (see below)
+   * - top, all
+     - 3
+     - ``rf_aligner.sv`` line 305
+     - ``rf_aligner_rules``: the state after a reset
+   * - top, all
+     - 7
+     - ``rf_merge.sv`` line 121
+     - ``rf_merge_grant``: write arbitration
+   * - top, all
+     - 27
+     - ``rf_regfile_128x64.sv`` line 14
+     - ``rf_regfile_mask``: masked writes
+   * - slice, all
+     - 1
+     - ``rf_compare_bank.sv`` line 82
+     - ``rf_compare_reset``: bound sets cleared by reset
+   * - slice, all
+     - 21
+     - ``rf_aligner.sv`` line 113
+     - ``rf_aligner_rules``: words released with a last row
+   * - slice, all
+     - 22
+     - ``rf_aligner.sv`` line 270
+     - ``rf_aligner_rules``: the state after a reset
+   * - slice, all
+     - 28
+     - ``rf_aligner.sv`` line 350
+     - ``rf_aligner_rules``: one overrun pulse a mini-block
+   * - top, control
+     - 99
+     - ``rf_csr_core.sv`` line 181
+     - ``rf_csr_settle``: snapshot held after a core reset
+   * - top, control
+     - 103
+     - ``rf_compare_bank.sv`` line 144
+     - ``rf_compare_reset``: results in flight cleared by reset
+   * - top, control
+     - 104
+     - ``rf_rebuilder.sv`` line 158
+     - open (see below)
+   * - slice, control
+     - 112
+     - ``rf_rebuilder.sv`` line 235
+     - ``rf_rebuild_slow``: a rebuild ends with its last bound
+
+``make unit`` runs every bench of ``tb/unit`` that has a file list
+(``NAME.f`` for the module ``NAME_tb``), and ``make ci`` runs it beside the
+sign-off checks. A bench passes when it exits 0 and its last line says PASS
+with no FAIL line in its log, because the older benches report a failure
+only by such a line. The eleven benches pass on the RTL and take about 3 s
+together (run unit-1).
+
+Rules checked
+^^^^^^^^^^^^^
+
+``rf_aligner_rules`` sends one lane 750 mini-blocks of short and long rows,
+cut and bad ones among them, under random stalls, in three phases. The
+lane is reset before each phase and at the end, with random words on its
+inputs during the reset. The bench checks three rules. In the first cycle
+after each reset every output holds its reset value and every word of the
+buffer is 0, since the core reset clears every core register (Interface
+document, Resets). The lane gives one ``overrun`` pulse for each mini-block
+that overran, as ``sts_block_overrun`` does at the slice's pins. In the
+cycle of a mini-block's last row the lane releases the rest of that
+block's words, up to two, since every word left of the pointer is then
+stale. The check counts the words sent and released at the pins, so it
+knows how many of the block are left and buffered.
+
+``rf_compare_reset`` loads all 26 bounds at 13 predicates, sends rows to
+the four lanes and resets the bank in the middle of traffic, three times,
+with rows longer than 64 bits just before each reset. In every cycle after
+reset, valid or not, each compare output must equal the tie rules applied
+to its row and to the active set at the edge that took the row. A reset
+clears the bound sets and the results in flight, so rows before the first
+marker meet zero bounds and idle rows compare equal.
+
+``rf_csr_settle`` resets ``rf_csr_core`` four times through
+``rf_reset_sync`` with status sources that change every cycle, and an
+acknowledge that answers each request after six cycles. The first snapshot
+request must come 15 to 19 cycles after the late reset rises, and the
+payload must not change before it. This is the hold that ``rf_csr_core``
+gives for a request that the reset withdrew.
+
+``rf_merge_grant`` drives ``rf_merge`` as dispatch and the slices do, with
+sparse traffic: in each page one lane has 64-row mini-blocks and the rest
+one to three rows, and the long lane moves round all sixteen three times.
+At every edge each bank must grant the first requesting lane from its slot lane
+upwards (lane ``t`` on bank 0 and ``t + 8`` on bank 1 in cycle ``t``), or
+else the lowest requesting lane, and no bank with a request may go without
+a grant. Every result must leave the buffer.
+
+``rf_rebuild_slow`` runs the rebuild unit bench (``rf_rebuild_tb``) with a
+bound server 30 cycles away instead of 3. Bounds fetched ahead for the
+next rebuild are then still in flight when the running rebuild hands on
+its last bound. Each slice must raise ``sts_rebuild_done`` at the edge that
+takes its last ``cbo`` (Interface document, Slice pins), and a slice that
+gives neither a bound nor done for 2,000 cycles after a bound was taken
+fails. The rebuild bench keeps its own checks, among them the budget of
+``20 S + 8`` cycles, which every rebuild meets at this latency.
+
+``rf_regfile_mask`` writes the register-file wrapper with random data under
+masks of whole five-bit slots, as the reorder buffer writes it, and then
+with every single-bit mask and its complement, and reads back all 128
+words against a model.
+
+Failures on the mutants
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each survivor was made by hand in a scratch copy of its unit, following
+the flat reading that the check mutates, and ``make unit`` was run on a
+file list that names the copy. A unit bench holds one instance of the
+unit, so the copy acts wherever the check's mutant acts in that unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change in the copy
+   * - top 3
+     - ``extract_last <= last`` in reset too
+   * - top 7
+     - the lower-grant term of lane 13 sees lane 3 requesting, on bank 0
+       and, in a second copy, on bank 1
+   * - top 27
+     - ``wmask_in`` bit 15 held at 1
+   * - slice 1
+     - ``active_enable`` of bound 20 is the marker alone
+   * - slice 21
+     - ``release_limit = {end_word[1], 1'b0}``
+   * - slice 22
+     - buffer entry 7 reset to bit 47 set
+   * - slice 28
+     - ``dead_here = dead && extract_tag == 0``
+   * - top 99
+     - ``settle <= (settle + 1) ^ 2``
+   * - top 103
+     - no reset of ``copy_long`` of lane 0, copy 2
+   * - slice 112
+     - the issue write of ``route_ahead`` reaches entry 1 only
+
+Every copy fails its bench (run unit-2). The first failing line of each::
+
+    top 3:     ALIGNER FAIL outputs in the first cycle after reset: valid 0 last 1
+               undecodable 0 overrun 0 release 0 code 0000000000000000 length 0
+    top 7:     MERGE FAIL cycle 3780, bank 0, slot lane 15: requests
+               0010000000000000, grant 0000000000000000, expected lane 13
+               (bank 1: MERGE FAIL cycle 860, bank 1, slot lane 15, the same requests)
+    top 27:    REGFILE FAIL address 1: got 012ce548bbab48c8, expected
+               012ce548bbabc8c8 (bits 0000000000008000 differ)
+    slice 1:   COMPARE FAIL cycle 1 after reset, lane 0, bound 20: got
+               greater/less xx, expected 00
+    slice 21:  ALIGNER FAIL block 1: 0 words released with its last row,
+               expected 1 (1 of the block left, 3 buffered)
+    slice 22:  ALIGNER FAIL word buffer entry 7 after reset:
+               00000000000000000000800000000000
+    slice 28:  ALIGNER FAIL phase cut: 186 overrun pulses for 124 overrun mini-blocks
+    top 99:    SETTLE FAIL the first request after the core reset came after
+               13 cycles, expected 15
+    top 103:   COMPARE FAIL cycle 1 after reset, lane 0, bound 8: got
+               greater/less 11, expected 00
+    slice 112: REBUILD FAIL slice 3 cycle 14367: no done and no bound for 2000
+               cycles after bound 31 was taken
+
+Slice 1 fails in the four-state simulator at the first reset, where bound
+20 of the active set is unknown, and again after each later reset, where
+it keeps the bound of the pass before (1,272 of 63,024 compares differ).
+Slice 112 stops the rebuild for good: a bound fetched ahead that sits in
+entry 0 of the route queue is counted as a request of the running
+rebuild, and when the last bound of that rebuild is taken before the
+words of the bound fetched ahead are back, ``finished`` never comes. With
+the bound server 3 cycles away, as in the rebuild bench, those words
+always came back first, and the top's testbench never met the case
+either.
+
+Open
+^^^^
+
+Top 1 (``a_described`` after ``a_done``) changes a register that nothing
+reads while the walker is idle. ``a_described`` is used only in the step
+built by ``fire``, which needs ``a_valid``, and ``a_valid`` rises again
+only with ``load_next``, which clears ``a_described``, so no port of
+``rf_dispatch`` can show it. An equivalence proof at the ports of
+``rf_dispatch`` was tried (``tools/mutants``): the mutated copy is
+synthesized and proved against the reference of the RTL, with the reads
+past the end of the dispatch queues left as don't-care, as in the top's
+equivalence job. The same script on a copy with a comment as its only
+change ends in exit 0, and on the mutant in exit 1, with a difference at
+``dn_valid[0]`` in frame 18. That trace could not be replayed on the RTL:
+two copies of ``rf_dispatch``, as written and mutated, run side by side
+for 200,000 cycles of random inputs with random resets, agree at every
+output after the first cycles, whose difference comes from registers
+without reset. Variants with a longer reset, both designs after reset,
+no hints, the register renamed, the netlist's free reads fixed, or the
+unmutated netlist as the golden all ended in exit 1. Power-up states
+coupled between the two designs were refused (exit 4), since the tool
+allows them only where no read of the reference is don't-care. No proof
+exists, so top 1 stays a survivor.
+
+Top 104 (``issue_next`` set when context 0 is free) sends the bound
+through that context's next-bound buffer, so its search starts once all
+three words are in. It changes only when searches start and end, which
+every unit above the rebuilder shows (``sts_rebuild_cycles``, the cycle of
+``cbo_valid``), so it cannot be proved at any of them. The only figure
+that the Interface document gives is the budget of ``20 S + 8``, and the
+rebuild unit bench met it on a copy with this change at bound server
+latencies of 3 (its own), 1, 8, 20, 30 and 40 cycles. The delay from a
+rebuild's start to its first table read spreads over 1 to 17 cycles on
+the RTL and 1 to 21 on the copy, so no bound on it separates the two.
+Top 104 stays a survivor.
+
+Sign-off figures
+^^^^^^^^^^^^^^^^
+
+The sign-off command's check runs only the top's testbench, on the flat
+copy in which the units no longer exist, so the unit benches cannot count
+there, and the draws are the same. On the branch, ``signoff run`` stops at
+once with ``SIGNOFF ERROR: there are two lists of open items, tb/pending
+and signoff/pending; keep one``, since ``tb/pending`` came in with the
+locked set. The two new runs below were therefore made on an exported
+copy of the branch without ``signoff/pending``, with ``--only
+bench,mutants -j 4``.
+The pending list plays no part in these two checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules
+     - control logic
+   * - make-signoff-4 (before)
+     - ``rf_top``
+     - 26 of 30 caught (86.7 %), 1 set aside
+     - 17 of 20 caught (85 %), 1 proved equivalent
+   * - make-signoff-4 (before)
+     - ``rf_slice``
+     - 26 of 30 caught (86.7 %), 3 proved equivalent
+     - 19 of 20 caught (95 %), 3 proved equivalent
+   * - mutants-3 (after)
+     - ``rf_top``
+     - 26 of 30 caught (86.7 %), 1 set aside
+     - 17 of 20 caught (85 %), 1 proved equivalent
+   * - mutants-2 (after)
+     - ``rf_slice``
+     - 26 of 30 caught (86.7 %), 3 proved equivalent
+     - 19 of 20 caught (95 %), 3 proved equivalent
+
+Both runs drew the same mutants with the same verdicts as
+make-signoff-4, and the testbench passed with the same figures
+(``bench_rows_per_cycle`` 15.835, ``port16`` 13.406, ``uneven`` 8.765).
+The slice's check took 6 minutes and the top's 17.
+
+Not checked
+^^^^^^^^^^^
+
+The unit benches ran in the four-state simulator only, not in Verilator,
+and not at gate level. The hand copies follow the flat reading as
+described above, and for top 7 both possible banks were tried. The check
+on the state after reset reads the aligner's buffer by its hierarchical
+name. No other seed of the draw was run, and the branch's ``signoff run``
+error above is left to the owners of the locked set.
