@@ -1032,7 +1032,7 @@ typical only.
      - handoff
    * - unit-1
      - both
-     - ``make unit``: the eleven unit benches on the RTL, every one passed
+     - ``make unit``: the twelve unit benches on the RTL, every one passed
      -
      -
      -
@@ -1044,7 +1044,7 @@ typical only.
      - mutants_baseline
    * - unit-2
      - both
-     - ``make unit`` on hand copies of ten survivors of make-signoff-4, each in its own unit: every copy failed its bench
+     - ``make unit`` on hand copies of eleven survivors of make-signoff-4, each in its own unit: every copy failed its bench
      -
      -
      -

@@ -407,9 +407,9 @@ The whole runs of make-signoff-4 left twelve survivors: eight in the draws
 over all modules (four at each level) and four in the control draws, all
 named above. The top's testbench is locked, and the reasons above show
 that none of them reaches the top's ports, so each was taken to the
-smallest unit that holds it. In that unit a documented rule shows ten of
-them, and six new unit benches in ``tb/unit`` check those rules. Two
-remain open.
+smallest unit that holds it. In that unit a documented rule shows eleven
+of them, and seven new unit benches in ``tb/unit`` check those rules. One
+remains open.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ remain open.
    * - top, control
      - 104
      - ``rf_rebuilder.sv`` line 158
-     - open (see below)
+     - ``rf_rebuild_fill``: where a fetched bound goes
    * - slice, control
      - 112
      - ``rf_rebuilder.sv`` line 235
@@ -471,8 +471,8 @@ remain open.
 (``NAME.f`` for the module ``NAME_tb``), and ``make ci`` runs it beside the
 sign-off checks. A bench passes when it exits 0 and its last line says PASS
 with no FAIL line in its log, because the older benches report a failure
-only by such a line. The eleven benches pass on the RTL and take about 3 s
-together (run unit-1).
+only by such a line. The twelve benches pass on the RTL and take about
+3 s together (run unit-1).
 
 Rules checked
 ^^^^^^^^^^^^^
@@ -522,6 +522,15 @@ gives neither a bound nor done for 2,000 cycles after a bound was taken
 fails. The rebuild bench keeps its own checks, among them the budget of
 ``20 S + 8`` cycles, which every rebuild meets at this latency.
 
+``rf_rebuild_fill`` runs the rebuild unit bench as it stands and watches
+the two search contexts of every slice's rebuilder at their ports. During
+a rebuild a bound goes to a free context, or else to a free next-bound
+buffer, and ahead of a rebuild only the two contexts are filled, as
+``rf_rebuilder`` describes its request issue. A bound for the following
+rebuild, fetched once the running one has requested its last bound, goes
+only to a next-bound buffer. The bench checks each of the 1,368 bounds
+loaded in the run against these rules.
+
 ``rf_regfile_mask`` writes the register-file wrapper with random data under
 masks of whole five-bit slots, as the reorder buffer writes it, and then
 with every single-bit mask and its complement, and reads back all 128
@@ -559,6 +568,8 @@ unit, so the copy acts wherever the check's mutant acts in that unit.
      - ``settle <= (settle + 1) ^ 2``
    * - top 103
      - no reset of ``copy_long`` of lane 0, copy 2
+   * - top 104
+     - ``issue_next`` set where context 0 is free
    * - slice 112
      - the issue write of ``route_ahead`` reaches entry 1 only
 
@@ -582,6 +593,8 @@ Every copy fails its bench (run unit-2). The first failing line of each::
                13 cycles, expected 15
     top 103:   COMPARE FAIL cycle 1 after reset, lane 0, bound 8: got
                greater/less 11, expected 00
+    top 104:   REBUILD FAIL slice 0 cycle 19: bound 0 into context 0's
+               next-bound buffer with current slots free 11
     slice 112: REBUILD FAIL slice 3 cycle 14367: no done and no bound for 2000
                cycles after bound 31 was taken
 
@@ -595,6 +608,14 @@ words of the bound fetched ahead are back, ``finished`` never comes. With
 the bound server 3 cycles away, as in the rebuild bench, those words
 always came back first, and the top's testbench never met the case
 either.
+
+Top 104 sends the first bound ahead of a rebuild through context 0's
+next-bound buffer, so its search starts once all three words are in. No
+figure shows that: the rebuild unit bench met the budget of ``20 S + 8``
+on the copy at bound server latencies of 3 (its own), 1, 8, 20, 30 and 40
+cycles, and the delay from a rebuild's start to its first table read
+spreads over 1 to 17 cycles on the RTL and 1 to 21 on the copy. Only the
+placement rule of ``rf_rebuild_fill`` shows it.
 
 Open
 ^^^^
@@ -619,18 +640,6 @@ unmutated netlist as the golden all ended in exit 1. Power-up states
 coupled between the two designs were refused (exit 4), since the tool
 allows them only where no read of the reference is don't-care. No proof
 exists, so top 1 stays a survivor.
-
-Top 104 (``issue_next`` set when context 0 is free) sends the bound
-through that context's next-bound buffer, so its search starts once all
-three words are in. It changes only when searches start and end, which
-every unit above the rebuilder shows (``sts_rebuild_cycles``, the cycle of
-``cbo_valid``), so it cannot be proved at any of them. The only figure
-that the Interface document gives is the budget of ``20 S + 8``, and the
-rebuild unit bench met it on a copy with this change at bound server
-latencies of 3 (its own), 1, 8, 20, 30 and 40 cycles. The delay from a
-rebuild's start to its first table read spreads over 1 to 17 cycles on
-the RTL and 1 to 21 on the copy, so no bound on it separates the two.
-Top 104 stays a survivor.
 
 Sign-off figures
 ^^^^^^^^^^^^^^^^
@@ -681,5 +690,7 @@ The unit benches ran in the four-state simulator only, not in Verilator,
 and not at gate level. The hand copies follow the flat reading as
 described above, and for top 7 both possible banks were tried. The check
 on the state after reset reads the aligner's buffer by its hierarchical
-name. No other seed of the draw was run, and the branch's ``signoff run``
-error above is left to the owners of the locked set.
+name, and ``rf_merge_grant`` and ``rf_rebuild_fill`` read the banks'
+requests and grants and the contexts' load pins the same way. No other
+seed of the draw was run, and the branch's ``signoff run`` error above is
+left to the owners of the locked set.
