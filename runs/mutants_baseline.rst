@@ -650,8 +650,9 @@ there, and the draws are the same. On the branch, ``signoff run`` stops at
 once with ``SIGNOFF ERROR: there are two lists of open items, tb/pending
 and signoff/pending; keep one``, since ``tb/pending`` came in with the
 locked set. The two new runs below were therefore made on an exported
-copy of the branch without ``signoff/pending``, with ``--only
-bench,mutants -j 4``.
+copy of the branch at 38eef4e without ``signoff/pending``, with ``--only
+bench,mutants -j 4``. Later commits change no file that these checks
+read.
 The pending list plays no part in these two checks.
 
 .. list-table::
