@@ -644,9 +644,9 @@ exists, so top 1 stays a survivor.
 Sign-off figures
 ^^^^^^^^^^^^^^^^
 
-The sign-off command's check runs only the top's testbench, on the flat
-copy in which the units no longer exist, so the unit benches cannot count
-there, and the draws are the same. On the branch, ``signoff run`` stops at
+The sign-off command's check runs only the top's testbench, on a flat
+copy of the level under check in which its units no longer exist, so the
+unit benches cannot count there, and the draws are the same. On the branch, ``signoff run`` stops at
 once with ``SIGNOFF ERROR: there are two lists of open items, tb/pending
 and signoff/pending; keep one``, since ``tb/pending`` came in with the
 locked set. The two new runs below were therefore made on an exported
