@@ -56,8 +56,9 @@ TOP_CLOCK_CLUSTER_DIAMETER ?= 25
 TOP_HOLD_MARGIN ?= 5
 # Registers clocked apart from the tree's mean (flow/top/cts.tcl): the
 # egress and in_ready registers one buffer later, for out_ready's fan-out,
-# and the slice readies one leaf buffer earlier
-TOP_LATE_REGISTERS ?= u_egress.u_port.* u_ingress.in_ready*
+# the page parser's header check one buffer later, for its inputs from the
+# ingress port registers, and the slice readies one leaf buffer earlier
+TOP_LATE_REGISTERS ?= u_egress.u_port.* u_ingress.in_ready* u_page_parser.check_bad*
 TOP_LATE_CELL ?= BUFx6f_ASAP7_75t_SL
 TOP_EARLY_REGISTERS ?= u_dispatch.cbo_ready*
 TOP_ROUTE_THREADS ?= 8

@@ -124,14 +124,18 @@ foreach entry $macro_pins {
     [[$pin getMTerm] getName] [$net getName] [$best getName] [rising_arrival $best_driver slow] $best_distance]
 }
 
-# Port registers a buffer later
+# Registers a buffer later
 # out_ready comes with the egress budget and then fans out over the whole
 # south edge to every egress register, and with these at the tree's mean it
 # missed setup by up to 31 ps in sign-off. On each leaf the clock pins of
 # the egress registers and of in_ready's register get a buffer of their own,
 # which clocks them about 20 ps later. That keeps them within the port skew
 # limit of 5% of the period around the mean, and their outputs had over
-# 100 ps to spare.
+# 100 ps to spare. The page parser's header-check register gets the same:
+# its inputs come through some 20 gates from the ingress port registers
+# along the south edge, and the tree clocked it 60 ps before them, which
+# missed setup by 9.6 ps after routing; its own outputs go only to the
+# parser's flags beside it.
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -160,7 +164,7 @@ foreach net $leaf_nets {
   insert_buffer -buffer_cell $::env(TOP_LATE_CELL) -load_pins $pins \
     -buffer_name port_late_$late_leaves -net_name clknet_port_late_$late_leaves
 }
-puts "cts: port registers on $late_leaves leaves clocked one $::env(TOP_LATE_CELL) later"
+puts "cts: late registers on $late_leaves leaves clocked one $::env(TOP_LATE_CELL) later"
 
 # Slice readies a buffer earlier
 # The dispatch unit's ready to each slice starts at the spine's centre and
