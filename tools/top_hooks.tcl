@@ -13,3 +13,12 @@ proc hook_finish {} {
   set left [finish_route]
   puts "route: $left markers after finish_route"
 }
+
+# After detailed routing
+# As the slice's, with 10 ps of setup in hand. Flat timing counts the port
+# budgets from the mean clock arrival of every register, the slices' too,
+# which stands 6.5 ps later than the top's own (483.0 and 489.5 ps in top-23
+# and flat-8), and that took the input and egress port paths below zero.
+proc hook_routed {} {
+  repair_routed_timing -setup_margin 10 -hold_margin 3 -extract_args [list -ext_model_file $::kit/rc/rcx_patterns.rules]
+}
