@@ -70,3 +70,45 @@ release build moves both (make-signoff-4, ``runs/signoff.rst``). There
 whole GDS of make-signoff-4 (run rule-scan-2, 101 minutes) found no marker, and the router
 reported none. The sign-off deck's other rules are still judged only in
 its drawn windows.
+
+Release 1.2 layout
+------------------
+
+The grid of release 1.2 placed the spine again (run top-23,
+``runs/ir_grid.rst``), so the cells of the list above no longer name the
+sites of this layout. The list was derived again from the new layout.
+
+The rule was run alone over the whole GDS once more, now in 40 um tiles
+with a 1 um border on ten threads. On the routed GDS of the release 1.1
+build before its ECO stage it found exactly the two sites of rule-scan-1
+(run rule-scan-4, 13 minutes on four threads), so the tiling loses none.
+On top-23 it found one site (run rule-scan-3, 6 minutes)::
+
+    V0.M1.AUX.3: (11.631, 73.835) - (11.649, 73.853) um
+
+It lies in ``_075917_`` (OAI21x1_ASAP7_75t_L), over the V0 under its input
+pin A2, whose net ``_037735_`` has 16 pins; the nets of its other inputs
+have 3 and 16 pins and that of its output 2. The router reported no marker
+there.
+
+Moving the cell did not work here. The ECO stage moved it one site (run
+eco-3), and by hand two and eight sites (eco-4, eco-5), and each time the
+incremental detailed route left three opens on M1 at pins of the cell's
+input nets, two of them at other loads of the 16-pin nets, with the
+router's reason "more nets than tracks"::
+
+    Violations left: 3 Open.
+      1 at ( 8.64 75.73 ) - ( 8.64 75.73 ): more nets than tracks
+      1 at ( 11.77 73.81 ) - ( 11.77 73.81 ): more nets than tracks
+      1 at ( 14.61 76.01 ) - ( 14.61 76.01 ): more nets than tracks
+    eco: extraction refused (RCX-0577), timing on global-route parasitics
+
+The earlier cells had small nets, and rerouting their nets whole was
+cheap. Here the two 16-pin nets are rerouted whole through the crowded
+corner of the spine above the register port's pins. The list is therefore
+empty, the ECO stage runs with no cell (its timing and markers equal the
+route stage's), and the site is listed in ``signoff/pending`` as
+``drc-rf_top-V0.M1.AUX.3``. Whether the sign-off deck sees it depends on
+whether one of its windows covers the site; run make-signoff-5 gives the
+answer (``runs/signoff.rst``). A fix that keeps the 16-pin nets' wires
+and reroutes only the stretch at the pin was not tried.

@@ -62,9 +62,14 @@ file of run signoff-top-5 shows it::
 The nearest VDD strap is 0.7 um from that row, and the nearest VSS straps
 are 3.9 and 6.9 um away. A pin is 0.12 um of M5, about 3.9 ohm a micron,
 and carries 5.3 mA, which makes about 13 mV on VDD and 51 mV on VSS before
-the grid above. That wire is the slice's own M5 grid, which the slice's
-own sign-off already judges within its 1% (0.37% in signoff-slice-4). The
-8.26% is therefore the solver's model of the slice, not the top's grid.
+the grid above. An earlier version of this record said that this wire is
+already judged within the slice's own 1%. That does not hold: the slice's
+own run feeds the slice over its M5 pins along their whole length (``signoff
+help layout``, ir), so the drop along the pins between the top's crossings
+is judged by neither level's analysis. It is worked out in "Drop along the
+slices' pins" below and counted in the budget there. In the current file of
+make-signoff-4 the node is at y 189.81 um, the middle of the pins in the
+slice's LEF.
 
 Slices in the project's check
 -----------------------------
@@ -224,7 +229,7 @@ Straps at the row ends
 What the routed top-15 shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We read the core grid's M5 straps and the rows beside every spine macro
+The core grid's M5 straps and the rows beside every spine macro were read
 from the routed database. In each pair of the 5.4 um pattern the VSS strap
 comes first and the VDD strap follows 0.192 um to the east. East of
 ``u_ingress.g_bank[1].g_macro[3]`` the halo ends at x 465.712 um and the
@@ -294,7 +299,7 @@ so it gets the same M2 to M5 and M5 to M6 vias as the regular straps
 strap that was 0.096 or 0.144 um from a strap of another definition and
 kept it at 0.2 um, so the added straps keep 0.2 um from every other.
 
-We built two thresholds from the floorplan to the routed layout, each with
+Two thresholds were built from the floorplan to the routed layout, each with
 8 router threads as top-15:
 
 * top-17 adds a strap where the nearest was more than half the pitch
@@ -383,7 +388,7 @@ then added 9,068 and 7,788 buffers where top-15 added 6,569. Top-17's
 overflow after repair lies in the band from y 60 to 80 um under the
 slices, away from every added strap, and top-18's marker is a signal
 net's V6 at (243.26, 82.72) um, above the spine's M5. Both come with the
-extra hold buffers, so we take them as the placement's changed hold
+extra hold buffers, so they are taken as the placement's changed hold
 repair rather than the straps' own tracks, but a run of top-15's grid with
 the same perturbation was not made to prove it.
 

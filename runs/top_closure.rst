@@ -258,3 +258,45 @@ On top-14, sign-off's own extraction still found setup at -5.3 ps on
 ``in_data[158]``, whose path carried four hold buffers. On top-15 sign-off
 found every setup and hold check met at every corner (run signoff-top-3),
 and flat timing found +2.2 ps setup and +4.5 ps fast hold (run flat-4).
+
+The header check on the release 1.2 grid
+----------------------------------------
+
+The grid of release 1.2 (``runs/ir_grid.rst``) moved some spine macros and
+shortened the rows beside them, so the spine was placed again. With all
+three added M6 straps (run top-22) one endpoint missed setup after routing::
+
+    Startpoint: u_ingress.beat_data[0]$_DFFE_PP_
+    Endpoint: u_page_parser.check_bad$_DFFE_PP_
+                          486.8  486.8   clock network delay (propagated)
+                          426.1 1115.7   clock network delay (propagated)
+                                 -9.6   slack (VIOLATED)
+
+The path runs through about 20 gates from the ingress port register of
+``in_data[0]`` to the header-check flag, and the tree clocked the flag 61 ps
+before the port register. The same path had stood at -10.9 ps after the
+clock tree of top-19 and was repaired then, so it is the tree's skew and
+not the grid that sets it. A second round of routed repair in the ECO
+stage (run eco-2) reached only -8.9 ps and was not kept. The flag's
+register now gets its own clock buffer like the egress registers
+(``TOP_LATE_REGISTERS``), which clocks it about 20 ps later. Its outputs go
+only to the parser's error and page flags beside it. With that (run top-23)
+the worst routed setup is +0.6 ps, again into ``check_bad``, now from
+``u_ingress.beat_index[1]``, and fast-corner hold +8.3 ps.
+
+Flat timing of top-23 (run flat-8) then missed setup by 4.6 ps on three
+port paths, although the routed top had them at +1.9 ps and more::
+
+    FAIL  flat-rf_top-func-slow-setup: -4.6 ps worst, 3 endpoints below 0, -11.0 ps total
+    in_data[206] -> u_ingress.beat_data[206]    -4.6
+    out_ready    -> u_egress.u_port.out_data[53] -4.5
+    in_data[232] -> u_ingress.beat_data[232]    -1.9
+
+The port budgets count from the mean clock arrival at the registers. In
+the flat session that mean takes in every register of the slices too and
+stands at 489.5 ps, against 483.0 ps for the top's own registers in the
+routed report, so every input path loses 6.5 ps there. The routed repair of
+the top now aims for 10 ps of setup (``tools/top_hooks.tcl``). With it (run
+top-24) the port paths end at +8.2 ps and more, the worst routed path is
+again ``check_bad`` at +0.6 ps, and flat timing passes at +0.6 ps setup and
++4.5 ps fast hold (run flat-9).
