@@ -8,7 +8,7 @@ nothing. A copy is 511.488 by 300.510 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release 1.1 build, which are those of runs slice-6 and top-19, the top's
+release 1.2 build, which are those of runs slice-6 and top-24, the top's
 after its ECO stage.
 
 Hand-off files
@@ -18,8 +18,10 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-4 (``runs/handoff.rst``) and from the build it was
-made from, unless another run is named.
+come from run handoff-5 (``runs/handoff.rst``) and from the build it was
+made from, unless another run is named. The clock arrivals of the view
+sessions and the insertion arcs quoted below were read in run handoff-4
+on the release 1.1 layout and were not read again for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ made from, unless another run is named.
      - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
 
 ``make handoff-compare`` held the top's LEF to its routed DEF, its
-Liberty's port timing to the routed timing (within 1.1 ps at every
+Liberty's port timing to the routed timing (within 1.2 ps at every
 corner) and each SDC for the chip to the full SDC. Every Liberty file
 carries a header comment that its SRAM arcs are estimates.
 
@@ -138,10 +140,11 @@ These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
 451.0 ps and 113.8 ps at the slow corner.
 
-The 110 port registers along the south edge are clocked close together,
-and their mean lies about 11 to 17 ps after the mean of every ``clk``
-register. The figures below are from the routed top's clock report, with
-the driver of the constraints.
+The 127 port registers along the south edge are clocked close together,
+and their mean lies about 11 to 18 ps after the mean of every ``clk``
+register. The figures below are from the routed top's clock report of the
+release 1.2 build (run make-signoff-5), with the driver of the
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -151,22 +154,22 @@ the driver of the constraints.
      - largest distance from that mean (ps)
      - mean of every ``clk`` register (ps)
    * - slow
-     - 468.3
-     - 14.7
-     - 451.0
+     - 475.9
+     - 11.0
+     - 458.3
    * - typical
-     - 353.6
-     - 13.5
-     - 340.2
+     - 358.7
+     - 10.2
+     - 345.4
    * - fast
-     - 288.3
-     - 12.8
-     - 277.3
+     - 291.9
+     - 11.2
+     - 281.3
 
 The egress and ``in_ready`` registers are clocked one buffer late for
-``out_ready``'s fan-out. Sign-off's port skew check found at most 26.2 ps
-in mode ``func`` (slow corner, at the ``out_valid`` register) against its
-limit of 34.5 ps, 5% of the period (run make-signoff-4).
+``out_ready``'s fan-out. Sign-off's port skew check found at most 32.2 ps
+in mode ``func`` against its limit of 34.5 ps, 5% of the period (run
+make-signoff-5).
 
 The constraints give each port this much of the period outside the block.
 
@@ -332,8 +335,8 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-441.3 mW a copy, 81.2 mW in each slice and about 116 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-4).
+439.7 mW a copy, 81.2 mW in each slice and about 115 mW in the top's own
+logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-5).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -343,8 +346,10 @@ The static IR-drop limit is 3% a rail, and the specification shares it as
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.37% on
 VDD and 0.35% on VSS (run signoff-slice-4, the same slice layout). The
-project's IR check of the top (the check-ir step of run make-signoff-4)
-takes cell power from the timer at an input activity of 0.2 and puts each
+slices' M5 supply pins between the top's crossings add at most 0.20%, an
+estimate that neither level's analysis makes (``runs/ir_grid.rst``). The
+project's IR check of the top (the check-ir step of run make-signoff-5)
+takes cell power from the top's sign-off power table and puts each
 slice's current on its join vias.
 
 .. list-table::
@@ -355,19 +360,19 @@ slice's current on its join vias.
      - place
      - at the slice joins
    * - ``VDD``
-     - 2.138%, over the top's 2%
-     - ``rebuffer1461`` (338.55, 22.41)
-     - 0.156%
+     - 1.789%
+     - ``rebuffer8212`` (494.42, 32.13)
+     - 0.136%
    * - ``VSS``
-     - 1.933%
-     - ``_079035_`` (338.55, 18.36)
-     - 0.132%
+     - 1.681%
+     - ``_091414_`` (496.31, 30.24)
+     - 0.212%
 
-That leaves the chip about 0.5% on VDD and 0.7% on VSS. The worst spot
-lies just east of an ingress SRAM's halo, where the rows end and the grid
-drops the M5 strap of one rail. Sign-off's own IR analysis read 2.79% on
-VDD and 8.06% on VSS at the slices' pin nodes on the release layout (run
-make-signoff-4), and its figure stands open as a fault of its model (see
+That leaves the chip about 0.65% on VDD and 0.77% on VSS. The worst spots
+lie at the spine's east end, east of the last ingress pair, half way
+between two M6 lines. Sign-off's own IR analysis read 2.79% on VDD and
+3.08% on VSS at the slices' pin nodes on the release layout (run
+make-signoff-5), and its figure stands open as a fault of its model (see
 Open items).
 
 SRAM views
@@ -382,19 +387,22 @@ Open items
 
 These stand in ``signoff/pending`` with their figures:
 
-- The top's VDD drop of 2.14% in the project's IR check misses its 2%
-  share. Three grid changes removed the miss and each cost the spine's
-  routing, so none was kept (``runs/ir_grid.rst``).
 - Sign-off's own IR figure is left open because its solver puts each
-  slice's current at the middle of the slice's M5 supply pins and carries
-  it along them to the top's nearest strap, instead of through the top's
-  join vias.
+  slice's whole current at the middle of the slice's M5 supply pins and
+  carries it from there through the top's grid, instead of through the
+  top's crossings along the whole pin.
+- Two pins on the ``test_mode`` port's net see 0.3259 ns of slew against
+  0.32 ns at the slow corner in sign-off. The chip drives ``test_mode`` as
+  a static signal in both modes.
+- One V0.M1.AUX.3 site of the kit deck lies in the top's GDS at (11.64,
+  73.84) um, outside the windows that sign-off's deck ran.
 - Throughput is 15.835 rows a cycle against 16 at 12 bits a row, and 8.765
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
   A long mini-block fills its lane's buffer and stops the in-order reader,
   so a scan whose blocks vary this much in length runs at about half rate.
 - No whole sign-off run of the top has passed: in the release run these
-  items stay open, and every other check, drc among them, passes.
+  items stay open or failed, and every other check, drc among them,
+  passes.
 
 A table should not be sent for a chunk that has no data page before the
 pass end (README, Open items).

@@ -1090,6 +1090,282 @@ typical only.
      -
      -
      - mutants_baseline
+   * - top-21
+     - ``rf_top``
+     - floorplan to route with the spine macros on the strap pattern, rows ending within 1.35 um of both rails, and an M6 VSS strap at the slices' pin middle, 8 router threads
+     - +0.6
+     - 0
+     - +6.4
+     - 10
+     - 0
+     - 153,708
+     - 15,335.9
+     - 94,753
+     - ir_grid
+   * - signoff-top-11
+     - ``rf_top``
+     - sign-off levels, power and ir on top-21: ir 2.79% VDD (19.5 mV at u_slice0's pin middle, as before) and 3.08% VSS (21.5 mV, from 8.06%); power 440.6 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-11
+     - ``rf_top``
+     - the IR check as CI runs it on top-21: 1.79% VDD at the top row of the spine under u_slice2, 1.54% VSS at the spine's east end
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - ir-12
+     - ``rf_top``
+     - the IR check on top-21 with signoff-top-11's power table: 2.23% VDD at the top row of the spine, 1.75% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - top-22
+     - ``rf_top``
+     - top-21 with M6 straps added at the top of the spine's rows (VDD) and at the slices' pin bottom (VSS)
+     - -9.6
+     - -9.6
+     - +8.5
+     - 6
+     - 0
+     - 153,708
+     - 15,466.7
+     - 99,224
+     - top_closure
+   * - eco-2
+     - ``rf_top``
+     - a second round of routed repair in the ECO stage on top-22, not kept
+     - -8.9
+     - -8.9
+     - +8.5
+     -
+     - 0
+     -
+     -
+     -
+     - top_closure
+   * - top-23
+     - ``rf_top``
+     - top-22 with the page parser's header-check register clocked one buffer late
+     - +0.6
+     - 0
+     - +8.3
+     - 9
+     - 0
+     - 153,708
+     - 15,342.4
+     - 99,212
+     - top_closure
+   * - ir-13
+     - ``rf_top``
+     - the IR check as CI runs it on top-23: 1.59% VDD and 1.48% VSS, both at the spine's east end; 0.21% at the slice joins
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - flat-8
+     - ``rf_top``
+     - flat timing of top-23 with the slice: three port paths below zero, counted from the mean of every register's clock
+     - -4.6
+     - -11.0
+     - +4.5
+     -
+     -
+     -
+     -
+     -
+     - top_closure
+   * - rule-scan-3
+     - ``rf_top``
+     - rule V0.M1.AUX.3 alone over top-23's whole GDS in 40 um tiles on ten threads, 6 minutes: one marker, in _075917_
+     -
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+     - eco
+   * - rule-scan-4
+     - ``rf_top``
+     - the same tiled scan on release 1.1's routed GDS before its ECO stage, 13 minutes on four threads: the two sites of rule-scan-1
+     -
+     -
+     -
+     -
+     - 2
+     -
+     -
+     -
+     - eco
+   * - eco-3
+     - ``rf_top``
+     - the ECO stage moving _075917_ one site on top-23: three opens on its input nets, so no extraction
+     -
+     -
+     -
+     -
+     - 3
+     -
+     -
+     -
+     - eco
+   * - eco-4
+     - ``rf_top``
+     - the same with the cell moved two sites: three opens
+     -
+     -
+     -
+     -
+     - 3
+     -
+     -
+     -
+     - eco
+   * - eco-5
+     - ``rf_top``
+     - the same with the cell moved eight sites: three opens
+     -
+     -
+     -
+     -
+     - 3
+     -
+     -
+     -
+     - eco
+   * - top-24
+     - ``rf_top``
+     - top-23 with the routed repair aiming for 10 ps of setup (the release 1.2 layout)
+     - +0.6
+     - 0
+     - +8.3
+     - 9
+     - 0
+     - 153,708
+     - 15,345.3
+     - 99,247
+     - top_closure
+   * - flat-9
+     - ``rf_top``
+     - flat timing of top-24 with the slice, both modes at every corner
+     - +0.6
+     - 0
+     - +4.5
+     -
+     -
+     -
+     -
+     -
+     - top_closure
+   * - ir-14
+     - ``rf_top``
+     - the IR check as CI runs it on top-24: 1.59% VDD and 1.48% VSS, both at the spine's east end
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_grid
+   * - rule-scan-5
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on top-24's whole GDS, 8 minutes on six threads: the one marker of rule-scan-3
+     -
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+     - eco
+   * - release-slice-3
+     - ``rf_slice``
+     - ``signoff run --release`` on the slice of the development build, whose GDS equals release 1.1's byte for byte: SIGNOFF PASS, 29 checks
+     - +11.8
+     -
+     - +4.5
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
+   * - make-signoff-5
+     - both
+     - ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone of 5ebb722 (release 1.2), 98 minutes: slice SIGNOFF PASS 28; top SIGNOFF FAIL 26 passed, failed electrical (two pins 5.9 ps over the slew limit), open ir (2.79% VDD, 3.08% VSS) and goals; every script passed, the IR check at 1.79% VDD and 1.68% VSS with the sign-off power table
+     - +0.4
+     - 0
+     - +8.0
+     -
+     - 0
+     - 153,708
+     - 15,345.3
+     - 99,247
+     - signoff
+   * - ci-8
+     - both
+     - ``.ci/run`` on a clean clone of 5ebb722 with an empty HOME, beside make-signoff-5 and the top's release run: CI PASS in 42.7 minutes
+     - +0.6
+     - 0
+     - +8.3
+     - 9
+     - 0
+     - 153,708
+     - 15,345.3
+     - 99,247
+     - signoff
+   * - handoff-5
+     - both
+     - ``make handoff`` and ``make handoff-compare`` on the release 1.2 build: 27 files, every comparison passed (largest Liberty difference 1.2 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
+   * - release-top-2
+     - ``rf_top``
+     - ``signoff run --release`` on the top of the development build, equal to the release build's (strmcmp): SIGNOFF FAIL, 27 passed, failed ir, electrical and goals, the listed items
+     - +0.4
+     -
+     - +8.0
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

@@ -250,8 +250,21 @@ was compared with its DEF beyond the slice count, and no DRC or LVS ran on
 the hand-off copies. The GDS, DEF and databases are byte copies of the
 files that sign-off reads, as the manifest's sha256 shows.
 
-Earlier run
------------
+Release 1.2 (run handoff-5)
+---------------------------
+
+Run handoff-5 ran ``make handoff`` and ``make handoff-compare`` on the
+release 1.2 build (make-signoff-5, commit 5ebb722, with the sign-off
+run's figures written into ``runs/signoff.csv`` of that clone, which the
+manifest marks as uncommitted). It wrote the same 27 files; the
+withdrawn-macro and GDS checks passed, and every comparison passed, with
+the largest difference between the top's Liberty and its routed timing
+1.2 ps against 5.0 ps. The figures in the sections above are those of
+handoff-4 on the release 1.1 layout and were not read again; the
+integration notes give release 1.2's power, IR, port and clock figures.
+
+Earlier runs
+------------
 
 Run handoff-1 ran ``make handoff`` at commit d2857f1 on the layouts built
 at commit 1c39cca, those of slice-6 and top-15 (511.488 x 300.780 um,

@@ -437,3 +437,306 @@ project's check, and each cost the spine's routing: setup below the
 allowance, overflow after repair, or router markers. The grid of top-15
 is therefore kept, and ``ir-rf_top-VSS`` stays listed with the best
 figure of a clean layout and what limits it.
+
+Macros on the strap pattern (release 1.2)
+-----------------------------------------
+
+The grid of top-15 left seven of the twelve row ends beside the spine
+macros with a rail up to 5.5 um from its strap, which gave the project's
+check 2.14% on VDD in the release 1.1 layout. Three uniform changes of
+the straps took that away and were dropped for their routing cost. This
+change adds no M5 metal: it moves the macros and the row ends to the
+pattern instead.
+
+``flow/top/floorplan.tcl`` builds a trial grid after the macros are
+placed, reads each rail's M5 straps from it in the south rows, and removes
+it again. Each group of abutting macros (an ingress pair, the reorder
+pair, the bound memory) then takes the shift on the macros' 0.432 um grid,
+less than one 5.4 um pitch either way, at which the rows beside it lose
+the least length, and the rows that end at its halo are shortened to end
+no more than ``TOP_ROW_END_FEED`` (1.35 um, a quarter of the pitch) from
+a surviving strap of each rail. A rail fed from one side over a quarter
+pitch drops a quarter of what the middle of a full span drops. A strap
+counts as surviving only if it lies 0.2 um or more outside the halo, the
+least gap at which pdngen was seen to keep one. After the final grid is
+built the script reads the straps and the rows back and stops the flow if
+any row end is farther than the limit from a strap of either rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro group
+     - shift (um)
+     - rows shortened, west and east (um)
+   * - ``u_bound_server``
+     - -0.864
+     - 1.080, 0.270
+   * - ingress pair 0
+     - 0
+     - 0, 3.240
+   * - ingress pair 1
+     - 0
+     - 3.240, 0
+   * - ``u_merge``
+     - -0.432
+     - 0, 0
+   * - ingress pair 2
+     - 0
+     - 1.080, 2.160
+   * - ingress pair 3
+     - -1.296
+     - 3.024, 0.216
+
+About 650 um2 of the spine's rows are given up, 3% of them. The macros
+keep their order and quarters, so the pin order and the data-flow
+placement are unchanged.
+
+Three single M6 straps are added in ``flow/top/pdn.tcl``, each beside the
+regular M6 line nearest a height that the regular pattern serves badly,
+on the other rail, 0.2 um from that line (pdngen dropped such a strap at
+0.144 um and kept it at 0.2 um). Each height is read from the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - height
+     - regular line nearest
+     - added strap
+   * - middle of the slices' M5 supply pins, 189.81 um (slice LEF)
+     - VDD at 189.38 um
+     - VSS at 190.124 um
+   * - lower end of those pins, 81.25 um
+     - VDD at 81.38 um
+     - VSS at 82.124 um, above the line so that it crosses the pins
+   * - top of the spine's rows, 79.11 um
+     - VSS at 78.18 um
+     - VDD at 77.436 um, below the line where the spine's M5 straps reach it
+
+The first is the one that the sign-off solver's model of a slice asks
+for. The second serves the pins' lower ends, which the regular VSS lines
+left 7.7 um beyond their last crossing (see "Drop along the slices'
+pins"). The third was found in run ir-12: the spine's M5 straps end below
+the slices, and the top rows of the spine were 7.5 um of M5 from the
+nearest VDD line, at 70.58 um.
+
+Runs
+~~~~
+
+Each layout was built from the floorplan with the release's settings (8
+router threads):
+
+* top-21: the row ends and the strap at the pins' middle.
+* top-22: top-21 with the other two straps.
+* top-23: top-22 with the page parser's header-check register clocked one
+  buffer late (``runs/top_closure.rst``), for the one setup miss of
+  top-22.
+* top-24: top-23 with the routed repair aiming for 10 ps of setup, for the
+  port paths of flat timing (``runs/top_closure.rst``). This is the
+  release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-19 (release 1.1)
+     - top-21
+     - top-22
+     - top-23
+     - top-24
+   * - routed setup WNS, TNS (ps)
+     - +4.4, 0
+     - +0.6, 0
+     - -9.6, -9.6
+     - +0.6, 0
+     - +0.6, 0
+   * - routed hold, fast corner (ps)
+     - +4.1
+     - +6.4
+     - +8.5
+     - +8.3
+     - +8.3
+   * - global-route overflow, after repair
+     - 14, 150
+     - 11, 10
+     - 8, 6
+     - 10, 9
+     - 10, 9
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells
+     - 96,932
+     - 94,753
+     - 99,224
+     - 99,212
+     - 99,247
+
+The project's check
+~~~~~~~~~~~~~~~~~~~
+
+Runs ir-11 and ir-13 are ``make check-ir`` with the timer's cell power, as
+in CI; ir-12 takes the power table of a sign-off power run on top-21
+(run signoff-top-11), as ``make signoff`` now does with its own run's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout, cell power
+     - VDD
+     - VSS
+   * - make-signoff-4
+     - top-19, timer
+     - 2.138%, ``rebuffer1461`` (338.55, 22.41), a row end
+     - 1.933%
+   * - ir-11
+     - top-21, timer
+     - 1.792%, ``load_slew38871`` (323.51, 77.49), top row of the spine
+     - 1.541%, ``_091344_`` (495.69, 31.32)
+   * - ir-12
+     - top-21, sign-off table
+     - 2.234%, ``rebuffer2865`` (323.78, 77.49), top row of the spine
+     - 1.747%, ``rebuffer23913`` (496.64, 29.70)
+   * - ir-13, ir-14
+     - top-23 and top-24, timer
+     - 1.585%, ``_091344_`` (496.13, 32.67)
+     - 1.479%, ``_091414_`` (496.31, 30.24)
+   * - make-signoff-5
+     - top-24, sign-off table
+     - 1.789%, ``rebuffer8212`` (494.42, 32.13)
+     - 1.681%, ``_091414_`` (496.31, 30.24)
+
+With the row ends on the pattern, the worst VDD node of top-21 moved to the
+top rows of the spine under ``u_slice2``, 7.5 um of M5 from the nearest VDD
+line. The strap added there in top-22 moved it again, to the cells at the
+spine's east end, east of the last ingress pair, where both rails now read
+worst, half way between two M6 lines and in rows that end at the die's
+edge rather than at a macro.
+
+Drop along the slices' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has 22 M5 supply pins a rail, 0.12 um wide and 217.1 um long
+(81.26 to 298.36 um in the top), fed only where the top's M6 straps of the
+same rail cross them. The slice's own run feeds the pins along their whole
+length, and the top's check joins the slice at those crossings, so the drop
+along a pin between two crossings falls to neither. Taking the slice's
+81.19 mW at 0.7 V, 5.27 mA a pin, drawn evenly along it, and the
+sign-off resistance of M5 (0.463 ohm a square, 3.86 ohm a um at 0.12 um),
+a span of length L fed at both ends drops i r L\ :sup:`2` / 8 at its middle,
+and an end beyond the last crossing i r L\ :sup:`2` / 2 at its tip, with i
+= 24.3 uA a um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - crossings
+     - longest span
+     - drop there
+     - pin end beyond the last crossing
+     - drop there
+   * - VDD
+     - 21, every 10.8 um from 81.38 to 297.38 um
+     - 10.8 um
+     - 1.37 mV (0.195%)
+     - 0.98 um (top end)
+     - 0.04 mV
+   * - VSS, release 1.1
+     - 20, every 10.8 um from 88.98 to 294.18 um
+     - 10.8 um
+     - 1.37 mV (0.195%)
+     - 7.72 um (bottom end)
+     - 2.79 mV (0.399%)
+   * - VSS, release 1.2
+     - 22, with the added straps at 82.124 and 190.124 um
+     - 10.8 um
+     - 1.37 mV (0.195%)
+     - 4.18 um (top end)
+     - 0.82 mV (0.117%)
+
+The pins' own drop is therefore at most 0.195% with the strap at the pins'
+lower end, against 0.40% on VSS without it. The slices' cells are not spread
+evenly (the aligners sit at the south edge), so this is an estimate; a
+heavier south edge raises the lower spans, which the added strap shortens.
+The budget per rail is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - figure
+     - run
+   * - slice's own grid (its sign-off ir)
+     - 0.369%
+     - make-signoff-5
+   * - the slices' M5 pins between the top's crossings
+     - 0.195%
+     - this estimate, on top-24's grid
+   * - the top's grid (project's check, sign-off power)
+     - 1.789% VDD, 1.681% VSS
+     - make-signoff-5
+   * - sum
+     - 2.35% VDD, 2.25% VSS, against 3%
+     -
+
+Sign-off's figure
+~~~~~~~~~~~~~~~~~
+
+The sign-off command's solver still joins each slice at the middle of each
+of its M5 supply pins (189.81 um in the top), as the current files show.
+With the added VSS strap 0.314 um above that point and the regular VDD line
+0.43 um below it, the whole run reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - VDD
+     - VSS
+   * - make-signoff-4
+     - top-19
+     - 2.79% (19.5 mV)
+     - 8.06% (56.4 mV)
+   * - signoff-top-11 (levels, power and ir)
+     - top-21
+     - 2.79% (19.5 mV)
+     - 3.08% (21.5 mV)
+   * - make-signoff-5
+     - top-24
+     - 2.79% (19.5 mV)
+     - 3.08% (21.5 mV)
+
+VSS fell by two thirds, since its current no longer runs 3.6 um along the
+pin. VDD did not move, since its nearest line was already the regular one.
+The current files of make-signoff-5 show what is left, for one pin of
+each rail of ``u_slice0`` and the M7 straps beside them::
+
+    M5,60.5630,189.4130,M5,60.5920,189.8100,3.255e-03   (VDD pin, middle to the strap's vias)
+    M6,60.5630,189.4790,M6,63.2800,189.3800,4.370e-03   (VDD strap, pin to the M7 strap)
+    M6,63.2800,189.3800,M7,63.2800,189.3800,8.776e-03   (up to M7, two pins' current)
+    M5,60.4000,189.8100,M6,60.0800,190.1240,1.648e-03   (VSS pin into the added strap)
+    M6,60.0800,190.1240,M7,60.0800,190.1240,6.661e-03   (up to M7)
+    M7,60.0800,186.9600,M7,60.0800,190.1240,4.216e-03   (VSS M7 down to the M8 line at 186.18)
+    M7,60.0800,190.1240,M7,60.0800,196.2000,2.444e-03   (and up to the one at 196.98)
+
+Of the 19.5 mV, 5.0 mV is the 0.40 um of M5 pin from the middle to the
+strap's vias (3.26 mA over 1.53 ohm), 8.3 mV is 2.72 um of the 0.544 um
+M6 strap (4.37 mA over 1.90 ohm) to the nearest M7 strap of the rail, and
+the rest is the via stack from M6 up to M9. On VSS the added strap takes
+the pin's current at once, but the M8 lines of VSS stay at 186.18 and
+196.98 um, so it climbs to them along 3.2 and 6.1 um of M7. The M6 run is set by the
+pitches: the pins of a rail are 5.4 um apart and the top's M7 straps of a
+rail 10.8 um, so every pin lies 2.7 um from one. A second M6 strap of each
+rail near the middle would share that current, but its pin run is longer,
+and a rough estimate by the same arithmetic leaves VDD near 2.1%. M7 straps over each
+pin would remove the run, but the four slices' pins lie at four different
+offsets to any one pattern (1.19, 4.43, 2.27 and 0.11 um modulo 5.4), so
+a regular M7 pattern leaves some pin 1.6 um away, and straps at each
+slice's own offset would lie between the core grid's M7 straps over the
+slices, closer than the rules allow to some of them. Neither was built, so
+the tool row stays with these figures.

@@ -21,16 +21,16 @@ rf_top,bench_port16_rows_per_cycle,13.406
 rf_top,bench_rebuild_slack_cycles,85
 rf_top,bench_rows_per_cycle,15.835
 rf_top,bench_uneven_rows_per_cycle,8.765
-rf_top,cell_area_um2,15515.5
+rf_top,cell_area_um2,15345.3
 rf_top,core_area_um2,39742.9
 rf_top,die_area_um2,153707
 rf_top,excepted_endpoints,2320
 rf_top,exceptions,18
-rf_top,hold_slack_ns,0.002576
+rf_top,hold_slack_ns,0.007956
 rf_top,max_delays_ns,15.6896
 rf_top,period_ns,0.6896
-rf_top,power_mw,441.326
-rf_top,setup_slack_ns,0.010944
+rf_top,power_mw,439.729
+rf_top,setup_slack_ns,0.000388
 rf_top,synth_cells,58696
 rf_top,timed_endpoints,90540
-rf_top,wire_length_um,1.27701e+06
+rf_top,wire_length_um,1.28584e+06

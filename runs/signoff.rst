@@ -340,3 +340,119 @@ slice's run and the hand-off (run release-top-1)::
 The two failures are the items that ``signoff/pending`` lists, which the
 release bars do not let stay open. Every other check passed, and the
 record check found the run's figures equal to ``runs/signoff.csv``.
+
+Release 1.2 build (make-signoff-5)
+----------------------------------
+
+Run make-signoff-5 is ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone
+of commit 5ebb722, the release 1.2 build (98 minutes, beside a CI run and
+the top's release run for part of the time). Its route summaries equal
+those of slice-6 and top-24, and the ECO stage moved no cell. The summary::
+
+    make signoff:
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL rf_top (not signed off): 26 passed; failed: electrical; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  scan-sim
+    PASS  xprop
+    PASS  check-flat
+    PASS  check-ir
+    PASS  check-floorplan
+    PASS  check-flow
+    PASS  check-withdrawn
+    make signoff: FAIL, not signed off; failed: rf_top
+
+The top's checks that did not pass::
+
+    FAIL  electrical   11 of 13 items passed, 781 s
+            fail slew/func/SS: 2 pins over; worst _062522_/A1 0.3259 ns (at most 0.32), _062015_/A2 0.3258 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst _062522_/A1 0.3259 ns (at most 0.32), _062015_/A2 0.3258 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed, 1357 s
+            fail drop/VDD: 2.7874 % (at most 2), 19.5 mV at u_slice0 (63.292, 189.81)
+            fail drop/VSS: 3.0773 % (at most 2), 21.5 mV at u_slice1 (190.54, 189.807)
+    OPEN  goals        2 of 4 items passed, 0 s
+
+Both slew misses are on the net of the ``test_mode`` port, which runs
+without a buffer from the west edge to eight pins about 220 um away. The
+flow's routed electrical report found no pin over the limit, and release
+1.1's layout passed, so the miss is new with the new placement. It stands
+in ``signoff/pending`` with its figure; a buffer on that net, or a slew
+margin in the route stage's repair, was not built.
+
+Drc passed (3 of 3 items, on 323 of the top's 1,612 windows). The one
+V0.M1.AUX.3 site that the rule alone finds over the whole GDS of this
+layout (``runs/eco.rst``) lies in no window that the deck ran, so sign-off
+did not see it; it is listed in ``signoff/pending``. Everything else passed
+at the top: lvs, levels, timing at every corner in both modes, clocks,
+routing, gate-level runs, mutants and power. The figures that moved
+against make-signoff-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-4 (top-19)
+     - make-signoff-5 (top-24)
+   * - setup slack, slow corner (ps)
+     - +10.9
+     - +0.4
+   * - hold slack, fast corner (ps)
+     - +2.6
+     - +8.0
+   * - port skew (ps, at most 34.5)
+     - 26.2
+     - 32.2
+   * - clock slew (ps, at most 60)
+     - 29.0
+     - 27.0
+   * - power (mW)
+     - 441.3
+     - 439.7
+   * - cell area (um2)
+     - 15,515.5
+     - 15,345.3
+   * - ir, VDD and VSS (the tool row)
+     - 2.79%, 8.06%
+     - 2.79%, 3.08%
+   * - the project's IR check, sign-off power, VDD and VSS
+     - (timer power) 2.14%, 1.93%
+     - 1.79%, 1.68%
+
+The setup margin in sign-off's own extraction fell from +10.9 to +0.4 ps.
+The worst path is again the header check's, which the flow's routed report
+gives at +0.6 ps. The slice's run gave its figures of make-signoff-4 again
+(ir 0.369%, setup +11.8 ps, hold +4.5 ps). Both levels' figures were
+recorded in ``runs/signoff.csv``.
+
+The IR check now takes the top's sign-off power table, after the top's
+run: 1.789% VDD at ``rebuffer8212`` (494.42, 32.13) and 1.681% VSS at
+``_091414_`` (496.31, 30.24), 0.136% and 0.212% at the slice joins, so its
+listed row was removed.
+
+Release 1.2 runs
+----------------
+
+The release runs ran in the development build, whose layouts equal the
+release build's: its slice GDS and top GDS compare equal to make-signoff-5's
+with KLayout's ``strmcmp`` (the bytes differ only in the files' dates), and
+the top's routed DEF and netlist are byte for byte the same. Its slice is
+the one of release 1.1, which the slice's sign-off run of that build
+judged, so the top's levels check reads that run.
+
+``signoff run signoff/rf_slice.toml --release -j 6 --out
+build/signoff_release/rf_slice`` gave SIGNOFF PASS with 29 checks passed,
+its record among them (run release-slice-3). ``signoff run
+signoff/rf_top.toml --release -j 6 --out build/signoff_release/rf_top``
+took 61 minutes, beside make-signoff-5 and a CI run (run release-top-2)::
+
+    FAIL  electrical   11 of 13 items passed, 796 s
+    FAIL  ir           0 of 2 items passed, 1307 s
+    PASS  drc          3 of 3 items passed, 3582 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL rf_top (not signed off): 27 passed; failed: ir, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The three failures are the items that ``signoff/pending`` lists. The
+electrical row was added after this run started, so the run would have
+failed on it in any case. The record check found the run's figures equal
+to those that make-signoff-5 wrote into ``runs/signoff.csv``.
