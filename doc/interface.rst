@@ -502,13 +502,19 @@ Down link items (``dn_kind``):
      - configuration
      - ``[127:120]`` = 0 to 2 selects the part: part 0 ``[19:0]`` enables and ``[79:40]`` groups (2 bits a predicate), part 1 low bound lengths, part 2 high bound lengths (5 bits a predicate from bit 0)
 
-A descriptor goes ahead of its mini-block's words, which are exactly the
-words from the one holding its first bit to the one holding its last. The
-top sends a word only with a credit for that lane. Each lane's word buffer
-holds 8 words, and each lane has two descriptor slots; the top holds a
-third descriptor back until the lane's results show a last row. A chunk
-marker is sent only when every lane has given its last result and at
-least 4 cycles after the last ``cbi`` broadcast of the chunk.
+A mini-block's words are exactly the words from the one holding its
+first bit to the one holding its last, and a lane's words arrive in
+stream order. Its descriptor goes ahead of those words, except for a
+chunk's parked first mini-blocks: the words of such a block (8 at most)
+may arrive while the lane still decodes the previous chunk, and the lane
+keeps them in its word buffer, behind that chunk's words, until the
+descriptor comes. The top sends a word only with a credit for that lane.
+Each lane's word buffer holds 8 words, and each lane has two descriptor
+slots; the top holds a third descriptor back until the lane's results
+show a last row. A chunk marker is sent only when every lane has given
+its last result and at least 4 cycles after the last ``cbi`` broadcast
+of the chunk. The parked descriptors follow it on each link in the next
+four cycles, lowest lane first.
 
 On the table bus, half ``h`` of ``tbl_data`` holds entry ``tbl_index + h``
 where ``tbl_mask[h]`` is 1. The header beat of a table page carries entry

@@ -36,7 +36,115 @@ pass goes to lane ``n % 16``, which is aligner ``lane / 4`` of slice
 four 128-bit slice links share the load. Each lane has two descriptor
 slots and an eight-word buffer, and words are sent against credits. The
 queued slot lets a lane start its next mini-block in the cycle after its
-last row.
+last row. Two cases leave this order: a mini-block that is too long for
+the lane's buffer, and the first mini-blocks of a chunk. Both are
+described below.
+
+Long mini-blocks
+^^^^^^^^^^^^^^^^
+
+A mini-block is long when it spans more than five buffer beats. At
+64 rows this happens only above 16 bits a row, for example with 40-bit
+rows (2,560 bits, 20 words). Such a lane frees a word only every few
+cycles, so if the walker dealt the whole block it would wait at the
+block's beats while the other fifteen lanes ran dry.
+
+The walker therefore deals only the first four beats of a long block
+(at most eight words, what the lane's buffer holds), writes the block's
+remaining beats into a deferred range and goes on with the next block.
+That next block may start in the long block's last beat, which the
+walker then reads for the next block alone. Four ranges can be open at
+once, and a long block that finds none free waits at its fourth beat.
+
+The deferred reader sends a range's beats to its lane as the lane makes
+room. Dispatch keeps a space count for every lane: eight, less the words
+dealt to the lane that its credits have not yet returned. The reader
+takes the oldest range whose next read fits that space and whose beats
+have been written, and reads it in pairs of consecutive beats, two steps
+in consecutive cycles, once the lane has space for both beats' words. A
+single beat is read only at a range's end. A beat is read only after the
+ingress has written it, by the same write-count test as the walker's,
+since the host may pause ``in_valid`` inside a page. The reader's steps
+take the read port ahead of the walker, because its lane runs dry
+first, and the walker reads its beat again after each of them instead of
+reusing its last read.
+
+Three rules keep the order right:
+
+- A lane's words reach it in stream order, because the walker deals no
+  block to a lane that still has an open range.
+- Every beat is read once, except a long block's last beat when the next
+  block starts in it: the walker reads it for the next block and the
+  deferred reader for the long block's last words.
+- A buffer page is handed back to the ingress once the walker has passed
+  its last beat, no open range lies in it, and no read of it waits in
+  the read pipeline. Pages are handed back in the order in which they
+  were written.
+
+At 16 bits a row a 64-row block spans at most five beats, so no range is
+ever opened there and ``in_ready`` behaves as before. With 8-bit rows and
+every eighth block at 40 bits, the long blocks' lanes take a pair of
+beats about every 13 cycles, about 15% of the read port.
+
+Chunk start
+^^^^^^^^^^^
+
+The walker reads one beat a cycle, and a block at 12 bits a row spans
+about three beats, so lanes that all waited for a chunk marker would
+start their first blocks about three cycles apart. Every page end of the
+chunk then follows from that spacing. To start the lanes together the
+walker parks the chunk's first blocks while the lanes finish the
+previous chunk.
+
+From a chunk's first block the walker goes on dealing blocks before the
+marker, as long as each block can be parked: it is among the chunk's
+first sixteen blocks (one per lane), it is not malformed, and its words
+fit the lane's eight-word buffer. The first block that cannot be parked
+waits for the marker. A parked block goes into its slice queue as usual,
+flagged as parked. When it reaches the head of the queue before the
+marker, the queue announces it to the merge unit in its descriptor turn,
+as for any block, keeps its descriptor in the lane's park register
+instead of sending it, and sends its words against the lane's credits.
+The lane holds those words behind the previous chunk's words and
+decodes nothing of them until a descriptor comes.
+
+The marker goes out in cycle M once every slice has finished the
+chunk's rebuild, every lane has given the last result of the previous
+chunk, every slice queue holds only parked entries, no parked step is
+in the read pipeline, and the rebuilt-bound broadcast has been quiet for
+four cycles. The marker goes to every slice through the configuration
+path, outside the slice queues, and in cycles M+1 to M+4 each slice link
+sends the descriptors from its park registers, lowest lane first,
+ahead of anything from its queue. Every parked lane therefore receives
+its first descriptor within four cycles of the marker. A parked entry
+that reaches the head of its queue only after the marker is sent as an
+ordinary block. Parking gives no deadlock because a parked block's words
+fit the lane's buffer, and once the lane has finished its previous block
+every credit has come back, so no parked word waits for a credit that
+only its own descriptor could free.
+
+A block of nine or more words, such as a 64-row block at 16 bits a row
+that starts inside a word, is not parked, and neither is any block after
+it in the chunk. Those lanes start as before, in turn after the marker.
+
+The slice does not change. A chunk's rebuilt bounds are used by all
+sixteen lanes from the same marker, so the lanes of a chunk still start
+together after the slowest lane has finished the previous chunk, and a
+chunk boundary still costs the drain of the last blocks. A design in
+which each lane changes its bound set on its own would remove that
+cost, but it needs a bound-set select in front of every comparator of
+the slice, and it was not built. The throughput record gives the
+estimate.
+
+Resets and pass end
+^^^^^^^^^^^^^^^^^^^
+
+A core reset clears the walker, the open ranges, the space counts and
+the park registers with the rest of dispatch, whatever they hold, and
+the slices and the ingress buffer are cleared by the same reset. A
+reset of the register side alone does not touch them. A long block at
+the end of a pass finishes as any other block: the pass ends only once
+its last result beat has left, which needs every deferred beat.
 
 In each slice an aligner decodes one row a cycle. The 4-bit length
 prefix at the bit pointer sets the next pointer in the same cycle. This
@@ -85,11 +193,12 @@ while the other compares. The four slices share the bounds a quarter
 each (slice ``s`` takes bound ``b`` with ``b % 4 = s``), and every
 rebuilt bound is broadcast into all four shadow sets.
 
-A chunk's first mini-block waits until every slice reports that chunk's
-rebuild done and every lane has drained the old chunk. The top then sends
-a chunk marker, at which each slice copies its shadow set into its active
-set. The next chunk's rebuild starts only after that marker, so a rebuilt
-set is never overwritten before it is used.
+No lane decodes a chunk's first mini-block until every slice reports
+that chunk's rebuild done and every lane has drained the old chunk. The
+top then sends a chunk marker, at which each slice copies its shadow set
+into its active set, and the parked descriptors follow it (see Chunk
+start). The next chunk's rebuild starts only after that marker, so a
+rebuilt set is never overwritten before it is used.
 
 Sizes and margins
 -----------------
