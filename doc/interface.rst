@@ -514,7 +514,9 @@ slots; the top holds a third descriptor back until the lane's results
 show a last row. A chunk marker is sent only when every lane has given
 its last result and at least 4 cycles after the last ``cbi`` broadcast
 of the chunk. The parked descriptors follow it on each link in the next
-four cycles, lowest lane first.
+four cycles, lowest lane first. Only the first blocks of the chunk whose
+marker comes next are parked, so a lane never holds words of two chunks
+that wait for descriptors.
 
 On the table bus, half ``h`` of ``tbl_data`` holds entry ``tbl_index + h``
 where ``tbl_mask[h]`` is 1. The header beat of a table page carries entry

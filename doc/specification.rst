@@ -29,8 +29,9 @@ two banks, even and odd beats. One beat is written and one read each
 cycle, and a read that meets a write on the same bank waits one cycle,
 after which the two stay out of phase.
 
-The dispatch unit reads each stored beat once and hands its 128-bit
-halves to the lanes whose mini-blocks they overlap. Mini-block ``n`` of a
+The dispatch unit reads each stored beat once (a long block's shared
+last beat aside, see below) and hands its 128-bit halves to the lanes
+whose mini-blocks they overlap. Mini-block ``n`` of a
 pass goes to lane ``n % 16``, which is aligner ``lane / 4`` of slice
 ``lane % 4``, so neighbouring mini-blocks go to different slices and the
 four 128-bit slice links share the load. Each lane has two descriptor
@@ -49,25 +50,29 @@ rows (2,560 bits, 20 words). Such a lane frees a word only every few
 cycles, so if the walker dealt the whole block it would wait at the
 block's beats while the other fifteen lanes ran dry.
 
-The walker therefore deals only the first four beats of a long block
-(at most eight words, what the lane's buffer holds), writes the block's
-remaining beats into a deferred range and goes on with the next block.
-That next block may start in the long block's last beat, which the
-walker then reads for the next block alone. Four ranges can be open at
-once, and a long block that finds none free waits at its fourth beat.
+The walker therefore deals only a long block's first beat, with its
+descriptor and at most two words, writes the block's remaining beats into
+a deferred range and goes on with the next block. That next block may
+start in the long block's last beat, which the walker then reads for the
+next block alone. Four ranges can be open at once, and a long block that
+finds none free waits at its first beat. A malformed block carries no
+words and is never long.
 
 The deferred reader sends a range's beats to its lane as the lane makes
 room. Dispatch keeps a space count for every lane: eight, less the words
-dealt to the lane that its credits have not yet returned. The reader
-takes the oldest range whose next read fits that space and whose beats
-have been written, and reads it in pairs of consecutive beats, two steps
-in consecutive cycles, once the lane has space for both beats' words. A
-single beat is read only at a range's end. A beat is read only after the
+dealt to the lane that its credits have not yet returned. Of the ranges
+whose next read fits that space, whose beats have been written and whose
+slice queue has room, the reader takes the lowest-numbered one. It reads
+a range in pairs of consecutive beats, two steps in consecutive cycles,
+once the lane has space for both beats' words. A single beat is read
+only at a range's end. A beat is read only after the
 ingress has written it, by the same write-count test as the walker's,
 since the host may pause ``in_valid`` inside a page. The reader's steps
 take the read port ahead of the walker, because its lane runs dry
-first, and the walker reads its beat again after each of them instead of
-reusing its last read.
+first. The walker's last beat is held apart from the reader's, so the
+walker can still deal it again without a second read. Every word of a
+long block but its first beat's therefore leaves the slice queue as soon
+as it arrives, since the lane had space for it when it was read.
 
 Three rules keep the order right:
 
@@ -76,15 +81,23 @@ Three rules keep the order right:
 - Every beat is read once, except a long block's last beat when the next
   block starts in it: the walker reads it for the next block and the
   deferred reader for the long block's last words.
+- A range is read only in a page that the ingress has not been given
+  back, so no beat of a later page can be read in its place.
 - A buffer page is handed back to the ingress once the walker has passed
   its last beat, no open range lies in it, and no read of it waits in
   the read pipeline. Pages are handed back in the order in which they
   were written.
 
-At 16 bits a row a 64-row block spans at most five beats, so no range is
-ever opened there and ``in_ready`` behaves as before. With 8-bit rows and
-every eighth block at 40 bits, the long blocks' lanes take a pair of
-beats about every 13 cycles, about 15% of the read port.
+At exactly 16 bits a row a 64-row block spans at most five beats, so no
+range is opened and ``in_ready`` behaves as before. Rows that only
+average 16 bits can still hold long blocks, and each of those costs one
+extra read (its shared last beat) and, where a pair of deferred reads
+meets the bank being written, a wait of one cycle. The read port has no
+such spare time at 16 bits a row, so a mix of 12-bit rows with every
+eighth block at 40 bits (15.5 bits a row on average) runs below 16 rows
+a cycle. Pairs are not aligned to the walker's bank. With 8-bit rows and
+every eighth block at 40 bits the ranges take about a quarter of the
+read port, which has room for it there.
 
 Chunk start
 ^^^^^^^^^^^
@@ -100,7 +113,9 @@ From a chunk's first block the walker goes on dealing blocks before the
 marker, as long as each block can be parked: it is among the chunk's
 first sixteen blocks (one per lane), it is not malformed, and its words
 fit the lane's eight-word buffer. The first block that cannot be parked
-waits for the marker. A parked block goes into its slice queue as usual,
+waits for the marker. So does the first block of any later chunk, since
+only the chunk whose marker is due next may park; that later chunk parks
+its own blocks once the marker has gone. A parked block goes into its slice queue as usual,
 flagged as parked. When it reaches the head of the queue before the
 marker, the queue announces it to the merge unit in its descriptor turn,
 as for any block, keeps its descriptor in the lane's park register
@@ -108,17 +123,19 @@ instead of sending it, and sends its words against the lane's credits.
 The lane holds those words behind the previous chunk's words and
 decodes nothing of them until a descriptor comes.
 
-The marker goes out in cycle M once every slice has finished the
-chunk's rebuild, every lane has given the last result of the previous
-chunk, every slice queue holds only parked entries, no parked step is
-in the read pipeline, and the rebuilt-bound broadcast has been quiet for
-four cycles. The marker goes to every slice through the configuration
+The marker goes out in cycle M once the walker has reached the chunk's
+first block, every slice has finished the chunk's rebuild, every lane has given the last result of the previous
+chunk, every slice queue holds only parked entries, no step of an
+ordinary block is in the read pipeline, and the rebuilt-bound broadcast
+has been quiet for four cycles. The walker deals nothing in that cycle. The marker goes to every slice through the configuration
 path, outside the slice queues, and in cycles M+1 to M+4 each slice link
 sends the descriptors from its park registers, lowest lane first,
 ahead of anything from its queue. Every parked lane therefore receives
-its first descriptor within four cycles of the marker. A parked entry
-that reaches the head of its queue only after the marker is sent as an
-ordinary block. Parking gives no deadlock because a parked block's words
+its first descriptor within four cycles of the marker. The boundary is
+the cycle before M, in which the marker item is loaded into each link
+register: a parked descriptor kept before that cycle is sent in M+1 to
+M+4, and a parked entry that has not been announced before it is sent
+later as an ordinary block, in its turn. Parking gives no deadlock because a parked block's words
 fit the lane's buffer, and once the lane has finished its previous block
 every credit has come back, so no parked word waits for a credit that
 only its own descriptor could free.
@@ -139,8 +156,8 @@ estimate.
 Resets and pass end
 ^^^^^^^^^^^^^^^^^^^
 
-A core reset clears the walker, the open ranges, the space counts and
-the park registers with the rest of dispatch, whatever they hold, and
+A core reset closes the walker's block and the open ranges, sets every
+space count back to eight, empties the park registers with the rest of dispatch, whatever they hold, and
 the slices and the ingress buffer are cleared by the same reset. A
 reset of the register side alone does not touch them. A long block at
 the end of a pass finishes as any other block: the pass ends only once

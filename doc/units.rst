@@ -20,7 +20,7 @@ Top level
    * - ``rf_page_parser``
      - header fields and restart offsets from the write stream, header errors, the mini-block list of each page
    * - ``rf_dispatch``
-     - reads each stored beat once, sends descriptors and words to the lanes, credits and slots, chunk markers, configuration items, rebuilt-bound broadcast
+     - reads each stored beat once, sends descriptors and words to the lanes, credits and slots, long blocks' deferred reads, parked blocks, chunk markers, configuration items, rebuilt-bound broadcast
    * - ``rf_bound_server``
      - the bound memory (one ``rf_regfile_128x64``, written on ``reg_clk``, read on ``clk``) and the slices' bound requests
    * - ``rf_csr``

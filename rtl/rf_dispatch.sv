@@ -3,13 +3,16 @@
 // that ends in it and to the block that starts in it, so a shared word reaches
 // both lanes from one read. The decisions travel with the read through a
 // three-stage pipeline into per-slice queues, which send descriptors in block
-// order against merge room, and words against lane credits. Chunk markers,
+// order against merge room, and words against lane credits. A long block is
+// dealt four beats, and a deferred reader sends the rest as its lane makes
+// room. A chunk's first blocks are parked ahead of its marker. Chunk markers,
 // the configuration items and the rebuilt-bound broadcast also leave here.
 module rf_dispatch
   import rf_pkg::*;
 #(
   parameter int PREDICATES = 13,
-  parameter int QUEUE_DEPTH = 5
+  parameter int QUEUE_DEPTH = 5,
+  parameter int RANGES = 4
 ) (
   // Clock, reset and scan
   input  logic                    clk,
@@ -91,6 +94,8 @@ module rf_dispatch
   typedef struct packed {
     logic        valid;
     logic [1:0]  slice;
+    logic        park;
+    logic        tag;
     logic        descriptor;
     logic [31:0] descriptor_data;
     logic        page_end;
@@ -102,6 +107,7 @@ module rf_dispatch
   typedef struct packed {
     logic       valid;
     logic       read;
+    logic       deferred;
     logic [1:0] slot;
     logic [6:0] beat;
     logic       release_slot;
@@ -294,6 +300,7 @@ module rf_dispatch
 
   logic       a_valid;
   logic [7:0] a_chunk;
+  logic [7:0] marker_chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,12 +325,13 @@ module rf_dispatch
       2'd1: broadcast_data <= config_item[0];
       2'd2: broadcast_data <= config_item[1];
       2'd3: broadcast_data <= config_item[2];
-      default: broadcast_data <= {119'd0, rebuilt_bad, a_chunk};
+      default: broadcast_data <= {119'd0, rebuilt_bad, marker_chunk};
     endcase
   end
 
   // Block walker state
   logic        a_marked;
+  logic        a_parking;
   logic [1:0]  a_slot;
   logic [14:0] a_start;
   logic [15:0] a_end;
@@ -375,6 +383,124 @@ module rf_dispatch
   assign b_ends = b_last_word[7:1] == a_beat;
   assign b_starts_here = a_ends & ~a_page_end & (a_end[14:8] == a_beat);
 
+  // Long and parkable blocks
+  // A long block spans more than five beats, and only its first four are
+  // dealt by the walker. A block can be parked when its words fit the lane.
+  logic        a_has_words;
+  logic        a_long;
+  logic        a_defer_step;
+  logic [7:0]  a_word_count;
+  logic        a_parkable;
+
+  assign a_has_words = ~a_bad & ~a_skip & (a_end > {1'b0, a_start});
+  assign a_long = a_has_words & ({1'b0, a_last_word[7:1]} >= {1'b0, a_start[14:8]} + 8'd5);
+  assign a_defer_step = a_long & (a_beat == a_start[14:8]);
+  assign a_word_count = a_last_word - a_first_word + 8'd1;
+  assign a_parkable = a_has_words & (a_word_count <= 8'(LANE_WORDS));
+
+  // Chunk start
+  // From a chunk's first block up to its marker the walker parks blocks: it
+  // deals them with the park flag, and their descriptors wait in the slice
+  // queues' park registers. The first block that cannot be parked waits.
+  logic        owed;
+  logic [7:0]  owed_chunk;
+  logic [4:0]  park_count;
+  logic        epoch;
+  logic        needs_marker;
+  logic        park_ok;
+  logic        park_first;
+  logic        marker_needed;
+
+  assign needs_marker = (a_new_chunk & ~a_marked) | owed;
+  assign park_ok = a_parkable & (park_count != 5'd16) & ~(owed & a_new_chunk);
+  assign park_first = ~a_described & needs_marker & park_ok;
+  assign marker_needed = owed | (a_valid & a_new_chunk & ~a_marked);
+  assign marker_chunk = owed ? owed_chunk : a_chunk;
+
+  // Deferred ranges
+  logic [RANGES-1:0] range_valid;
+  logic [1:0]        range_slot [RANGES];
+  logic [3:0]        range_lane [RANGES];
+  logic [6:0]        range_next [RANGES];
+  logic [6:0]        range_last [RANGES];
+  logic [RANGES-1:0] range_last_low;
+  logic [LANES-1:0]  lane_open;
+  logic [3:0]        slot_open;
+  logic              range_free;
+  logic [$clog2(RANGES)-1:0] range_alloc;
+
+  always_comb begin
+    lane_open = '0;
+    slot_open = '0;
+    range_free = 1'b0;
+    range_alloc = '0;
+    for (int r = RANGES - 1; r >= 0; r--) begin
+      if (range_valid[r]) begin
+        lane_open[range_lane[r]] = 1'b1;
+        slot_open[range_slot[r]] = 1'b1;
+      end else begin
+        range_free = 1'b1;
+        range_alloc = r[$clog2(RANGES)-1:0];
+      end
+    end
+  end
+
+  // Lane space
+  // Eight words less those dealt to the lane that its credits have not yet
+  // returned. It counts at dealing, so words in the pipeline and the queues
+  // are covered, and the walker may take it below zero.
+  logic signed [6:0] space [LANES];
+
+  // Deferred reader
+  // It reads a range in pairs of beats once the lane has space for both, and
+  // a single beat only at the range's end. The second beat of a pair follows
+  // in the next step without a new space test.
+  logic              pair_pending;
+  logic [$clog2(RANGES)-1:0] pair_range;
+  logic [RANGES-1:0] range_ready;
+  logic [1:0]        range_words_first [RANGES];
+  logic [1:0]        range_words_second [RANGES];
+  logic              deferred_want;
+  logic [$clog2(RANGES)-1:0] deferred_range;
+  logic              deferred_fire;
+  logic [1:0]        deferred_words;
+  logic [3:0]        deferred_lane;
+
+  for (genvar r = 0; r < RANGES; r++) begin : g_range
+    logic       single;
+    logic [6:0] upto;
+    logic       written;
+    logic signed [6:0] need;
+
+    assign single = range_next[r] == range_last[r];
+    assign upto = single ? range_next[r] : range_next[r] + 7'd1;
+    assign written = ~(write_open & (write_slot == range_slot[r])) | ({1'b0, upto} < write_count);
+    assign range_words_first[r] = (single & range_last_low[r]) ? 2'b01 : 2'b11;
+    assign range_words_second[r] = ((range_next[r] + 7'd1 == range_last[r]) & range_last_low[r]) ? 2'b01 : 2'b11;
+    assign need = 7'(32'(range_words_first[r][1]) + 1) + (single ? 7'sd0 : 7'(32'(range_words_second[r][1]) + 1));
+    assign range_ready[r] = range_valid[r] & written & (space[range_lane[r]] >= need)
+                            & (reserved[range_lane[r][1:0]] != RESERVE_BITS'(QUEUE_DEPTH));
+  end
+
+  always_comb begin
+    deferred_want = 1'b0;
+    deferred_range = '0;
+    if (pair_pending) begin
+      deferred_want = reserved[range_lane[pair_range][1:0]] != RESERVE_BITS'(QUEUE_DEPTH);
+      deferred_range = pair_range;
+    end else begin
+      for (int r = RANGES - 1; r >= 0; r--) begin
+        if (range_ready[r]) begin
+          deferred_want = 1'b1;
+          deferred_range = r[$clog2(RANGES)-1:0];
+        end
+      end
+    end
+  end
+
+  assign deferred_lane = range_lane[deferred_range];
+  assign deferred_words = range_words_first[deferred_range];
+
   // Walker decisions
   logic        step_free;
   logic        drained;
@@ -383,7 +509,10 @@ module rf_dispatch
   logic        beat_written;
   logic        a_room;
   logic        b_room;
+  logic        a_lane_free;
+  logic        b_lane_free;
   logic        dual;
+  logic        walker_ready;
   logic        fire;
   logic        a_done;
   logic        load_next;
@@ -394,67 +523,100 @@ module rf_dispatch
   step_t       step_next;
   logic        s1_advance;
   logic [255:0] s3_data;
+  logic        old_in_flight;
 
   assign s1_advance = ~s1.valid | ~s1.read | read_grant;
   assign step_free = s1_advance;
   assign b_slice = block_number[1:0];
 
+  // A step in flight that carries words of an ordinary block keeps the marker
+  // back, a parked block's step does not.
+  function automatic logic old_step(step_t step);
+    return step.valid & ((step.first.valid & ~step.first.park) | (step.second.valid & ~step.second.park));
+  endfunction
+
+  assign old_in_flight = old_step(s1) | old_step(s2) | old_step(s3);
+
   always_comb begin
-    drained = ~s1.valid & ~s2.valid & ~s3.valid;
+    drained = ~old_in_flight;
     for (int s = 0; s < SLICES; s++) begin
-      drained = drained & (reserved[s] == '0) & lanes_idle[s];
+      drained = drained & lanes_idle[s];
     end
   end
 
-  assign marker_wait = a_valid & a_new_chunk & ~a_marked;
-  assign marker_fire = marker_wait & drained & rebuilt_valid & (rebuilt_chunk == a_chunk) & (cbi_quiet == 3'd4) & ~broadcast_valid & (config_step == 2'd0);
+  assign marker_wait = a_valid & ~a_described & needs_marker & ~park_ok;
+  assign marker_fire = marker_needed & drained & rebuilt_valid & (rebuilt_chunk == marker_chunk) & (cbi_quiet == 3'd4) & ~broadcast_valid & (config_step == 2'd0);
+
+  assign deferred_fire = deferred_want & step_free & ~marker_fire;
 
   assign read_needed = ~(last_read_valid & (last_read_slot == a_slot) & (last_read_beat == a_beat));
   assign beat_written = ~(write_open & (write_slot == a_slot)) | ({1'b0, a_beat} < write_count);
   assign a_room = reserved[a_lane[1:0]] != RESERVE_BITS'(QUEUE_DEPTH);
   assign b_room = reserved[b_slice] != RESERVE_BITS'(QUEUE_DEPTH);
-  assign dual = ~a_bad & ~a_skip & b_starts_here & record_valid & b_room;
+  assign a_lane_free = ~lane_open[a_lane];
+  assign b_lane_free = ~lane_open[block_number];
+  assign dual = ~a_bad & ~a_skip & b_starts_here & record_valid & b_room & b_lane_free & ~owed & ~a_parking & ~needs_marker;
 
   always_comb begin
-    if (!a_valid || marker_wait) begin
-      fire = 1'b0;
+    if (!a_valid || marker_wait || marker_fire || deferred_fire) begin
+      walker_ready = 1'b0;
     end else if (a_skip) begin
-      fire = step_free;
+      walker_ready = 1'b1;
     end else if (a_bad) begin
-      fire = step_free & a_room;
+      walker_ready = a_room & a_lane_free;
     end else begin
-      fire = step_free & a_room & (~read_needed | beat_written);
+      walker_ready = a_room & a_lane_free & (~read_needed | beat_written) & (~a_defer_step | range_free);
     end
   end
 
-  assign a_done = fire & (a_skip | a_bad | (~dual & a_ends));
+  assign fire = walker_ready & step_free;
+  assign a_done = fire & (a_skip | a_bad | (~dual & a_ends) | a_defer_step);
   assign load_next = record_valid & (~a_valid | a_done);
   assign record_ready = load_next | (fire & dual);
 
   // Step built this cycle
+  logic step_park;
+
+  assign step_park = a_described ? a_parking : park_first;
+
   always_comb begin
     step_next = '0;
-    step_next.valid = fire;
-    step_next.read = ~a_skip & ~a_bad & read_needed;
-    step_next.slot = a_slot;
-    step_next.beat = a_beat;
-    step_next.release_slot = a_skip | (a_page_end & a_done) | (dual & b_ends & record_page_end);
-    step_next.first.valid = ~a_skip;
-    step_next.first.slice = a_lane[1:0];
-    step_next.first.descriptor = a_bad | ~a_described;
-    step_next.first.descriptor_data = a_bad ? {1'b1, a_rows, 24'd0} : {1'b0, a_rows, 1'b0, 15'(a_end - {1'b0, a_start}), 1'b0, a_start[6:0]};
-    step_next.first.page_end = a_page_end;
-    step_next.first.pass_end = a_pass_end;
-    step_next.first.aligner = a_lane[3:2];
-    step_next.first.words = a_bad ? 2'b00 : a_words;
-    step_next.second.valid = dual;
-    step_next.second.slice = b_slice;
-    step_next.second.descriptor = 1'b1;
-    step_next.second.descriptor_data = {1'b0, record_rows, 1'b0, 15'(record_end - {1'b0, record_start}), 1'b0, record_start[6:0]};
-    step_next.second.page_end = record_page_end;
-    step_next.second.pass_end = record_pass_end;
-    step_next.second.aligner = block_number[3:2];
-    step_next.second.words = b_words;
+    if (deferred_fire) begin
+      step_next.valid = 1'b1;
+      step_next.read = 1'b1;
+      step_next.deferred = 1'b1;
+      step_next.slot = range_slot[deferred_range];
+      step_next.beat = range_next[deferred_range];
+      step_next.first.valid = 1'b1;
+      step_next.first.slice = deferred_lane[1:0];
+      step_next.first.aligner = deferred_lane[3:2];
+      step_next.first.words = deferred_words;
+    end else begin
+      step_next.valid = fire;
+      step_next.read = ~a_skip & ~a_bad & read_needed;
+      step_next.slot = a_slot;
+      step_next.beat = a_beat;
+      step_next.release_slot = a_skip | (a_page_end & a_done) | (dual & b_ends & record_page_end);
+      step_next.first.valid = ~a_skip;
+      step_next.first.slice = a_lane[1:0];
+      step_next.first.park = step_park;
+      step_next.first.tag = epoch;
+      step_next.first.descriptor = a_bad | ~a_described;
+      step_next.first.descriptor_data = a_bad ? {1'b1, a_rows, 24'd0} : {1'b0, a_rows, 1'b0, 15'(a_end - {1'b0, a_start}), 1'b0, a_start[6:0]};
+      step_next.first.page_end = a_page_end;
+      step_next.first.pass_end = a_pass_end;
+      step_next.first.aligner = a_lane[3:2];
+      step_next.first.words = a_bad ? 2'b00 : a_words;
+      step_next.second.valid = dual;
+      step_next.second.slice = b_slice;
+      step_next.second.tag = epoch;
+      step_next.second.descriptor = 1'b1;
+      step_next.second.descriptor_data = {1'b0, record_rows, 1'b0, 15'(record_end - {1'b0, record_start}), 1'b0, record_start[6:0]};
+      step_next.second.page_end = record_page_end;
+      step_next.second.pass_end = record_pass_end;
+      step_next.second.aligner = block_number[3:2];
+      step_next.second.words = b_words;
+    end
   end
 
   // Walker registers
@@ -462,6 +624,7 @@ module rf_dispatch
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_marked <= 1'b0;
+      a_parking <= 1'b0;
       a_slot <= 2'd0;
       a_start <= 15'd0;
       a_end <= 16'd0;
@@ -480,7 +643,7 @@ module rf_dispatch
       last_read_slot <= 2'd0;
       last_read_beat <= 7'd0;
     end else begin
-      if (marker_fire) begin
+      if (marker_fire && !owed) begin
         a_marked <= 1'b1;
       end
 
@@ -493,9 +656,14 @@ module rf_dispatch
         last_read_valid <= 1'b0;
       end
 
+      if (fire && park_first) begin
+        a_parking <= 1'b1;
+      end
+
       if (load_next) begin
         a_valid <= 1'b1;
         a_marked <= 1'b0;
+        a_parking <= 1'b0;
         a_slot <= record_slot;
         a_start <= record_start;
         a_end <= record_end;
@@ -514,6 +682,7 @@ module rf_dispatch
         end
       end else if (fire && dual) begin
         a_valid <= ~b_ends;
+        a_parking <= 1'b0;
         a_slot <= record_slot;
         a_start <= record_start;
         a_end <= record_end;
@@ -541,11 +710,115 @@ module rf_dispatch
     end
   end
 
+  // Parking state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 1'b0;
+      owed_chunk <= 8'd0;
+      park_count <= 5'd0;
+      epoch <= 1'b0;
+    end else begin
+      if (marker_fire) begin
+        owed <= 1'b0;
+        park_count <= 5'd0;
+        epoch <= ~epoch;
+      end else if (fire && park_first) begin
+        owed <= 1'b1;
+        park_count <= park_count + 5'd1;
+        if (!owed) begin
+          owed_chunk <= a_chunk;
+        end
+      end
+    end
+  end
+
+  // Range registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      range_valid <= '0;
+      pair_pending <= 1'b0;
+      pair_range <= '0;
+    end else begin
+      if (deferred_fire) begin
+        range_next[deferred_range] <= range_next[deferred_range] + 7'd1;
+        if (range_next[deferred_range] == range_last[deferred_range]) begin
+          range_valid[deferred_range] <= 1'b0;
+        end
+        pair_pending <= ~pair_pending & (range_next[deferred_range] != range_last[deferred_range]);
+        pair_range <= deferred_range;
+      end
+      if (fire && a_defer_step) begin
+        range_valid[range_alloc] <= 1'b1;
+        range_slot[range_alloc] <= a_slot;
+        range_lane[range_alloc] <= a_lane;
+        range_next[range_alloc] <= a_beat + 7'd1;
+        range_last[range_alloc] <= a_last_word[7:1];
+        range_last_low[range_alloc] <= ~a_last_word[0];
+      end
+    end
+  end
+
+  // Lane space registers
+  logic [LANES-1:0] lane_credit;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_space
+    logic [1:0] dealt;
+
+    assign lane_credit[l] = credit_q[l % SLICES][l / SLICES];
+
+    always_comb begin
+      dealt = 2'd0;
+      if (step_next.valid && step_next.first.valid && {step_next.first.aligner, step_next.first.slice} == 4'(l)) begin
+        dealt = dealt + 2'(step_next.first.words[0]) + 2'(step_next.first.words[1]);
+      end
+      if (step_next.valid && step_next.second.valid && {step_next.second.aligner, step_next.second.slice} == 4'(l)) begin
+        dealt = dealt + 2'(step_next.second.words[0]) + 2'(step_next.second.words[1]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        space[l] <= 7'(LANE_WORDS);
+      end else begin
+        space[l] <= space[l] + 7'(lane_credit[l]) - 7'(dealt);
+      end
+    end
+  end
+
   // Read pipeline
   assign read_valid = s1.valid & s1.read;
   assign read_slot = s1.slot;
   assign read_beat = s1.beat;
-  assign reader_release = s1.valid & s1.release_slot & s1_advance;
+
+  // Page release
+  // The walker's last step of a page counts the page as passed. The oldest
+  // passed page goes back to the ingress once no range lies in it and no
+  // read of it waits at the buffer.
+  logic [2:0] pages_passed;
+  logic [1:0] release_pointer;
+  logic       page_passed;
+  logic       release_blocked;
+
+  assign page_passed = s1.valid & s1.release_slot & s1_advance;
+  assign release_blocked = slot_open[release_pointer] | (s1.valid & s1.read & (s1.slot == release_pointer) & ~s1_advance);
+  assign reader_release = (pages_passed != 3'd0) & ~release_blocked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages_passed <= 3'd0;
+      release_pointer <= 2'd0;
+    end else begin
+      pages_passed <= pages_passed + 3'(page_passed) - 3'(reader_release);
+      if (reader_release) begin
+        release_pointer <= release_pointer + 2'd1;
+      end
+    end
+  end
+
+  // Checker view
+  logic read_deferred;
+
+  assign read_deferred = s1.valid & s1.deferred;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -562,11 +835,24 @@ module rf_dispatch
     end
   end
 
+  // The walker's last beat stays apart from the deferred reader's, so that
+  // the walker can deal a beat again without reading it again.
+  logic [255:0] walker_data;
+  logic [255:0] deferred_data;
+
   always_ff @(posedge clk) begin
-    if (s2.valid && s2.read) begin
-      s3_data <= read_data;
+    if (s2.valid && s2.read && !s2.deferred) begin
+      walker_data <= read_data;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (s2.valid && s2.deferred) begin
+      deferred_data <= read_data;
+    end
+  end
+
+  assign s3_data = s3.deferred ? deferred_data : walker_data;
 
   // Queue reservations
   // A slice's count covers the steps in flight towards it as well as its
@@ -575,8 +861,8 @@ module rf_dispatch
   logic [3:0] reserve_second;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_reserve
-    assign reserve_first[s] = fire & step_next.first.valid & (step_next.first.slice == 2'(s));
-    assign reserve_second[s] = fire & dual & (b_slice == 2'(s));
+    assign reserve_first[s] = step_next.valid & step_next.first.valid & (step_next.first.slice == 2'(s));
+    assign reserve_second[s] = step_next.valid & step_next.second.valid & (step_next.second.slice == 2'(s));
   end
 
   always_ff @(posedge clk) begin
@@ -640,6 +926,8 @@ module rf_dispatch
       .rst_n                (rst_n),
       .scan_en              (scan_en),
       .push                 (push),
+      .push_park            (entry.park),
+      .push_tag             (entry.tag),
       .push_descriptor      (entry.descriptor),
       .push_descriptor_data (entry.descriptor_data),
       .push_page_end        (entry.page_end),
