@@ -41,6 +41,9 @@ source $::env(FLOW)/top/port_registers.tcl
 
 # The nets between the ports and their buffers are kept as they are. Repair
 # had split the loads of nine in_data nets, and left a gate on each pin.
+# buffer_ports leaves an input under case analysis (test_mode) without a
+# buffer, so a port net with more than one load is left to repair: kept, the
+# test_mode net ran 220 um to eight pins and broke the slew limit at sign-off.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -51,6 +54,7 @@ set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [$net getITerms]] > 1} continue
   $net setDoNotTouch 1
   incr kept
 }
