@@ -4,7 +4,7 @@
 // both lanes from one read. The decisions travel with the read through a
 // three-stage pipeline into per-slice queues, which send descriptors in block
 // order against merge room, and words against lane credits. A long block is
-// dealt four beats, and a deferred reader sends the rest as its lane makes
+// dealt its first beat, and a deferred reader sends the rest as its lane makes
 // room. A chunk's first blocks are parked ahead of its marker. Chunk markers,
 // the configuration items and the rebuilt-bound broadcast also leave here.
 module rf_dispatch
@@ -398,6 +398,13 @@ module rf_dispatch
   assign a_word_count = a_last_word - a_first_word + 8'd1;
   assign a_parkable = a_has_words & (a_word_count <= 8'(LANE_WORDS));
 
+  // A long next block is never taken by a shared step, so that its first beat
+  // is dealt by a step of its own, which opens its range.
+  logic        b_long;
+
+  assign b_long = ~record_bad & ~record_skip & (record_end > {1'b0, record_start})
+                  & ({1'b0, b_last_word[7:1]} >= {1'b0, record_start[14:8]} + 8'd5);
+
   // Chunk start
   // From a chunk's first block up to its marker the walker parks blocks: it
   // deals them with the park flag, and their descriptors wait in the slice
@@ -479,7 +486,7 @@ module rf_dispatch
     assign range_words_second[r] = ((range_next[r] + 7'd1 == range_last[r]) & range_last_low[r]) ? 2'b01 : 2'b11;
     assign need = 7'(32'(range_words_first[r][1]) + 1) + (single ? 7'sd0 : 7'(32'(range_words_second[r][1]) + 1));
     assign range_ready[r] = range_valid[r] & written & (space[range_lane[r]] >= need)
-                            & (reserved[range_lane[r][1:0]] != RESERVE_BITS'(QUEUE_DEPTH));
+                            & ({1'b0, reserved[range_lane[r][1:0]]} + (single ? 1 : 2) <= QUEUE_DEPTH);
   end
 
   always_comb begin
@@ -555,7 +562,7 @@ module rf_dispatch
   assign b_room = reserved[b_slice] != RESERVE_BITS'(QUEUE_DEPTH);
   assign a_lane_free = ~lane_open[a_lane];
   assign b_lane_free = ~lane_open[block_number];
-  assign dual = ~a_bad & ~a_skip & b_starts_here & record_valid & b_room & b_lane_free & ~owed & ~a_parking & ~needs_marker;
+  assign dual = ~a_bad & ~a_skip & b_starts_here & record_valid & b_room & b_lane_free & ~b_long & ~owed & ~a_parking & ~needs_marker;
 
   always_comb begin
     if (!a_valid || marker_wait || marker_fire || deferred_fire) begin
