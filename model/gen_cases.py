@@ -1165,10 +1165,242 @@ def pass_end_passes(case, rng):
     case.read(ADDR_ERRORS, 0)
 
 
+# Long mini-blocks and chunk starts
+
+def sized_row(rng, width, coded=None, tie_rate=0.05):
+    """One row of exactly width bits: the short form up to 19 bits, the long form above."""
+    length = width - 4 if width <= 19 else width - 12
+    if coded and rng.random() < tie_rate:
+        bound64, _, _ = rng.choice(coded)
+        if length <= 64:
+            code = bound64 >> (64 - length)
+        else:
+            code = bound64 << (length - 64) | rng.getrandbits(length - 64)
+    else:
+        code = rng.getrandbits(length)
+    return m.row_bits(code, length, long_form=width > 19)
+
+
+def block_widths(widths, rows=m.BLOCK_ROWS):
+    """Row widths of a mini-block given as one width for every row or as a list."""
+    return [widths] * rows if isinstance(widths, int) else list(widths)
+
+
+def plan_bits(plan, start_gap, last_rows):
+    widths = [block_widths(b) for b in plan[:-1]] + [block_widths(plan[-1], last_rows)]
+    header = m.BEAT_BITS * (1 + (max(0, len(plan) - 12) + 15) // 16)
+    rows = sum(len(w) for w in widths)
+    return header + start_gap + sum(sum(w) for w in widths), rows
+
+
+def fill_plan(pattern, head=(), tail=(), start_gap=0, last_rows=m.BLOCK_ROWS):
+    """Mini-blocks head, then pattern(k) for k from 0 as far as the page allows, then tail."""
+    middle = []
+    while True:
+        plan = list(head) + middle + [pattern(len(middle))] + list(tail)
+        bits, rows = plan_bits(plan, start_gap, last_rows)
+        if bits > m.PAGE_BITS or rows > m.MAX_ROWS:
+            break
+        middle.append(pattern(len(middle)))
+    return list(head) + middle + list(tail)
+
+
+def plan_page(rng, chunk, plan, coded=None, pass_end=False, start_gap=0, last_rows=m.BLOCK_ROWS):
+    rows = []
+    for index, widths in enumerate(plan):
+        count = last_rows if index == len(plan) - 1 else m.BLOCK_ROWS
+        rows.extend(sized_row(rng, width, coded) for width in block_widths(widths, count))
+    return m.data_page(chunk, rows, pass_end, start_gap)
+
+
+def block_spans(beats):
+    """Start and end stream bits of each mini-block of a data page."""
+    _, _, _, data_end, offsets, error = m.parse_data_header(m.beats_to_bits(beats))
+    assert not error
+    return list(zip(offsets, offsets[1:] + [data_end]))
+
+
+def span_words(span):
+    return (span[1] - 1) // 128 - span[0] // 128 + 1
+
+
+def span_beats(span):
+    return (span[1] - 1) // 256 - span[0] // 256 + 1
+
+
+def is_long(span):
+    return span_beats(span) > 5
+
+
+UNEVEN = lambda k: 40 if k % 8 == 7 else 8
+AVERAGE16 = lambda k: 44 if k % 8 == 3 else 12
+TWELVE = lambda k: 12
+
+
+def case_long_blocks():
+    """Long mini-blocks at page ends, as a chunk's last blocks, in crowds of more
+    than four ranges, in the pass-end page and at 16 bits a row on average,
+    with the ingress pausing inside pages that hold them."""
+    rng = random.Random(1111)
+    case = Case('long_blocks')
+    tables = [make_table(rng, 120, 0xA0) for _ in range(4)]
+    bounds = mixed_bounds(rng, tables[0])
+    predicates = predicates_all(rng, bounds)
+    coded = [encoded_bounds(table, bounds) for table in tables]
+    crowd = lambda k: (40, 48, 56, 64, 52, 44)[k - 8] if 8 <= k < 14 else (40 if k % 16 == 3 else 8)
+
+    pages = list(table_beats(tables[0], 0x31))
+    paused = set()
+    pages.append(plan_page(rng, 0x31, fill_plan(UNEVEN, tail=[40]), coded[0]))
+    pages.extend(table_beats(tables[1], 0x32))
+    paused.add(len(pages))
+    pages.append(plan_page(rng, 0x31, fill_plan(AVERAGE16, tail=[44]), coded[0]))
+    pages.append(plan_page(rng, 0x31, fill_plan(crowd, tail=[48]), coded[0]))
+    assert sum(is_long(span) for span in block_spans(pages[-1])) >= 8
+    pages.append(plan_page(rng, 0x31, fill_plan(UNEVEN, tail=[8, 40, 48]), coded[0]))
+    pages.append(plan_page(rng, 0x32, fill_plan(AVERAGE16, tail=[44]), coded[1]))
+    paused.add(len(pages))
+    pages.append(plan_page(rng, 0x32, fill_plan(UNEVEN, tail=[40, 64]), coded[1], pass_end=True, last_rows=40))
+    for page in pages:
+        if page[0] & 3 == 0:
+            assert is_long(block_spans(page)[-1])
+
+    case.do(OP_OUT_READY, 0)
+    case.do(OP_POLL, 1)
+    case.add_pass(predicates, bounds, pages, gaps=lambda page, beat: 24 if page in paused and beat % 9 == 4 else 0)
+    case.do(OP_WAIT_IDLE)
+    case.do(OP_REBUILD_SYNC)
+    case.read(ADDR_ERRORS, 0)
+
+    # A second pass whose egress stalls, so that lanes with open ranges wait
+    pages = list(table_beats(tables[2], 0x33))
+    pages.append(plan_page(rng, 0x33, fill_plan(AVERAGE16, tail=[44, 44]), coded[2]))
+    pages.extend(table_beats(tables[3], 0x34))
+    pages.append(plan_page(rng, 0x33, fill_plan(UNEVEN, tail=[56]), coded[2]))
+    pages.append(plan_page(rng, 0x34, fill_plan(UNEVEN, tail=[40]), coded[3], pass_end=True, last_rows=8))
+    case.do(OP_OUT_READY, 1, 300)
+    case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_IDLE)
+    case.do(OP_OUT_READY, 0)
+    case.do(OP_REBUILD_SYNC)
+    case.read(ADDR_ERRORS, 0)
+    return case
+
+
+def case_park_chunks():
+    """Chunk starts: first blocks that can be parked, a first block of nine
+    words, a tenth-word block after five that fit, a chunk of five blocks,
+    a header error and a long block among a chunk's first blocks."""
+    rng = random.Random(1212)
+    case = Case('park_chunks')
+    tables = [make_table(rng, rng.choice((60, 100, 150)), 0xD0) for _ in range(8)]
+    bounds = mixed_bounds(rng, tables[0])
+    predicates = predicates_all(rng, bounds)
+    coded = [encoded_bounds(table, bounds) for table in tables]
+    nine = [16] * 64
+    ten = [16] * 63 + [92]
+
+    pages = list(table_beats(tables[0], 0x41))
+    pages.append(plan_page(rng, 0x41, fill_plan(TWELVE), coded[0]))
+    pages.extend(table_beats(tables[1], 0x42))
+    pages.append(plan_page(rng, 0x41, fill_plan(lambda k: 10 + k % 5), coded[0]))
+
+    # Sixteen first blocks of six or seven words
+    pages.append(plan_page(rng, 0x42, fill_plan(TWELVE), coded[1]))
+    first = block_spans(pages[-1])
+    assert all(span_words(span) <= 8 for span in first[:16])
+    pages.extend(table_beats(tables[2], 0x43))
+    pages.append(plan_page(rng, 0x42, fill_plan(lambda k: 16), coded[1]))
+
+    # A first block of 16-bit rows that starts 64 bits into a beat: nine words
+    pages.append(plan_page(rng, 0x43, fill_plan(TWELVE, head=[nine]), coded[2], start_gap=64))
+    assert span_words(block_spans(pages[-1])[0]) == 9
+    pages.extend(table_beats(tables[3], 0x44))
+    pages.append(plan_page(rng, 0x43, fill_plan(TWELVE), coded[2]))
+
+    # Five blocks of seven words, then one of ten
+    pages.append(plan_page(rng, 0x44, fill_plan(TWELVE, head=[12] * 5 + [ten]), coded[3], start_gap=64))
+    spans = block_spans(pages[-1])
+    assert [span_words(span) for span in spans[:6]] == [7] * 5 + [10]
+    pages.extend(table_beats(tables[4], 0x45))
+    pages.append(plan_page(rng, 0x44, fill_plan(TWELVE), coded[3]))
+
+    # A chunk of five blocks
+    pages.append(plan_page(rng, 0x45, [12] * 4 + [14], coded[4], last_rows=30))
+    pages.extend(table_beats(tables[5], 0x46))
+
+    # Three good blocks, then a page with a header error
+    pages.append(plan_page(rng, 0x46, [12, 12, 12], coded[5]))
+    pages.append(malformed_header(rng, 0x46, 'falling'))
+    pages.append(plan_page(rng, 0x46, fill_plan(TWELVE), coded[5]))
+    pages.extend(table_beats(tables[6], 0x47))
+    pages.append(plan_page(rng, 0x46, fill_plan(TWELVE), coded[5]))
+
+    # A long block third, then a chunk that opens with a header error
+    pages.append(plan_page(rng, 0x47, fill_plan(TWELVE, head=[12, 12, 40]), coded[6]))
+    assert is_long(block_spans(pages[-1])[2])
+    pages.extend(table_beats(tables[7], 0x48))
+    pages.append(plan_page(rng, 0x47, fill_plan(TWELVE), coded[6]))
+    pages.append(malformed_header(rng, 0x48, 'end_low'))
+    pages.append(plan_page(rng, 0x48, fill_plan(TWELVE, tail=[40]), coded[7], pass_end=True))
+
+    case.do(OP_OUT_READY, 0)
+    case.do(OP_POLL, 1)
+    case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_IDLE)
+    case.do(OP_REBUILD_SYNC)
+    case.do(OP_DELAY, 0, ERROR_SETTLE)
+    case.read(ADDR_ERRORS, m.ERROR_HEADER, 0x7)
+    return case
+
+
+def case_reset_long():
+    """Resets while deferred ranges are open: both resets, then the core reset
+    alone once the pass's pages are all in, each with traffic after it."""
+    rng = random.Random(1313)
+    case = Case('reset_long')
+    tables = [make_table(rng, 120, 0xB0) for _ in range(3)]
+    bounds = mixed_bounds(rng, tables[0])
+    predicates = predicates_all(rng, bounds)
+    coded = [encoded_bounds(table, bounds) for table in tables]
+
+    # Segment 0 is cut by both resets a third into its egress
+    pages = list(table_beats(tables[0], 0x51))
+    for n in range(5):
+        pages.append(plan_page(rng, 0x51, fill_plan(UNEVEN, tail=[40]), coded[0], pass_end=n == 4))
+    case.do(OP_OUT_READY, 0)
+    case.add_pass(predicates, bounds, pages, commit=False)
+    case.do(OP_MARK, 0)
+
+    # Segment 1 is cut by the core reset alone, after its last beat is in
+    pages = list(table_beats(tables[1], 0x52))
+    for n in range(3):
+        pages.append(plan_page(rng, 0x52, fill_plan(UNEVEN if n != 1 else AVERAGE16, tail=[48]), coded[1],
+                               pass_end=n == 2))
+    _, result = case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_OUT, 0, beats_after_pages(result, pages)[2])
+    case.do(OP_DELAY, 0, 4)
+    case.do(OP_CORE_RESET, 1)
+    case.do(OP_DELAY, 0, 8)
+    case.do(OP_CORE_RESET, 0)
+    case.do(OP_DELAY, 0, 8)
+    case.read(ADDR_STATUS, 0, 0x3)
+
+    # Segment 2 runs whole
+    pages = list(table_beats(tables[2], 0x53))
+    pages.append(plan_page(rng, 0x53, fill_plan(AVERAGE16, tail=[44]), coded[2]))
+    pages.append(plan_page(rng, 0x53, fill_plan(UNEVEN, tail=[40]), coded[2], pass_end=True))
+    case.add_pass(predicates, bounds, pages)
+    case.do(OP_WAIT_IDLE)
+    case.read(ADDR_ERRORS, 0)
+    return case
+
+
 def main():
     cases = [case_workload(), case_port16(), case_tables(), case_ties(), case_chunks(),
              case_malformed(), case_reset('reset_core', 701), case_reset('reset_reg', 702),
-             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares()]
+             case_reset('reset_both', 703), case_csr(), case_uneven(), case_compares(),
+             case_long_blocks(), case_park_chunks(), case_reset_long()]
     total = 0
     for case in cases:
         case.save()
