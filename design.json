@@ -63,7 +63,8 @@
     "files": [
       "models/fakeram_256x64.sv",
       "models/fakeregfile_128x64.sv",
-      "tb/rf_top_tb.sv"
+      "tb/rf_top_tb.sv",
+      "tb/rf_dispatch_checker.sv"
     ],
     "inc": [],
     "data": [

@@ -28,6 +28,13 @@ lef = "build/slice/rf_slice.lef"
 gds = "build/slice/rf_slice.gds"
 lib = { slow = "build/slice/rf_slice_slow.lib", typical = "build/slice/rf_slice_typical.lib", fast = "build/slice/rf_slice_fast.lib" }
 
+# Dispatch cases past the design's twelve bench runs
+[[extra_bench]]
+top = "rf_top_tb"
+files = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv", "tb/rf_top_tb.sv", "tb/rf_dispatch_checker.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=long_blocks", "+test=park_chunks", "+test=reset_long"]
+
 # Scan ports in mission mode, with the ingress and egress figures
 [[timing.port]]
 name = ["scan_*"]
