@@ -1248,16 +1248,17 @@ def case_long_blocks():
     predicates = predicates_all(rng, bounds)
     coded = [encoded_bounds(table, bounds) for table in tables]
     crowd = lambda k: (40, 48, 56, 64, 52, 44)[k - 8] if 8 <= k < 14 else (40 if k % 16 == 3 else 8)
+    odd = lambda k: 41 if k % 8 == 7 else (9 if k % 3 else 11)
 
     pages = list(table_beats(tables[0], 0x31))
     paused = set()
     pages.append(plan_page(rng, 0x31, fill_plan(UNEVEN, tail=[40]), coded[0]))
     pages.extend(table_beats(tables[1], 0x32))
     paused.add(len(pages))
-    pages.append(plan_page(rng, 0x31, fill_plan(AVERAGE16, tail=[44]), coded[0]))
+    pages.append(plan_page(rng, 0x31, fill_plan(AVERAGE16, tail=[44], start_gap=64), coded[0], start_gap=64))
     pages.append(plan_page(rng, 0x31, fill_plan(crowd, tail=[48]), coded[0]))
     assert sum(is_long(span) for span in block_spans(pages[-1])) >= 8
-    pages.append(plan_page(rng, 0x31, fill_plan(UNEVEN, tail=[8, 40, 48]), coded[0]))
+    pages.append(plan_page(rng, 0x31, fill_plan(odd, tail=[8, 40, 48]), coded[0]))
     pages.append(plan_page(rng, 0x32, fill_plan(AVERAGE16, tail=[44]), coded[1]))
     paused.add(len(pages))
     pages.append(plan_page(rng, 0x32, fill_plan(UNEVEN, tail=[40, 64]), coded[1], pass_end=True, last_rows=40))
@@ -1375,8 +1376,9 @@ def case_reset_long():
     # Segment 1 is cut by the core reset alone, after its last beat is in
     pages = list(table_beats(tables[1], 0x52))
     for n in range(3):
-        pages.append(plan_page(rng, 0x52, fill_plan(UNEVEN if n != 1 else AVERAGE16, tail=[48]), coded[1],
-                               pass_end=n == 2))
+        gap = 64 * n
+        pages.append(plan_page(rng, 0x52, fill_plan(UNEVEN if n != 1 else AVERAGE16, tail=[48], start_gap=gap),
+                               coded[1], pass_end=n == 2, start_gap=gap))
     _, result = case.add_pass(predicates, bounds, pages)
     case.do(OP_WAIT_OUT, 0, beats_after_pages(result, pages)[2])
     case.do(OP_DELAY, 0, 4)

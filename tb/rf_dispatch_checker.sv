@@ -39,7 +39,7 @@ module rf_dispatch_checker
 
   localparam int PARK_WINDOW = 4;
   localparam int LONG_BEATS = 5;
-  localparam int DEALT_BEATS = 4;
+  localparam int DEALT_BEATS = 1;
 
   // Beats of each slot in its current tenure
   logic [127:0] written [4];
