@@ -500,6 +500,15 @@ module rf_dispatch_path_tb;
     end
   end
 
+  // A block that fits the lane's buffer may be parked
+  function automatic bit parkable(input logic [31:0] descriptor);
+    int first;
+    int length;
+    first = int'(descriptor[6:0]);
+    length = int'(descriptor[22:8]);
+    return !descriptor[31] && (first + length - 1) / 128 + 1 <= LANE_WORDS;
+  endfunction
+
   // Slice model: lanes
   typedef struct {
     int   first;
@@ -609,6 +618,15 @@ module rf_dispatch_path_tb;
               if (expect_lane[lane].size() == 0 || expect_word[lane].size() == 0) begin
                 $display("ERROR: lane %0d unexpected word", lane);
                 errors++;
+              end else if (expect_lane[lane][0].kind == DN_DESCRIPTOR && expect_lane[lane].size() > 1
+                           && parkable(expect_lane[lane][0].data)) begin
+                // Words of a parked block come ahead of its descriptor
+                want = expect_lane[lane][1];
+                expect_lane[lane].delete(1);
+                if (want.kind != DN_WORD || expect_word[lane].pop_front() != data) begin
+                  $display("ERROR: lane %0d word %0d wrong", lane, want.data);
+                  errors++;
+                end
               end else begin
                 want = expect_lane[lane].pop_front();
                 if (want.kind != DN_WORD || expect_word[lane].pop_front() != data) begin
