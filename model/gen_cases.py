@@ -1251,7 +1251,7 @@ def case_long_blocks():
     odd = lambda k: 41 if k % 8 == 7 else (9 if k % 3 else 11)
 
     pages = list(table_beats(tables[0], 0x31))
-    paused = set()
+    paused = {len(pages)}
     pages.append(plan_page(rng, 0x31, fill_plan(UNEVEN, tail=[40]), coded[0]))
     pages.extend(table_beats(tables[1], 0x32))
     paused.add(len(pages))
@@ -1268,7 +1268,11 @@ def case_long_blocks():
 
     case.do(OP_OUT_READY, 0)
     case.do(OP_POLL, 1)
-    case.add_pass(predicates, bounds, pages, gaps=lambda page, beat: 24 if page in paused and beat % 9 == 4 else 0)
+    # The port also stops just after each long block's first beat, where the
+    # deferred reader would otherwise find its next beats written
+    stops = {number: {span[0] // 256 + 1 for span in block_spans(pages[number]) if is_long(span)} for number in paused}
+    gaps = lambda page, beat: 0 if page not in paused else 40 if beat in stops[page] else 24 if beat % 9 == 4 else 0
+    case.add_pass(predicates, bounds, pages, gaps=gaps)
     case.do(OP_WAIT_IDLE)
     case.do(OP_REBUILD_SYNC)
     case.read(ADDR_ERRORS, 0)
