@@ -63,8 +63,7 @@
     "files": [
       "models/fakeram_256x64.sv",
       "models/fakeregfile_128x64.sv",
-      "tb/rf_top_tb.sv",
-      "tb/rf_dispatch_checker.sv"
+      "tb/rf_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -28,12 +28,16 @@ lef = "build/slice/rf_slice.lef"
 gds = "build/slice/rf_slice.gds"
 lib = { slow = "build/slice/rf_slice_slow.lib", typical = "build/slice/rf_slice_typical.lib", fast = "build/slice/rf_slice_fast.lib" }
 
-# Dispatch cases past the design's twelve bench runs
+# The dispatch checker is bound into the design, which the design's own bench
+# may not do, so it runs here with every case: the design's twelve and the
+# dispatch cases past them. Sign-off runs this bench for coverage and mutants.
 [[extra_bench]]
 top = "rf_top_tb"
 files = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv", "tb/rf_top_tb.sv", "tb/rf_dispatch_checker.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=long_blocks", "+test=park_chunks", "+test=reset_long"]
+plusargs = ["+test=workload", "+test=port16", "+test=tables", "+test=ties", "+test=chunks", "+test=malformed",
+            "+test=reset_core", "+test=reset_reg", "+test=reset_both", "+test=csr", "+test=uneven", "+test=compares",
+            "+test=long_blocks", "+test=park_chunks", "+test=reset_long"]
 
 # Scan ports in mission mode, with the ingress and egress figures
 [[timing.port]]

@@ -1,7 +1,7 @@
 // Buffer reads, deferred ranges and parked descriptors of the dispatch unit.
-// The checker is bound to rf_dispatch rather than to rf_top: gate-level and
-// mutant runs flatten rf_top, and a bind that names its instances would stop
-// those benches from building, while rf_dispatch is then simply absent.
+// The checker binds to rf_dispatch rather than to rf_top: mutant runs flatten
+// rf_top, where a bind that names its instances would not build, while a bind
+// to rf_dispatch then finds no instance and the run goes on without it.
 module rf_dispatch_checker
   import rf_pkg::*;
 (
