@@ -486,7 +486,7 @@ module rf_dispatch
     assign range_words_second[r] = ((range_next[r] + 7'd1 == range_last[r]) & range_last_low[r]) ? 2'b01 : 2'b11;
     assign need = 7'(32'(range_words_first[r][1]) + 1) + (single ? 7'sd0 : 7'(32'(range_words_second[r][1]) + 1));
     assign range_ready[r] = range_valid[r] & written & (space[range_lane[r]] >= need)
-                            & ({1'b0, reserved[range_lane[r][1:0]]} + (single ? 1 : 2) <= QUEUE_DEPTH);
+                            & (32'(reserved[range_lane[r][1:0]]) + (single ? 32'd1 : 32'd2) <= 32'(QUEUE_DEPTH));
   end
 
   always_comb begin
