@@ -195,6 +195,31 @@ module rf_merge_grant_tb;
     end
   end
 
+  // A lane writes a part-filled word only with a result that no earlier
+  // write of it holds, so that no write cycle of a bank goes to data that is
+  // already in the buffer.
+  logic [LANES-1:0] fresh = '0;
+  int               partial_writes = 0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fresh
+    always @(negedge clk) begin
+      if (!rst_late_n) begin
+        fresh[l] = 1'b0;
+      end else begin
+        if (dut.g_lane[l].u_lane.partial_grant) begin
+          partial_writes++;
+          if (!fresh[l]) begin
+            if (errors < 10) begin
+              $display("MERGE FAIL cycle %0d, lane %0d: a part-filled word written again with no new result", cycle, l);
+            end
+            errors++;
+          end
+        end
+        fresh[l] = dut.g_lane[l].u_lane.result_valid | (fresh[l] & ~dut.g_lane[l].u_lane.partial_grant);
+      end
+    end
+  end
+
   initial begin
     for (int l = 0; l < LANES; l++) begin
       lane_active[l] = -1;
@@ -221,7 +246,7 @@ module rf_merge_grant_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("MERGE GRANT PASS, %0d grants checked, %0d from below the slot lane, %0d rows", grants, fallbacks, rows_out);
+      $display("MERGE GRANT PASS, %0d grants checked, %0d from below the slot lane, %0d rows, %0d part-filled writes", grants, fallbacks, rows_out, partial_writes);
     end else begin
       $error("MERGE GRANT FAIL: %0d errors", errors);
     end
