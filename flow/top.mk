@@ -19,7 +19,10 @@ TOP_SDC := constraints/rf_top_func.sdc
 TOP_CHANNEL ?= 6.9
 TOP_EDGE ?= 4.3
 TOP_CORE_MARGIN ?= 1.08
-TOP_SPINE_DENSITY ?= 0.42
+# The spine holds 12,400 um2 of cells since the dispatch unit parks chunk
+# starts and reads long blocks in place; at 0.42 the die grew to 156,500 um2
+# against the specification's 154,000.
+TOP_SPINE_DENSITY ?= 0.455
 TOP_SPINE_GROWTH ?= 0.15
 TOP_SPINE_GAP ?= 1.08
 TOP_PIN_KEEPOUT ?= 4.0
