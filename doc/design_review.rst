@@ -96,9 +96,10 @@ and parked, so that the sixteen lanes start within three cycles of the
 bound swap, a reader that leaves the rest of a long block in the ingress
 buffer, and stated rules for the beats after the pass-end page. It was
 reviewed in the same way against the requirements and the changed
-specification alone. The change was not built, so the RTL, the
-specification and the Interface document stay as they were, and no case
-below has a test.
+specification alone. That version was not built. Its parking and deferred
+reader were later specified again with fixes for T1 to T4, reviewed once
+more (next section) and built, and the cases below name the tests that
+now cover them.
 
 .. list-table::
    :header-rows: 1
@@ -113,22 +114,22 @@ below has a test.
      - A chunk's first block of 9 or 10 words (16-bit rows from an offset of 64 bits into a beat) is parked, its ninth word waits in the slice queue for a credit that only its descriptor can free, and the descriptor waits for the marker, which waits for that queue.
      - serious
      - Park only blocks whose words fit the lane's eight-word buffer, and send the marker and parked descriptors outside the slice queue.
-     - none: not built
+     - ``park_chunks`` (first blocks of 9 and 10 words), ``rf_dispatch_park``
    * - T2
      - A lane at 40-bit rows frees a word every 3.2 cycles, so each deferred beat is read alone and moves the walker onto the bank being written: the read port needs 61 to 68 cycles of every 64, not 54.
      - serious
-     - Read deferred beats in pairs, after room for four words, and a single beat only at a range's odd end or with no write running.
-     - none: not built
+     - Read deferred beats in pairs, after room for both beats' words, and a single beat only at a range's end.
+     - ``rf_dispatch_defer`` (pairs in consecutive steps); the read port's time is case C2 below
    * - T3
      - The deferred reader can read beats of a long block that the ingress has not written yet, after a pause in ``in_valid``, and returns a page from four pages earlier without an error.
      - serious
      - Read a beat only once it has been written.
-     - none: not built
+     - ``long_blocks`` (port paused inside long blocks) with the dispatch checker, ``rf_dispatch_defer``
    * - T4
      - A table page ahead of the chunk's first data page idles the walker long enough to close parking with no block parked, and the lanes then start four cycles apart.
      - minor
-     - Count idle cycles only once the earlier marker conditions hold.
-     - none: not built
+     - No idle-cycle rule: parking ends only at the marker or at a block that cannot be parked.
+     - ``park_chunks``, ``rf_dispatch_park`` (parked lanes at seven markers)
    * - T5
      - With ideal lanes the uneven run's window, which holds a chunk boundary, gives at most 15.75 rows a cycle (126 blocks on 16 lanes), and the workload's window at 2,730 rows a page gives 15.996.
      - serious
@@ -144,6 +145,63 @@ below has a test.
      - minor
      - The Interface document, Passes, now forbids that page order. The filter does not detect it.
      - none: a rule for the host, not tested
+
+Review of the built chunk-start and deferred-read change
+---------------------------------------------------------
+
+The change was specified again (Specification, Long mini-blocks, Chunk
+start, and Resets and pass end) and reviewed against the requirements,
+the specification and the Interface document alone, by working cases
+through the stated rules, with a short model of them for the read-port
+counts. The review found one serious fault and three minor ones, all
+fixed in the specification before the RTL was committed, except the read
+port's time (C2), which is only partly fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A chunk of two blocks is followed by the next chunk's page while its marker is due. The walker parks the next chunk's first fourteen blocks too, which that marker releases under the wrong bounds, and its fifteenth meets a full park register.
+     - serious
+     - Only the chunk whose marker is due next parks. The walker stops at the first block of any later chunk until that marker has gone.
+     - ``park_chunks`` (a five-block chunk), ``rf_dispatch_park``
+   * - C2
+     - Rows that average 15.5 bits (12-bit rows, every eighth block at 40 bits) open ranges. Re-reads after each pair, the shared last beat and bank waits need 68 to 74 read cycles for every 64 cycles of lane work.
+     - minor
+     - The walker's last beat is now held apart from the reader's, so no re-read follows a pair. The shared last beat is still read twice and pairs are not aligned to the walker's bank, so such mixes stay below 16 rows a cycle. Listed in the README.
+     - ``long_blocks`` (12/44-bit mix) runs; no figure is measured for it
+   * - C3
+     - Two long lanes in one slice: a long block's first eight words wait at the slice queue's head for credits, and the other long lane's deferred words wait behind them.
+     - minor
+     - The walker deals only a long block's first beat; every later word of it is read against the lane's space count.
+     - ``uneven`` (lanes 7 and 15, both in slice 3), ``long_blocks``
+   * - C4
+     - A parked entry that reaches the head of its queue in the marker's cycle is neither before nor after the marker, so its lane can hang or decode a block twice.
+     - minor
+     - The boundary is the cycle in which the marker is loaded into the link register: a descriptor kept before it is sent in the four cycles after the marker, a later one as an ordinary block.
+     - ``park_chunks`` and every chunk boundary of the fifteen runs, with the dispatch checker
+
+The review also worked these cases and found no fault in them: buffer
+occupancy with a long block at a page's end (``in_ready`` falls only at a
+header), a long block in the last page of a chunk and in the pass-end
+page, each reset alone and both together during a deferred read, a
+malformed long block, the pass end during a deferred read, and 16 bits a
+row. They are covered by ``long_blocks`` (pages ending on long blocks, a
+chunk ending on three, a pass-end page ending on one), ``reset_long``
+(both resets, and the core reset alone, with ranges open),
+``rf_top_reg_reset`` (the register reset alone during deferred reads),
+``malformed`` and ``park_chunks`` (header errors), and ``port16``.
+
+The three new cases, ``long_blocks``, ``park_chunks`` and ``reset_long``,
+run in the sign-off command's extra bench together with the twelve
+existing runs and the dispatch checker (``tb/rf_dispatch_checker.sv``),
+since the bench itself may hold no more runs and no bound checker.
 
 Results
 -------

@@ -695,3 +695,30 @@ name, and ``rf_merge_grant`` and ``rf_rebuild_fill`` read the banks'
 requests and grants and the contexts' load pins the same way. No other
 seed of the draw was run, and the branch's ``signoff run`` error above is
 left to the owners of the locked set.
+
+Release 1.3: survivor 5
+-----------------------
+
+With the new dispatch unit the top's draw over all modules is the same,
+but the check now catches 25 of 30 (runs fn-1 and fn-2, the second with
+the extra bench's fifteen runs). Survivor 5 is new:
+
+.. code-block:: text
+
+    note: survivor 5 (all): rtl/rf_merge_lane.sv:62: u_merge.g_lane[7].u_lane.partial_request stuck at 1
+
+It makes lane 7 ask for a write of its part-filled word in every cycle in
+which it holds no full word, so the word is written again and again with
+the same slots. No result changes, but the other lanes lose write cycles
+on that bank. Release 1.2's ``port16`` run caught it because ``in_ready``
+then fell inside a data page. With parking and the deferred reader the
+port keeps up with a margin, and no run of the locked testbench reaches
+it any more.
+
+``rf_merge_grant`` now checks that a lane writes a part-filled word only
+with a result that no earlier write of it holds. On a copy of the merge
+unit with lane 7's ``partial_request`` held at 1 it fails at once
+(``MERGE FAIL cycle 5, lane 7: a part-filled word written again with no
+new result``), and on the design it passes with 13,076 part-filled writes
+checked. The sign-off check cannot count a unit bench, so the top's
+draw stays at 25 of 30 and is listed in the pending list.

@@ -205,3 +205,108 @@ present window whatever the design does. Both goals stay open in the
 pending list, each after three attempts, with the figures of the
 sign-off bench: 15.835 on the workload and 8.765 on the uneven run (CI
 run ci-3). The pass-end order stays listed as a weakness in the README.
+
+Third attempt, built: parked chunk starts and deferred reads
+------------------------------------------------------------
+
+The change was specified again with fixes for cases T1 to T4, reviewed
+(design review cases C1 to C4) and built in ``rf_dispatch`` and
+``rf_dispatch_queue``. A chunk's first blocks that fit their lanes are
+parked before the marker, and their descriptors follow the marker on
+every link within four cycles. A long block is dealt its first beat, and
+a deferred reader sends the rest from the ingress buffer in pairs of
+beats as the lane makes room. The slice does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (make-signoff-5)
+     - built change (fn-2)
+   * - ``rows_per_cycle`` (worst chunk)
+     - 15.835
+     - 15.849
+   * - ``uneven_rows_per_cycle``
+     - 8.765
+     - 13.462
+   * - ``port16_rows_per_cycle``
+     - 13.406
+     - 13.741
+   * - ``chunk_gap_cycles``
+     - 85
+     - 82
+
+The figures are from the sign-off command's bench check of the built
+RTL. A monitor in a scratch copy showed that parking works as specified:
+at the second and third markers of the workload run the sixteen
+descriptors left in cycles M+1 to M+4 and the lanes' first results came
+in M+11 to M+14. At the first marker of the pass three lanes came later
+(M+15 to M+25), because the walker had not yet reached their blocks.
+
+The two estimates of the window's ideal (15.996 and 16.07) were settled
+from the built design's own block record: the same monitor listed every
+mini-block that dispatch announced, with its lane, rows and page end, and
+a short calculation replayed them on lanes that start together and never
+idle. The workload's three chunk windows then give 16.129, 16.067 and
+16.148, so 16.067 is the ideal of the worst chunk. The 15.996 of case T5
+came from a uniform 2,730 rows a page, which this case does not have.
+With the lanes three cycles apart the same calculation gives 15.832 to
+16.017.
+
+The workload figure hardly moved, because the lanes still idle inside
+the chunk. Seventy-five cycles into a chunk every lane finishes its first
+block together, and the second round of blocks comes three cycles apart
+again: the walker deals in order, and it stops whenever a slice queue is
+full of words for lanes whose buffers still hold their first block. In
+the window, a lane that finishes a short page-end block early waits 30 to
+40 cycles for its next block for the same reason. Two changes were
+measured on copies of the RTL and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - ``rows_per_cycle``
+     - ``uneven_rows_per_cycle``
+     - ``chunk_gap_cycles``
+   * - 8 or 16 queue entries a slice
+     - 15.851
+     - 13.091
+     - 82
+   * - queues whose words pass words of another lane (age matrix)
+     - 15.851
+     - 14.123
+     - 68
+
+Neither moves the goal figure, so the limit is the lanes' own buffers:
+each holds eight words, a little more than one block at 12 bits a row.
+The uneven run's window still holds a chunk boundary, which caps it at
+15.75 (case T5). There the walker waits at the next block of a long
+block's lane until that block's range has been read, so that the lane's
+words stay in order, and the other lanes run dry in turn for 8 to 12
+cycles each.
+
+Lanes that change bound sets on their own
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Removing the chunk boundary's cost needs every aligner's comparators to
+choose between the active and the shadow bound set by the lane's own
+chunk. At ``PREDICATES`` 13 a set holds 26 bounds of 72 bits (code,
+length and cut flag), so the four aligners of a slice need 7,488
+two-input selects, about 7,500 cells (12% of the slice's 62,789) and
+about 980 um2 (AO22x1 at 0.131 um2, 8.5% of the slice's 11,599 um2 of
+cells). Each select sits in front of a 64-bit compare, on the slice's
+worst paths, whose sign-off margin is 11.8 ps; an AO22x1 takes 25 to
+35 ps at the slow corner at those loads, and each lane's select line
+drives 1,872 of them. The slice would need a new floorplan pass, a new
+closure and a new sign-off. It was not built: the gain is the uneven
+run's ceiling (15.75 to 16) and the 82-cycle chunk gap, while the
+workload figure is held by the lane buffers.
+
+Cost
+^^^^
+
+COST_TABLE
+
+Both goals stay in the pending list after this third, built attempt,
+with the figures above.
