@@ -260,7 +260,8 @@ again: the walker deals in order, and it stops whenever a slice queue is
 full of words for lanes whose buffers still hold their first block. In
 the window, a lane that finishes a short page-end block early waits 30 to
 40 cycles for its next block for the same reason. Two changes were
-measured on copies of the RTL and not kept:
+measured on copies of the first built version, which still dealt a long
+block's first four beats, and not kept:
 
 .. list-table::
    :header-rows: 1
