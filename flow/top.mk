@@ -64,6 +64,7 @@ TOP_HOLD_MARGIN ?= 5
 TOP_LATE_REGISTERS ?= u_egress.u_port.* u_ingress.in_ready* u_page_parser.check_bad*
 TOP_LATE_CELL ?= BUFx6f_ASAP7_75t_SL
 TOP_EARLY_REGISTERS ?= u_dispatch.cbo_ready*
+TOP_LATE_SRAM_PINS ?= u_bound_server.u_memory.u_macro/rclk
 TOP_ROUTE_THREADS ?= 8
 TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
@@ -150,7 +151,7 @@ $(TOP)/cts.odb: $(TOP)/place.odb flow/top/cts.tcl flow/top/corners.tcl flow/top/
   flow/top/port_paths.tcl flow/common/report.tcl $(TOP_LAYOUT_HOOKS)
 	$(TOP_ENV) STAGE=cts LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  TOP_CLOCK_SINK_SLEW=$(TOP_CLOCK_SINK_SLEW) TOP_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
-	  TOP_LATE_REGISTERS='$(TOP_LATE_REGISTERS)' TOP_LATE_CELL=$(TOP_LATE_CELL) TOP_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' \
+	  TOP_LATE_REGISTERS='$(TOP_LATE_REGISTERS)' TOP_LATE_CELL=$(TOP_LATE_CELL) TOP_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' TOP_LATE_SRAM_PINS='$(TOP_LATE_SRAM_PINS)' \
 	  $(LAYOUT) $(TOP)/cts.log flow/top/cts.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP)/cts.def
 	@cat $(TOP)/cts_summary.rpt

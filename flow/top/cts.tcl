@@ -86,11 +86,25 @@ foreach net [$block getNets] {
   dict lappend leaves $clock [list $net $x $y [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] [$driver getInst]]
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each SRAM clock pin is clocked beside the leaf whose driver is nearest, so
 # it sees the edge of the registers around it. A clock pin loads 25 fF, and
 # hung on the leaf itself it slowed the leaf's edge at the registers to 126 ps
 # at the typical corner, so each pin gets a buffer of its own, fed from the
 # leaf driver's input and placed on that driver.
+# The bound memory's read clock is fed from the leaf net instead, one leaf
+# buffer later: its read address comes from request logic spread over the
+# spine's west end, which missed setup by 0.2 ps after routing with the
+# memory clocked 80 ps before the launching register, while its read data
+# had over 300 ps to spare and the address over 70 ps of hold.
 set micron [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_clocks 0
@@ -115,7 +129,11 @@ foreach entry $macro_pins {
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_clocks]
   set net [odb::dbNet_create $block clknet_sram_$sram_clocks]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best_inst findITerm A] getNet]
+  if {[matches_any "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $::env(TOP_LATE_SRAM_PINS)]} {
+    [$buffer findITerm A] connect $best
+  } else {
+    [$buffer findITerm A] connect [[$best_inst findITerm A] getNet]
+  }
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation {*}[$best_inst getLocation]
@@ -136,15 +154,6 @@ foreach entry $macro_pins {
 # along the south edge, and the tree clocked it 60 ps before them, which
 # missed setup by 9.6 ps after routing; its own outputs go only to the
 # parser's flags beside it.
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc sta_pin {iterm} {
   get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
