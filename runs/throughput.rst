@@ -307,7 +307,33 @@ workload figure is held by the lane buffers.
 Cost
 ^^^^
 
-COST_TABLE
+The slice is unchanged. At the top the change costs about 6,600
+synthesized cells and 850 um2 of placed cells, most of it in the park
+registers (4 x 4 x 32 bits), the deferred reader's beat register and the
+lanes' space counts. The die had to stay within the specification's
+154,000 um2, so the spine's density went up (``runs/top_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - top synthesized cells (registers)
+     - 58,711 (20,935)
+     - 65,271 (22,044)
+   * - top cells after routing, with buffers
+     - 99,247 (top-24)
+     - 105,280 (top-27)
+   * - top cell area after routing
+     - 15,345.3 um2
+     - 16,190.1 um2
+   * - die
+     - 511.488 x 300.510 um (153,708 um2)
+     - 511.488 x 300.780 um (153,844 um2)
+   * - routed setup / fast hold, flow's own
+     - +0.6 / +8.3 ps
+     - +8.6 / +6.9 ps
 
 Both goals stay in the pending list after this third, built attempt,
 with the figures above.
