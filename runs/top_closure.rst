@@ -300,3 +300,67 @@ the top now aims for 10 ps of setup (``tools/top_hooks.tcl``). With it (run
 top-24) the port paths end at +8.2 ps and more, the worst routed path is
 again ``check_bad`` at +0.6 ps, and flat timing passes at +0.6 ps setup and
 +4.5 ps fast hold (run flat-9).
+
+Release 1.3: the larger dispatch unit
+-------------------------------------
+
+Parking and the deferred reader (``runs/throughput.rst``) took the top's
+synthesized netlist from 58,711 to 65,271 cells and its spine cells from
+11,407 to 12,382 um2. At the old spine density of 0.42 the outline script
+made the spine 5.4 um taller. That layout (run top-25, on the first built
+version of the change) routed at +5.0 ps setup and +8.0 ps fast hold, but
+its die of 511.488 x 305.910 um (156,470 um2) is over the specification's
+154,000 um2. The spine density is now 0.455 (``flow/top.mk``), which gives
+511.488 x 300.780 um (153,844 um2), 0.27 um taller than release 1.2.
+
+With the denser spine one path missed setup after routing (run top-26),
+and flat timing of the same layout missed it by the same amount
+(make-signoff-6)::
+
+    Startpoint: u_bound_server.ready_last[2]$_DFF_P_
+    Endpoint: u_bound_server.u_memory.u_macro
+                          525.7  525.7   clock network delay (propagated)
+                          445.6 1135.2   clock network delay (propagated)
+                                 -0.2   slack (VIOLATED)
+
+It runs from the bound server's request logic to the read address of the
+bound memory, through three large buffers of wire, and the memory was
+clocked 80 ps before the launching register. The next path had 10.1 ps.
+The memory's read data had 334 ps of setup to spare, and its address 72 ps
+of hold. The memory's read clock buffer is now fed from its leaf net
+instead of the leaf driver's input (``TOP_LATE_SRAM_PINS``), one leaf
+buffer later. With it (run top-27) the routed setup is +8.6 ps and the
+fast-corner hold +6.9 ps, with no router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine density
+     - die (um)
+     - routed setup (ps)
+     - fast hold (ps)
+   * - top-24 (release 1.2)
+     - 0.42
+     - 511.488 x 300.510
+     - +0.6
+     - +8.3
+   * - top-25
+     - 0.42
+     - 511.488 x 305.910
+     - +5.0
+     - +8.0
+   * - top-26
+     - 0.455
+     - 511.488 x 300.780
+     - -0.2
+     - +1.6
+   * - top-27
+     - 0.455, bound memory clocked later
+     - 511.488 x 300.780
+     - +8.6
+     - +6.9
+
+The ``test_mode`` port's net is no longer kept from repair
+(``flow/top/place.tcl``), since ``buffer_ports`` leaves an input under case
+analysis without a buffer.
