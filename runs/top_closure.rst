@@ -307,8 +307,8 @@ Release 1.3: the larger dispatch unit
 Parking and the deferred reader (``runs/throughput.rst``) took the top's
 synthesized netlist from 58,711 to 65,271 cells and its spine cells from
 11,407 to 12,382 um2. At the old spine density of 0.42 the outline script
-made the spine 5.4 um taller. That layout (run top-25, on the first built
-version of the change) routed at +5.0 ps setup and +8.0 ps fast hold, but
+made the spine 5.4 um taller. That layout (run top-25, on the RTL before
+the last two dispatch fixes, which changed few cells) routed at +5.0 ps setup and +8.0 ps fast hold, but
 its die of 511.488 x 305.910 um (156,470 um2) is over the specification's
 154,000 um2. The spine density is now 0.455 (``flow/top.mk``), which gives
 511.488 x 300.780 um (153,844 um2), 0.27 um taller than release 1.2.
