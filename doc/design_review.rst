@@ -84,7 +84,7 @@ their plusargs (``+test=NAME``) in the top-level testbench.
    * - S5
      - One long mini-block fills its lane's word buffer and stops the in-order buffer reader, so uneven block lengths averaging 12 bits fall well below 16 rows a cycle.
      - serious
-     - The lane buffer holds eight words. A reader that leaves the rest of a long block in the buffer is not built; the case is open.
+     - The lane buffer holds eight words. Since release 1.3 a deferred reader leaves the rest of a long block in the ingress buffer and sends it as the lane makes room; the figure stays below 16 and the case is open.
      - ``uneven`` reports its rate; the miss is listed as open.
 
 Review of the chunk-boundary change
@@ -230,7 +230,7 @@ from the top's placement and clock tree (run top-2).
      - pass; every rebuild within its budget; chunk gap 87 cycles
    * - R5
      - ``workload``
-     - 15.87 rows a cycle, below 16: open (see the run record on throughput)
+     - 15.87 rows a cycle, below 16: open (see the run record on throughput); 15.849 with the release 1.3 dispatch (run fn-2)
    * - R6
      - ``port16``
      - pass; fails with the deliberate fault that drops ``in_ready`` one cycle in five
@@ -248,4 +248,4 @@ from the top's placement and clock tree (run top-2).
      - pass
    * - S5
      - ``uneven``
-     - 8.78 rows a cycle: open
+     - 8.78 rows a cycle: open; 13.462 with the release 1.3 deferred reader (run fn-2), below the window's ceiling of 15.75 (case T5)

@@ -283,8 +283,17 @@ the required 16 rows a cycle. The filter takes a beat in every cycle of a
 data page, so this is the port's limit and not the filter's, and the
 owner of the requirement should know that 16 rows a cycle holds up to an
 average of about 15.6 bits a row. At 12 bits a row the testbench measures
-15.835 rows a cycle, and 8.765 when every eighth mini-block has 40-bit rows
+15.849 rows a cycle, and 13.462 when every eighth mini-block has 40-bit rows
 (the README and ``signoff/pending`` keep the current figures).
+
+A mini-block that spans more than five beats of a page (above 16 bits a
+row) keeps its page in the ingress buffer until its lane has read the
+rest of it, so a page that ends on such a block is given back later than
+its last beat's arrival, and the next page's header may wait at
+``in_ready`` for that. Mixes that average 15.5 to 16 bits a row with such
+blocks among them therefore run below the port's own rate. At exactly 16
+bits a row no block spans more than five beats and ``in_ready`` never
+falls inside a data page.
 
 Scan
 ----
@@ -396,10 +405,11 @@ These stand in ``signoff/pending`` with their figures:
   a static signal in both modes.
 - One V0.M1.AUX.3 site of the kit deck lies in the top's GDS at (11.64,
   73.84) um, outside the windows that sign-off's deck ran.
-- Throughput is 15.835 rows a cycle against 16 at 12 bits a row, and 8.765
+- Throughput is 15.849 rows a cycle against 16 at 12 bits a row, and 13.462
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
-  A long mini-block fills its lane's buffer and stops the in-order reader,
-  so a scan whose blocks vary this much in length runs at about half rate.
+  Lanes still idle inside a chunk, since each lane buffers only about one
+  block, and every chunk boundary waits for the slowest lane (82 cycles in
+  the workload run).
 - No whole sign-off run of the top has passed: in the release run these
   items stay open or failed, and every other check, drc among them,
   passes.
