@@ -1366,6 +1366,90 @@ typical only.
      -
      -
      - signoff
+   * - fn-1
+     - ``rf_top``
+     - ``signoff run --only design,bench,coverage,mutants`` on the first built dispatch change: bench and coverage pass; mutants 25 of 30 (survivor 5 new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - top-25
+     - ``rf_top``
+     - the first built dispatch change at spine density 0.42, to the ECO stage; die over the specification's 154,000 um2
+     - +5.0
+     - 0
+     - +8.0
+     - 3
+     - 0
+     - 156,470
+     - 16,734.3
+     - 110,400
+     - top_closure
+   * - fn-2
+     - ``rf_top``
+     - as fn-1 on the release 1.3 RTL with the extra bench's fifteen runs and the dispatch checker: bench and coverage pass; ``rows_per_cycle`` 15.849, ``uneven`` 13.462, ``port16`` 13.741, chunk gap 82; mutants 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - top-26
+     - ``rf_top``
+     - release 1.3 RTL at spine density 0.455, to the ECO stage: the bound memory's read address at -0.2 ps
+     - -0.2
+     - -0.2
+     - +1.6
+     - 20
+     - 0
+     - 153,844
+     - 16,044.1
+     - 103,128
+     - top_closure
+   * - make-signoff-6
+     - both
+     - ``make -j2 signoff`` on a clean clone of c5cd66c (top-26's layout), stopped during the top's drc once top-27 was built: slice SIGNOFF PASS 28; top slack passed in sign-off's extraction, electrical open (5 scan-enable pins 0.6 ps over the slew limit), ir open (3.75% VDD, 2.93% VSS), mutants open (25 of 30); flat timing -0.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - top-27
+     - ``rf_top``
+     - top-26 with the bound memory's read clock one leaf buffer later (the release 1.3 layout)
+     - +8.6
+     - 0
+     - +6.9
+     - 8
+     - 0
+     - 153,844
+     - 16,190.1
+     - 105,280
+     - top_closure
+   * - rule-scan-6
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on top-27's whole GDS: 5 markers, in five cells
+     -
+     -
+     -
+     -
+     - 5
+     -
+     -
+     -
+     - eco
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
