@@ -4,11 +4,11 @@ Integration notes
 ``rf_top`` is one range filter, placed as a hard macro behind one
 column-scan engine. The chip carries eight copies, each with its own
 clocks, resets, register port and scan chains, and the copies share
-nothing. A copy is 511.488 by 300.510 um, holds four hardened
+nothing. A copy is 511.488 by 300.780 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release 1.2 build, which are those of runs slice-6 and top-24, the top's
+release 1.3 build, which are those of runs slice-6 and top-27, the top's
 after its ECO stage.
 
 Hand-off files
@@ -18,10 +18,11 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-5 (``runs/handoff.rst``) and from the build it was
+come from run handoff-6 (``runs/handoff.rst``) and from the build it was
 made from, unless another run is named. The clock arrivals of the view
 sessions and the insertion arcs quoted below were read in run handoff-4
-on the release 1.1 layout and were not read again for release 1.2.
+on the release 1.1 layout and were not read again for releases 1.2 and
+1.3.
 
 .. list-table::
    :header-rows: 1
@@ -58,14 +59,14 @@ on the release 1.1 layout and were not read again for release 1.2.
      - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
 
 ``make handoff-compare`` held the top's LEF to its routed DEF, its
-Liberty's port timing to the routed timing (within 1.2 ps at every
+Liberty's port timing to the routed timing (within 2.9 ps at every
 corner) and each SDC for the chip to the full SDC. Every Liberty file
 carries a header comment that its SRAM arcs are estimates.
 
 Outline and pins
 ----------------
 
-The outline is the routed DEF's die, 511.488 by 300.510 um with its
+The outline is the routed DEF's die, 511.488 by 300.780 um with its
 origin at the south-west corner. The LEF obstructs M1 to M9 over the
 whole block, so the chip routes nothing across it and joins it only at
 its pins.
@@ -140,11 +141,11 @@ These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
 451.0 ps and 113.8 ps at the slow corner.
 
-The 127 port registers along the south edge are clocked close together,
-and their mean lies about 11 to 18 ps after the mean of every ``clk``
+The 130 port registers along the south edge are clocked close together,
+and their mean lies about 10 to 16 ps after the mean of every ``clk``
 register. The figures below are from the routed top's clock report of the
-release 1.2 build (run make-signoff-5), with the driver of the
-constraints.
+release 1.3 build (run top-27, whose layout make-signoff-7 built again),
+with the driver of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -154,17 +155,17 @@ constraints.
      - largest distance from that mean (ps)
      - mean of every ``clk`` register (ps)
    * - slow
-     - 475.9
-     - 11.0
-     - 458.3
+     - 498.3
+     - 8.9
+     - 482.3
    * - typical
-     - 358.7
-     - 10.2
-     - 345.4
+     - 377.8
+     - 5.6
+     - 365.5
    * - fast
-     - 291.9
-     - 11.2
-     - 281.3
+     - 309.1
+     - 5.0
+     - 299.1
 
 The egress and ``in_ready`` registers are clocked one buffer late for
 ``out_ready``'s fan-out. Sign-off's port skew check found at most 32.2 ps

@@ -269,3 +269,15 @@ Earlier runs
 Run handoff-1 ran ``make handoff`` at commit d2857f1 on the layouts built
 at commit 1c39cca, those of slice-6 and top-15 (511.488 x 300.780 um,
 93,884 cells). Its figures are replaced by the ones above.
+
+Release 1.3 (run handoff-6)
+---------------------------
+
+Run handoff-6 ran ``make handoff`` and ``make handoff-compare`` on the
+development build of release 1.3, whose slice and top GDS equal those of
+the release build (make-signoff-7) as ``strmcmp`` reads them. It wrote
+the same 27 files, the withdrawn-macro and GDS checks passed, and every
+comparison passed, with the largest difference between the top's Liberty
+and its routed timing 2.9 ps against 5.0 ps. The die is 511.488 x
+300.780 um. The sections above still give handoff-4's figures, and the
+integration notes give release 1.3's port and clock figures.
