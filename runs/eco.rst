@@ -112,3 +112,36 @@ route stage's), and the site is listed in ``signoff/pending`` as
 whether one of its windows covers the site; run make-signoff-5 gives the
 answer (``runs/signoff.rst``). A fix that keeps the 16-pin nets' wires
 and reroutes only the stretch at the pin was not tried.
+
+Release 1.3 (rule-scan-6)
+-------------------------
+
+The same tiled scan of V0.M1.AUX.3 over the whole GDS of the release 1.3
+layout (run top-27) took 10 minutes on four threads and found five sites,
+each inside the outline of one logic cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - site (um)
+   * - ``_096172_``
+     - OAI21x1
+     - 14.34, 62.24
+   * - ``_091547_``
+     - OAI22x1
+     - 105.11, 64.13
+   * - ``remap21853``
+     - AOI21x1
+     - 233.90, 7.97
+   * - ``remap15617``
+     - AO22x1
+     - 291.03, 4.46
+   * - ``_088749_``
+     - OR2x2
+     - 379.74, 20.12
+
+No move was tried on this layout. The ECO list stays empty and the sites
+are listed in ``signoff/pending``; sign-off's own drc judges only its
+windows (make-signoff-7, ``runs/signoff.rst``).
