@@ -1450,6 +1450,30 @@ typical only.
      -
      -
      - eco
+   * - eco-6
+     - ``rf_top``
+     - the ECO stage on top-27 with the five cells of rule-scan-6 in its list: moved 0.054 to 0.702 um, their nets routed again with no marker or open (the release 1.3 layout)
+     - +8.6
+     - 0
+     - +6.9
+     -
+     - 0
+     - 153,844
+     - 16,190.1
+     - 105,280
+     - eco
+   * - rule-scan-7
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on eco-6's whole GDS: no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - eco
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

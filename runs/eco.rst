@@ -142,6 +142,11 @@ each inside the outline of one logic cell:
      - OR2x2
      - 379.74, 20.12
 
-No move was tried on this layout. The ECO list stays empty and the sites
-are listed in ``signoff/pending``; sign-off's own drc judges only its
-windows (make-signoff-7, ``runs/signoff.rst``).
+Sign-off's own drc on this layout (make-signoff-7) found three of them,
+at (291.03, 4.46), (379.74, 20.12) and (14.34, 62.24), which lie in its
+drawn windows, and failed. The five cells are now the ECO list. The stage
+(run eco-6) moved them by 0.054 to 0.702 um, the nearest free places in
+their rows, and routed their nets again with no router marker and no
+open; its timing equals the route stage's (+8.6 ps setup, +6.9 ps fast
+hold). The same scan over the new GDS (run rule-scan-7) finds no site.
+Their nets are small, unlike the 16-load nets of release 1.2's site.
