@@ -168,9 +168,9 @@ with the driver of the constraints.
      - 299.1
 
 The egress and ``in_ready`` registers are clocked one buffer late for
-``out_ready``'s fan-out. Sign-off's port skew check found at most 32.2 ps
+``out_ready``'s fan-out. Sign-off's port skew check found at most 23.9 ps
 in mode ``func`` against its limit of 34.5 ps, 5% of the period (run
-make-signoff-5).
+make-signoff-8).
 
 The constraints give each port this much of the period outside the block.
 
@@ -345,8 +345,8 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-439.7 mW a copy, 81.2 mW in each slice and about 115 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-5).
+443.6 mW a copy, 81.2 mW in each slice and about 119 mW in the top's own
+logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-8).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -356,9 +356,10 @@ The static IR-drop limit is 3% a rail, and the specification shares it as
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.37% on
 VDD and 0.35% on VSS (run signoff-slice-4, the same slice layout). The
-slices' M5 supply pins between the top's crossings add at most 0.20%, an
-estimate that neither level's analysis makes (``runs/ir_grid.rst``). The
-project's IR check of the top (the check-ir step of run make-signoff-5)
+slices' M5 supply pins between the top's crossings added at most 0.20% in
+release 1.2's grid, an estimate that neither level's analysis makes and
+that was not made again for the slices' new height (``runs/ir_grid.rst``).
+The project's IR check of the top (the check-ir step of run make-signoff-8)
 takes cell power from the top's sign-off power table and puts each
 slice's current on its join vias.
 
@@ -370,19 +371,18 @@ slice's current on its join vias.
      - place
      - at the slice joins
    * - ``VDD``
-     - 1.789%
-     - ``rebuffer8212`` (494.42, 32.13)
-     - 0.136%
+     - 1.895%
+     - ``remap22033`` (176.69, 53.73)
+     - 0.198%
    * - ``VSS``
-     - 1.681%
-     - ``_091414_`` (496.31, 30.24)
-     - 0.212%
+     - 1.698%
+     - ``_093853_`` (472.66, 18.36)
+     - 0.213%
 
-That leaves the chip about 0.65% on VDD and 0.77% on VSS. The worst spots
-lie at the spine's east end, east of the last ingress pair, half way
-between two M6 lines. Sign-off's own IR analysis read 2.79% on VDD and
-3.08% on VSS at the slices' pin nodes on the release layout (run
-make-signoff-5), and its figure stands open as a fault of its model (see
+That leaves the chip about 0.5% on VDD and 0.75% on VSS, taking the pins'
+0.20% of release 1.2. Sign-off's own IR analysis read 3.75% on VDD and
+2.93% on VSS at the slices' pin nodes on the release layout (run
+make-signoff-8), and its figure stands open as a fault of its model (see
 Open items).
 
 SRAM views
@@ -401,19 +401,16 @@ These stand in ``signoff/pending`` with their figures:
   slice's whole current at the middle of the slice's M5 supply pins and
   carries it from there through the top's grid, instead of through the
   top's crossings along the whole pin.
-- Two pins on the ``test_mode`` port's net see 0.3259 ns of slew against
-  0.32 ns at the slow corner in sign-off. The chip drives ``test_mode`` as
-  a static signal in both modes.
-- One V0.M1.AUX.3 site of the kit deck lies in the top's GDS at (11.64,
-  73.84) um, outside the windows that sign-off's deck ran.
 - Throughput is 15.849 rows a cycle against 16 at 12 bits a row, and 13.462
   in the uneven workload, in which one mini-block in eight has 40-bit rows.
   Lanes still idle inside a chunk, since each lane buffers only about one
   block, and every chunk boundary waits for the slowest lane (82 cycles in
   the workload run).
-- No whole sign-off run of the top has passed: in the release run these
-  items stay open or failed, and every other check, drc among them,
-  passes.
+- The top's mutant check catches 25 of its 30 drawn mutants against 26;
+  the one that it newly misses changes no result.
+- No whole sign-off run of the top has passed: in the release run of
+  ``make signoff`` these items stay open, and every other check, drc
+  among them, passes.
 
 A table should not be sent for a chunk that has no data page before the
 pass end (README, Open items).

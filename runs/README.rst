@@ -1450,6 +1450,54 @@ typical only.
      -
      -
      - eco
+   * - make-signoff-7
+     - both
+     - ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone of 5fa3a56 (top-27 with an empty ECO list), the top's step run again alone after the kernel stopped it for memory: slice SIGNOFF PASS 28; top SIGNOFF FAIL 24 passed, failed drc (3 V0.M1.AUX.3 markers) and electrical (the stale slew row), open ir (3.75% VDD, 2.93% VSS), mutants (25 of 30) and goals; port skew 23.9 ps, power 443.6 mW; every script passed
+     - +4.6
+     - 0
+     - +6.6
+     -
+     - 3
+     - 153,844
+     - 16,190.1
+     - 105,280
+     - signoff
+   * - release-slice-4
+     - ``rf_slice``
+     - ``signoff run --release`` on the slice of the development build: SIGNOFF FAIL, 28 passed, record failed on release 1.2's testbench figures in runs/signoff.csv
+     - +11.8
+     -
+     - +4.5
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
+   * - handoff-6
+     - both
+     - ``make handoff`` and ``make handoff-compare`` on the development build of release 1.3: 27 files, every comparison passed (largest Liberty difference 2.9 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
+   * - release-slice-5
+     - ``rf_slice``
+     - as release-slice-4 with make-signoff-7's figures in runs/signoff.csv: SIGNOFF PASS, 29 checks
+     - +11.8
+     -
+     - +4.5
+     -
+     - 0
+     -
+     -
+     -
+     - signoff
    * - eco-6
      - ``rf_top``
      - the ECO stage on top-27 with the five cells of rule-scan-6 in its list: moved 0.054 to 0.702 um, their nets routed again with no marker or open (the release 1.3 layout)
@@ -1474,6 +1522,90 @@ typical only.
      -
      -
      - eco
+   * - release-top-3
+     - ``rf_top``
+     - ``signoff run --release`` on the top of the development build, stopped after nine minutes to free memory for make-signoff-7
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - ci-9
+     - both
+     - ``.ci/run`` on a clean clone of 5fa3a56 beside make-signoff-7's top: stopped by the kernel for memory during the function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - release-top-4
+     - ``rf_top``
+     - as release-top-3, stopped after 15 minutes to free memory for a CI run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - ci-10
+     - both
+     - ``.ci/run`` on a clean clone of df386e5: the kernel stopped its top route for memory beside make-signoff-8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - release-top-5
+     - ``rf_top``
+     - as release-top-3: ended with Python tracebacks when the disk filled
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff
+   * - make-signoff-8
+     - both
+     - ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone of df386e5 (release 1.3): slice SIGNOFF PASS 28; top SIGNOFF OPEN 26 passed, open only the listed ir (3.75% VDD, 2.93% VSS), goals and mutants (25 of 30); drc passed; port skew 23.9 ps, power 443.6 mW; every script passed, the IR check at 1.90% VDD and 1.70% VSS with the sign-off power table; the top's step, the IR check and two scripts run again in the same clone after the disk filled
+     - +4.6
+     - 0
+     - +6.5
+     -
+     - 0
+     - 153,844
+     - 16,190.1
+     - 105,280
+     - signoff
+   * - ci-11
+     - both
+     - ``.ci/run`` on a clean clone of df386e5 with an empty HOME, beside make-signoff-8's top: CI PASS in 43.0 minutes
+     - +8.6
+     - 0
+     - +6.9
+     - 8
+     - 0
+     - 153,844
+     - 16,190.1
+     - 105,280
+     - signoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

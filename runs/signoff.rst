@@ -456,3 +456,123 @@ The three failures are the items that ``signoff/pending`` lists. The
 electrical row was added after this run started, so the run would have
 failed on it in any case. The record check found the run's figures equal
 to those that make-signoff-5 wrote into ``runs/signoff.csv``.
+
+Release 1.3 builds (make-signoff-7 and make-signoff-8)
+------------------------------------------------------
+
+Run make-signoff-7 is ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone
+of commit 5fa3a56, the release 1.3 RTL with the layout of top-27 and an
+empty ECO list. The slice gave SIGNOFF PASS with 28 checks, and every
+project script passed but the IR check. The top's run was killed by the
+kernel's out-of-memory killer nine minutes in, when the two release runs
+and the hand-off were started beside it, so the IR check had no power
+table and failed. The top's step and the IR check were run again in the
+same clone with the same make rules, alone. That run gave::
+
+    FAIL  electrical   13 of 14 items passed, 812 s
+            fail pending/slew/*: nothing fails under the pending row rf_top:electrical:slew/*: remove the row
+    OPEN  ir           0 of 2 items passed, 1321 s
+            fail drop/VDD: 3.7494 % (at most 2), 26.2 mV at u_slice0 (63.292, 190.08)
+            fail drop/VSS: 2.9281 % (at most 2), 20.5 mV at u_slice1 (190.54, 190.077)
+    OPEN  mutants      2 of 3 items passed
+    FAIL  drc          3 of 4 items passed, 3486 s
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (291.03, 4.46) in rf_top, (379.74, 20.12) in rf_top, (14.34, 62.24) in rf_top; stock blocks have none
+    OPEN  goals        2 of 4 items passed, 0 s
+    SIGNOFF FAIL rf_top (not signed off): 24 passed; failed: drc, electrical; open: mutants, ir, goals
+
+The ``test_mode`` net now meets the slew limit, since placement no longer
+keeps it from repair, and a listed row that nothing fails under fails the
+check, so the row was removed. The three drc markers are three of the five
+V0.M1.AUX.3 sites that rule-scan-6 found over the whole GDS; the ECO stage
+now moves all five cells (run eco-6, ``runs/eco.rst``). Slack, clocks,
+port skew (23.9 ps against 34.5 ps), power (443.6 mW), lvs, levels,
+routing and gate-level runs passed. The figures went into
+``runs/signoff.csv``.
+
+The release runs ran in the development build, whose layouts equal the
+release build's (``strmcmp`` finds the slice and top GDS of make-signoff-7
+and of the development build equal). ``signoff run signoff/rf_slice.toml
+--release`` first failed only its record check (run release-slice-4),
+since ``runs/signoff.csv`` still held release 1.2's testbench figures. With
+make-signoff-7's figures it gave SIGNOFF PASS with 29 checks (run
+release-slice-5).
+
+Run make-signoff-8 is ``make -j2 signoff SIGNOFF_JOBS=6`` on a clean clone
+of commit df386e5, the release 1.3 build, with the five cells of eco-6 in
+the ECO list. Its layouts are those of slice-6 and top-27 after eco-6: the
+ECO stage's DEF is byte for byte the development build's. The slice gave
+SIGNOFF PASS with 28 checks. The disk filled while the top's run, the IR
+check and two scripts were writing their results, so those four steps
+ended with ``No space left on device`` or without a status. They were run
+again in the same clone with the same make rules, beside a CI run, once
+space was freed::
+
+    make signoff:
+    SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 26 passed; open: mutants, ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  scan-sim
+    PASS  xprop
+    PASS  check-flat
+    PASS  check-ir
+    PASS  check-floorplan
+    PASS  check-flow
+    PASS  check-withdrawn
+    make signoff: OPEN, not signed off; open: rf_top
+
+Every failed item of the top is listed in ``signoff/pending``: sign-off's
+IR figure (3.7494% VDD and 2.9281% VSS, the tool row), the two throughput
+goals (15.849 and 13.462) and the mutant draw (25 of 30). Drc passed on
+its 323 windows, with no site of V0.M1.AUX.3 in the whole GDS after the
+ECO stage (rule-scan-7), and electrical, slack, clocks, levels, lvs,
+routing, gate-level runs and power passed. The figures against
+make-signoff-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-5 (top-24)
+     - make-signoff-8 (top-27, eco-6)
+   * - setup slack, slow corner (ps)
+     - +0.4
+     - +4.6
+   * - hold slack, fast corner (ps)
+     - +8.0
+     - +6.5
+   * - flat timing, setup / fast hold (ps)
+     - +0.6 / +4.5
+     - +8.6 / +4.5
+   * - port skew (ps, at most 34.5)
+     - 32.2
+     - 23.9
+   * - clock slew (ps, at most 60)
+     - 27.0
+     - 26.3
+   * - power (mW)
+     - 439.7
+     - 443.6
+   * - cell area (um2)
+     - 15,345.3
+     - 16,190.1
+   * - ir, VDD and VSS (the tool row)
+     - 2.79%, 3.08%
+     - 3.75%, 2.93%
+   * - the project's IR check, sign-off power, VDD and VSS
+     - 1.79%, 1.68%
+     - 1.90%, 1.70%
+
+The project's IR check passes with 0.10% to spare on VDD, at ``remap22033``
+(176.69, 53.73) in the spine. Both levels' figures were recorded in
+``runs/signoff.csv``, copied from this run's clone.
+
+Release 1.3 runs
+----------------
+
+``signoff run signoff/rf_top.toml --release`` was started three times on
+the development build and finished none: release-top-3 and release-top-4
+were stopped when memory ran short beside make-signoff-7 and a CI run
+(the kernel had already stopped make-signoff-7's top once), and
+release-top-5 ended with Python tracebacks when the disk filled. No
+release figure of the top exists for release 1.3. Its bars allow no
+listed item, so the listed ir, goals and mutants rows would fail it; what
+else it would find was not measured.
