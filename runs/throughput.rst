@@ -337,3 +337,55 @@ lanes' space counts. The die had to stay within the specification's
 
 Both goals stay in the pending list after this third, built attempt,
 with the figures above.
+
+Tests of the change
+^^^^^^^^^^^^^^^^^^^
+
+The cases ``long_blocks``, ``park_chunks`` and ``reset_long`` and the
+dispatch checker run in the extra bench with the twelve locked runs. The
+unit benches ``rf_dispatch_defer``, ``rf_dispatch_park``,
+``rf_dispatch_shared`` and ``rf_top_reg_reset`` run in ``make unit``. Each
+was seen to fail once on a hand copy of the RTL with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - bench
+     - first failing line
+   * - reader ignores the write count
+     - ``rf_dispatch_defer``
+     - ``cycle 208: read of slot 0 beat 20 before the ingress wrote it``
+   * - reader ignores the write count
+     - checker, ``long_blocks``
+     - ``dispatch read of slot 0 beat 90, which the ingress has not written in this tenure``
+   * - park registers sent a cycle late
+     - ``rf_dispatch_park``
+     - ``slice 0: parked lanes 1000 without a descriptor 4 cycles after the marker``
+   * - park registers sent a cycle late
+     - checker, ``park_chunks``
+     - ``slice 0: parked lanes 1000 have no descriptor 4 cycles after the marker``
+   * - page release ignores open ranges
+     - ``rf_dispatch_defer``
+     - ``slot 0 given back with 9 beats ... unread and 9 beats of long blocks not read by the deferred reader``
+   * - page release ignores open ranges
+     - checker, ``uneven``
+     - ``slot 0 released with 9 deferred beats unread, the first at beat 114``
+   * - no pairs
+     - ``rf_dispatch_defer``
+     - ``deferred pair: no request of slot 0 beat 19 in the cycle after its first beat``
+   * - register reset reaches dispatch
+     - ``rf_top_reg_reset``
+     - ``249 of 495 egress beats after 60000 cycles`` (an ``rf_merge`` assertion fires first)
+
+The same benches found two faults in the first built RTL, both fixed
+before the layout: a long block that starts in a short block's last beat
+was dealt whole by the walker (``long_blocks``: ``slot 1 released with 44
+deferred beats unread``), and a pair's second step could wait for room in
+the slice queue. The checker runs only in the extra bench, because the
+sign-off command refuses a bound module in the design's own bench, and it
+is absent from the mutant runs, which read the design flat. A register
+reset alone during deferred reads cannot be a case of the locked bench,
+which picks its resets by the case's name, so ``rf_top_reg_reset`` covers
+it. The reference model needed no change, since the change moves only
+cycle timing.
