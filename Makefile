@@ -6,6 +6,9 @@ SHELL := /bin/bash
 BUILD := build
 KIT := $(BUILD)/kit
 THREADS ?= 4
+# Predicates a pass (6 to 20), the top's default in the RTL. Both levels are
+# synthesized at this value, and the top refuses a slice built at another.
+PREDICATES ?= $(shell sed -n 's/^ *parameter int PREDICATES = \([0-9]*\).*/\1/p' rtl/rf_top.sv)
 
 include tools/tools.mk
 
@@ -62,13 +65,17 @@ slice-views: $(SLICE_VIEWS) $(SLICE)/rf_slice.lef
 $(SLICE)/sources.sum: FORCE
 	@mkdir -p $(SLICE)
 	@printf '%s\n' $(SLICE_FILES) > $(SLICE)/files.f
-	$(call update_sum,$(SLICE)/files.f $(SLICE_FILES))
+	@echo PREDICATES=$(PREDICATES) > $(SLICE)/parameters.new
+	@if cmp -s $(SLICE)/parameters.new $(SLICE)/parameters.txt; then rm $(SLICE)/parameters.new; \
+	  else mv $(SLICE)/parameters.new $(SLICE)/parameters.txt; fi
+	$(call update_sum,$(SLICE)/files.f $(SLICE)/parameters.txt $(SLICE_FILES))
 
 $(SLICE)/rf_slice.v: $(SLICE)/sources.sum $(KIT).sum tools/synth.tcl constraints/rf_slice_func.sdc
-	$(SYNTHESIZE) -top rf_slice -files $(SLICE)/files.f -kit $(KIT) \
+	$(SYNTHESIZE) -top rf_slice -files $(SLICE)/files.f -kit $(KIT) -param PREDICATES=$(PREDICATES) \
 	  -sdc constraints/rf_slice_func.sdc -effort high -threads $(THREADS) \
 	  -out $@.new -stat $(SLICE)/synth_cells.rpt > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; rm -f $@.new; exit 1)
 	python3 scripts/check_withdrawn.py $@.new
+	cp $(SLICE)/parameters.txt $(SLICE)/rf_slice.parameters
 	mv $@.new $@
 	@grep -E "FLOW-040|cells |worst slack" $(SLICE)/synth.log
 

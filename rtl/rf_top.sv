@@ -440,9 +440,11 @@ module rf_top
   );
 
   // Slices
-  // The hardened slice is built once with its own default PREDICATES, which
-  // must equal the top's, so it takes no parameter here.
-  rf_slice u_slice0 (
+  // The build synthesizes the hardened slice at the top's PREDICATES and
+  // refuses a slice built at another value.
+  rf_slice #(
+    .PREDICATES(PREDICATES)
+  ) u_slice0 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[0]),
     .slice_id            (2'd0),
@@ -489,7 +491,9 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[0])
   );
 
-  rf_slice u_slice1 (
+  rf_slice #(
+    .PREDICATES(PREDICATES)
+  ) u_slice1 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[1]),
     .slice_id            (2'd1),
@@ -536,7 +540,9 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[1])
   );
 
-  rf_slice u_slice2 (
+  rf_slice #(
+    .PREDICATES(PREDICATES)
+  ) u_slice2 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[2]),
     .slice_id            (2'd2),
@@ -583,7 +589,9 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[2])
   );
 
-  rf_slice u_slice3 (
+  rf_slice #(
+    .PREDICATES(PREDICATES)
+  ) u_slice3 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[3]),
     .slice_id            (2'd3),
