@@ -160,9 +160,10 @@ module rf_csr_core #(
   assign error_event = {|overrun_in, |table_error, err_header};
 
   // Snapshot sender
-  // After a core reset the payload is held for 15 more cycles. The register
-  // side can still act on a request that the reset withdrew for up to three
-  // reg_clk cycles, and the payload must not change under it.
+  // The payload is never loaded in reset, and after a core reset it is held
+  // for 15 more cycles. The register side can still act on a request that the
+  // reset withdrew for up to three reg_clk cycles, and the payload must not
+  // change under it.
   logic [3:0] settle;
   logic       snapshot_acknowledge_sync;
   logic       snapshot_load;
@@ -182,7 +183,7 @@ module rf_csr_core #(
     end
   end
 
-  assign snapshot_load = !snapshot_request & !snapshot_acknowledge_sync & (settle == 4'hf);
+  assign snapshot_load = rst_early_n & !snapshot_request & !snapshot_acknowledge_sync & (settle == 4'hf);
 
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
