@@ -359,10 +359,16 @@ data pages. The table of chunk ``c + 1`` may also be sent at any point
 after the first data page of chunk ``c``, so that its rebuild runs while
 chunk ``c`` is filtered. Chunk numbers of consecutive chunks differ. A
 data page whose chunk number differs from the last data page's starts a
-new chunk. Every table sent in a pass must be followed by at least one
-data page of its chunk before the pass-end page's header: a table sent
-for a chunk that gets no data page leaves its rebuild waiting, and the
-next pass's first rebuild never starts.
+new chunk. Every page that is not a code-table page counts as a data
+page in this rule, with or without a header error, and its chunk number
+is the one in its header. The results of a new chunk's first page leave
+only after the rebuild of that chunk's table has ended, so a pass ends
+only after the rebuilds of all its tables. Every table sent in a pass must be followed by at least one
+data page of its chunk, the pass-end page at the latest: a table sent for
+a chunk that gets no data page leaves its rebuild waiting, and the next
+pass's first rebuild never starts. A data page whose chunk number breaks
+this order, for example by naming no table of the pass, stops the filter
+until ``rst_n``, with or without a header error.
 
 Resets
 ------

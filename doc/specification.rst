@@ -215,7 +215,12 @@ that chunk's rebuild done and every lane has drained the old chunk. The
 top then sends a chunk marker, at which each slice copies its shadow set
 into its active set, and the parked descriptors follow it (see Chunk
 start). The next chunk's rebuild starts only after that marker, so a
-rebuilt set is never overwritten before it is used.
+rebuilt set is never overwritten before it is used. A page with a header
+error starts a chunk as any data page does, and the walker deals its
+recheck rows, or passes it by when it gives none, only after the chunk's
+marker. A chunk whose data pages are all in error therefore still gets
+its marker, the following chunk's rebuild can start, and a pass cannot
+end while one of its rebuilds still reads the bound memory.
 
 Sizes and margins
 -----------------

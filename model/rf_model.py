@@ -418,7 +418,7 @@ def run_pass(predicates, words, beats):
             continue
         kind, rows, blocks, data_end, offsets, error = parse_data_header(page_bits)
         pass_end = kind == 0 and bool((page_bits >> 2) & 1)
-        if kind == 0 and number != current_number:
+        if number != current_number:
             current_number = number
             current = complete.get(number)
             assert current is not None, 'data page before its table'

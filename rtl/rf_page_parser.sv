@@ -163,6 +163,9 @@ module rf_page_parser
   end
 
   // Page records per slot
+  // Every page but a table counts for the chunk order, a page with a header
+  // error too, so that a chunk whose pages are all in error still gets its
+  // marker.
   logic [3:0]  page_parsed;
   logic [3:0]  page_bad;
   logic [3:0]  page_skip;
@@ -203,11 +206,11 @@ module rf_page_parser
         page_parsed[check_slot] <= 1'b1;
         page_bad[check_slot] <= publish_bad;
         page_skip[check_slot] <= check_skip;
-        page_new_chunk[check_slot] <= ~publish_bad & publish_new;
+        page_new_chunk[check_slot] <= publish_new;
       end
       if (cfg_commit) begin
         last_chunk_valid <= 1'b0;
-      end else if (publish && !publish_bad) begin
+      end else if (publish) begin
         last_chunk_valid <= 1'b1;
         last_chunk <= page_chunk[check_slot];
       end
