@@ -90,7 +90,7 @@ Header beat, common fields:
    * - ``[1:0]``
      - kind: 0 data page, 1 code-table page, 2 and 3 are header errors
    * - ``[2]``
-     - pass end: the last page of the pass (data pages only)
+     - pass end: the last page of the pass (ignored on code-table pages)
    * - ``[15:8]``
      - chunk number
    * - ``[255:3]`` other
@@ -127,7 +127,8 @@ data end is above 32768 or not above the last offset. A data page with a
 header error gives ``min(R, 4064)`` result rows (none when ``R`` is 0), each
 with recheck set and no match bit, and sets ``header_error``. A page of
 kind 2 or 3 gives no rows. The page's remaining beats are taken and
-dropped.
+dropped. Passes gives how such a page counts for the chunk order and for
+the end of the pass.
 
 Code-table page header:
 
@@ -249,7 +250,7 @@ Every row of every data page gives one 5-bit result, in row order:
    * - ``[5i+4:5i]``
      - result of row ``i`` of the beat, ``i`` from 0 to 23; unused rows are 0
    * - ``[124:120]``
-     - rows in the beat, 1 to 24
+     - rows in the beat, 1 to 24, or 0 in the beat that closes a pass whose last page gives no rows
    * - ``[125]``
      - page end: the beat holds its page's last row
    * - ``[126]``
@@ -258,7 +259,8 @@ Every row of every data page gives one 5-bit result, in row order:
      - 0
 
 A beat never holds rows of two pages. A page's rows fill beats of 24 from
-its first row, and only its last beat may hold fewer.
+its first row, and only its last beat may hold fewer. A page that gives
+no rows gives no beat, unless it is the pass-end page (see Passes).
 
 Register port
 -------------
@@ -334,6 +336,15 @@ result beat has left and its last beat has been taken, whichever comes
 later. ``status.pass active`` is 1 from the commit's acknowledge until
 then.
 
+The pass end flag counts on every page that is not a code-table page, a
+page with a header error included, because the host sends nothing after
+the page that carries it. When the pass-end page gives no rows (kind 0
+with ``R`` = 0, or kind 2 or 3), the filter closes the pass with a beat of
+its own, after every result beat of the earlier pages: 0 rows, page end
+and pass end set, all other bits 0. That beat counts as the page's last
+result beat in the rule above. A pass that no reset cuts therefore gives
+one beat with pass end, and it is the pass's last beat.
+
 The beats after the pass-end page's data carry nothing, but the host may
 send them with gaps, so its results can leave first. The pass then stays
 active until the host has sent the page's last beat. Every order in
@@ -361,9 +372,10 @@ chunk ``c`` is filtered. Chunk numbers of consecutive chunks differ. A
 data page whose chunk number differs from the last data page's starts a
 new chunk. Every page that is not a code-table page counts as a data
 page in this rule, with or without a header error, and its chunk number
-is the one in its header. The results of a new chunk's first page leave
-only after the rebuild of that chunk's table has ended, so a pass ends
-only after the rebuilds of all its tables. Every table sent in a pass must be followed by at least one
+is the one in its header. The results of a new chunk's first page, the
+beat that closes a pass included, leave only after the rebuild of that
+chunk's table has ended, so a pass ends only after the rebuilds of all
+its tables. Every table sent in a pass must be followed by at least one
 data page of its chunk, the pass-end page at the latest: a table sent for
 a chunk that gets no data page leaves its rebuild waiting, and the next
 pass's first rebuild never starts. A data page whose chunk number breaks

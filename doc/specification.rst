@@ -163,6 +163,15 @@ reset of the register side alone does not touch them. A long block at
 the end of a pass finishes as any other block: the pass ends only once
 its last result beat has left, which needs every deferred beat.
 
+A pass-end page that gives no rows (kind 0 with ``R`` = 0, or kind 2 or
+3) still has to close the pass in the egress stream. The walker deals it
+as an empty block to the next lane in turn. Its slice queue announces it
+to the merge unit in its descriptor turn and sends nothing on the link,
+and the merge unit passes it on behind the lane's earlier blocks with 0
+rows. The egress makes it a beat of 0 rows with page end and pass end,
+and the pass ends when that beat leaves, by the same rule as any other
+pass.
+
 In each slice an aligner decodes one row a cycle. The 4-bit length
 prefix at the bit pointer sets the next pointer in the same cycle. This
 loop cannot be pipelined and is the slice's critical path. One stage

@@ -364,6 +364,8 @@ def decode_block(page_bits, start, end, rows):
 
 
 def pack_beats(results, pass_end):
+    if not results:
+        return [1 << 125 | 1 << 126] if pass_end else []
     beats = []
     for first in range(0, len(results), EGRESS_ROWS):
         group = results[first:first + EGRESS_ROWS]
@@ -417,7 +419,7 @@ def run_pass(predicates, words, beats):
             result.pages.append(('table', number, 0))
             continue
         kind, rows, blocks, data_end, offsets, error = parse_data_header(page_bits)
-        pass_end = kind == 0 and bool((page_bits >> 2) & 1)
+        pass_end = bool((page_bits >> 2) & 1)
         if number != current_number:
             current_number = number
             current = complete.get(number)

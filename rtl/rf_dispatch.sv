@@ -97,6 +97,7 @@ module rf_dispatch
     logic        park;
     logic        tag;
     logic        descriptor;
+    logic        empty;
     logic [31:0] descriptor_data;
     logic        page_end;
     logic        pass_end;
@@ -564,11 +565,14 @@ module rf_dispatch
   assign b_lane_free = ~lane_open[block_number];
   assign dual = ~a_bad & ~a_skip & b_starts_here & record_valid & b_room & b_lane_free & ~b_long & ~owed & ~a_parking & ~needs_marker;
 
+  // A page that gives no rows deals nothing, except at a pass end. There it
+  // becomes an empty block, which only the merge unit sees, so that the egress
+  // still closes the pass with a beat.
   always_comb begin
     if (!a_valid || marker_wait || marker_fire || deferred_fire) begin
       walker_ready = 1'b0;
     end else if (a_skip) begin
-      walker_ready = 1'b1;
+      walker_ready = ~a_pass_end | a_room;
     end else if (a_bad) begin
       walker_ready = a_room & a_lane_free;
     end else begin
@@ -604,16 +608,17 @@ module rf_dispatch
       step_next.slot = a_slot;
       step_next.beat = a_beat;
       step_next.release_slot = a_skip | (a_page_end & a_done) | (dual & b_ends & record_page_end);
-      step_next.first.valid = ~a_skip;
+      step_next.first.valid = ~a_skip | a_pass_end;
       step_next.first.slice = a_lane[1:0];
       step_next.first.park = step_park;
       step_next.first.tag = epoch;
       step_next.first.descriptor = a_bad | ~a_described;
+      step_next.first.empty = a_skip;
       step_next.first.descriptor_data = a_bad ? {1'b1, a_rows, 24'd0} : {1'b0, a_rows, 1'b0, 15'(a_end - {1'b0, a_start}), 1'b0, a_start[6:0]};
       step_next.first.page_end = a_page_end;
       step_next.first.pass_end = a_pass_end;
       step_next.first.aligner = a_lane[3:2];
-      step_next.first.words = a_bad ? 2'b00 : a_words;
+      step_next.first.words = (a_bad | a_skip) ? 2'b00 : a_words;
       step_next.second.valid = dual;
       step_next.second.slice = b_slice;
       step_next.second.tag = epoch;
@@ -936,6 +941,7 @@ module rf_dispatch
       .push_park            (entry.park),
       .push_tag             (entry.tag),
       .push_descriptor      (entry.descriptor),
+      .push_empty           (entry.empty),
       .push_descriptor_data (entry.descriptor_data),
       .push_page_end        (entry.page_end),
       .push_pass_end        (entry.pass_end),

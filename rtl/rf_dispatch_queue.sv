@@ -4,7 +4,9 @@
 // descriptor and then the marked words, one item a cycle, against the lane's
 // word credits and descriptor slots. A parked block's descriptor is announced
 // in its turn but kept in the lane's park register until the chunk marker has
-// gone, and the park registers are sent in the cycles after the marker.
+// gone, and the park registers are sent in the cycles after the marker. An
+// empty block, which closes a pass whose last page gives no rows, is announced
+// in its turn and sends nothing on the link.
 module rf_dispatch_queue
   import rf_pkg::*;
 #(
@@ -20,6 +22,7 @@ module rf_dispatch_queue
   input  logic         push_park,
   input  logic         push_tag,
   input  logic         push_descriptor,
+  input  logic         push_empty,
   input  logic [31:0]  push_descriptor_data,
   input  logic         push_page_end,
   input  logic         push_pass_end,
@@ -60,6 +63,7 @@ module rf_dispatch_queue
   logic [DEPTH-1:0]        entry_park;
   logic [DEPTH-1:0]        entry_tag;
   logic                    entry_descriptor [DEPTH];
+  logic [DEPTH-1:0]        entry_empty;
   logic [31:0]             entry_descriptor_data [DEPTH];
   logic                    entry_page_end [DEPTH];
   logic                    entry_pass_end [DEPTH];
@@ -86,6 +90,7 @@ module rf_dispatch_queue
     logic         park_q;
     logic         tag_q;
     logic         descriptor_q;
+    logic         empty_q;
     logic [31:0]  descriptor_data_q;
     logic         page_end_q;
     logic         pass_end_q;
@@ -97,6 +102,7 @@ module rf_dispatch_queue
       park_q <= push_park;
       tag_q <= push_tag;
       descriptor_q <= push_descriptor;
+      empty_q <= push_empty;
       descriptor_data_q <= push_descriptor_data;
       page_end_q <= push_page_end;
       pass_end_q <= push_pass_end;
@@ -108,6 +114,7 @@ module rf_dispatch_queue
     assign entry_park[e] = park_q;
     assign entry_tag[e] = tag_q;
     assign entry_descriptor[e] = descriptor_q;
+    assign entry_empty[e] = empty_q;
     assign entry_descriptor_data[e] = descriptor_data_q;
     assign entry_page_end[e] = page_end_q;
     assign entry_pass_end[e] = pass_end_q;
@@ -119,6 +126,7 @@ module rf_dispatch_queue
   // Head entry
   logic         head_valid;
   logic         head_descriptor;
+  logic         head_empty;
   logic [31:0]  head_descriptor_data;
   logic [1:0]   head_aligner;
   logic [1:0]   head_words;
@@ -128,6 +136,7 @@ module rf_dispatch_queue
 
   assign head_valid = count != '0;
   assign head_descriptor = entry_descriptor[read_pointer];
+  assign head_empty = entry_empty[read_pointer];
   assign head_descriptor_data = entry_descriptor_data[read_pointer];
   assign head_aligner = entry_aligner[read_pointer];
   assign head_words = entry_words[read_pointer];
@@ -179,13 +188,15 @@ module rf_dispatch_queue
 
   logic park_store;
   logic descriptor_link;
+  logic empty_announce;
 
   assign want_descriptor = head_valid & head_descriptor & ~descriptor_done;
   assign want_low = head_valid & ~want_descriptor & head_words[0] & ~low_done;
   assign want_high = head_valid & ~want_descriptor & ~want_low & head_words[1];
   assign park_store = ~broadcast_valid & ~park_sending & want_descriptor & head_future & descriptor_allowed & ~park_valid[head_aligner];
-  assign descriptor_link = ~broadcast_valid & ~park_sending & want_descriptor & ~head_future & descriptor_allowed & slot_ok;
-  assign descriptor_send = park_store | descriptor_link;
+  assign descriptor_link = ~broadcast_valid & ~park_sending & want_descriptor & ~head_future & ~head_empty & descriptor_allowed & slot_ok;
+  assign empty_announce = want_descriptor & head_empty & descriptor_allowed;
+  assign descriptor_send = park_store | descriptor_link | empty_announce;
   assign word_send = ~broadcast_valid & ~park_sending & (want_low | want_high) & credit_ok;
   assign send_low = want_low;
   assign last_item = descriptor_send ? head_words == 2'b00 : (want_high | ~head_words[1]);

@@ -184,12 +184,14 @@ module rf_ingress
   end
 
   // Pass state
+  // The pass-end flag counts on a page with a header error too, kind 2 and 3
+  // included, because the host sends nothing after that page.
   always_ff @(posedge clk) begin
     if (!rst_late_n) begin
       taking <= 1'b0;
     end else if (pass_start) begin
       taking <= 1'b1;
-    end else if (header_now && header_kind == KIND_DATA && beat_data[2]) begin
+    end else if (header_now && header_kind != KIND_TABLE && beat_data[2]) begin
       taking <= 1'b0;
     end
   end

@@ -226,7 +226,7 @@ module rf_page_parser
       page_rows[beat_slot] <= rows_field;
       page_blocks[beat_slot] <= blocks_field;
       page_end[beat_slot] <= end_field;
-      page_pass_end[beat_slot] <= (kind == KIND_DATA) & beat_data[2];
+      page_pass_end[beat_slot] <= beat_data[2];
     end
   end
 
@@ -315,6 +315,8 @@ module rf_page_parser
             sequence_block <= 7'd0;
             read_block <= 6'd0;
             if (page_skip[sequence_slot]) begin
+              sequence_count <= 7'd1;
+              sequence_last_rows <= 7'd0;
               sequence_state <= SEQ_EMIT;
             end else if (page_bad[sequence_slot]) begin
               sequence_count <= 7'((13'(clipped_rows) + 13'd63) >> 6);
