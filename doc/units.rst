@@ -66,7 +66,7 @@ Signals between the top's units, all on ``clk`` unless said:
    * - ``blk_valid``, ``blk_lane[3:0]``, ``blk_rows[6:0]``, ``blk_page_end``, ``blk_pass_end``
      - ``rf_dispatch``
      - ``rf_merge``
-     - a mini-block was given to a lane, in page order, with its result count and whether it ends its page and pass
+     - a mini-block was given to a lane, in page order, with its result count and whether it ends its page and pass; 0 rows for the empty block that closes a pass whose last page gives no rows
    * - ``merge_room``
      - ``rf_merge``
      - ``rf_dispatch``
