@@ -163,6 +163,15 @@ reset of the register side alone does not touch them. A long block at
 the end of a pass finishes as any other block: the pass ends only once
 its last result beat has left, which needs every deferred beat.
 
+A pass-end page that gives no rows (kind 0 with ``R`` = 0, or kind 2 or
+3) still has to close the pass in the egress stream. The walker deals it
+as an empty block to the next lane in turn. Its slice queue announces it
+to the merge unit in its descriptor turn and sends nothing on the link,
+and the merge unit passes it on behind the lane's earlier blocks with 0
+rows. The egress makes it a beat of 0 rows with page end and pass end,
+and the pass ends when that beat leaves, by the same rule as any other
+pass.
+
 In each slice an aligner decodes one row a cycle. The 4-bit length
 prefix at the bit pointer sets the next pointer in the same cycle. This
 loop cannot be pipelined and is the slice's critical path. One stage
@@ -215,7 +224,12 @@ that chunk's rebuild done and every lane has drained the old chunk. The
 top then sends a chunk marker, at which each slice copies its shadow set
 into its active set, and the parked descriptors follow it (see Chunk
 start). The next chunk's rebuild starts only after that marker, so a
-rebuilt set is never overwritten before it is used.
+rebuilt set is never overwritten before it is used. A page with a header
+error starts a chunk as any data page does, and the walker deals its
+recheck rows, or passes it by when it gives none, only after the chunk's
+marker. A chunk whose data pages are all in error therefore still gets
+its marker, the following chunk's rebuild can start, and a pass cannot
+end while one of its rebuilds still reads the bound memory.
 
 Sizes and margins
 -----------------
