@@ -204,7 +204,9 @@
   end
 
   // Egress monitor
+  // A beat of no rows fails unless empty_beat_allowed is set.
   logic [4:0] out_rows [$];
+  bit         empty_beat_allowed = 1'b0;
   int         page_ends [$];
   int         pass_ends = 0;
   int         last_out_cycle = 0;
@@ -214,7 +216,7 @@
       int count;
       count = int'(out_data[124:120]);
       last_out_cycle = cycle;
-      if (count < 1 || count > 24 || out_data[127]) begin
+      if ((count < 1 && !empty_beat_allowed) || count > 24 || out_data[127]) begin
         fail($sformatf("egress beat %h", out_data));
       end
       for (int i = 0; i < 24; i++) begin
@@ -483,10 +485,6 @@
 
   code_t row_code [ROWS_MAX];
 
-  function automatic int row_bits(input code_t code);
-    return (code.length <= 15) ? code.length + 4 : code.length + 12;
-  endfunction
-
   function automatic void data_page_make(input int chunk, input int rows, input bit pass_end);
     int blocks;
     int header_beats;
@@ -526,6 +524,61 @@
         page[1 + (k - 12) / 16][16 * ((k - 12) % 16) +: 16] = 16'(offset[k]);
       end
     end
+  endfunction
+
+  // Puts one header error into the data page in the making and gives the rows
+  // that the page must then give, each with recheck set
+  function automatic int header_error_make(input string fault);
+    int rows;
+    int blocks;
+    rows = int'(page[0][27:16]);
+    blocks = int'(page[0][38:32]);
+    case (fault)
+      "kind2": begin
+        page[0][1:0] = 2'd2;
+        return 0;
+      end
+      "kind3": begin
+        page[0][1:0] = 2'd3;
+        return 0;
+      end
+      "rows0": begin
+        page[0][27:16] = 12'd0;
+        return 0;
+      end
+      "rows4065": begin
+        page[0][27:16] = 12'd4065;
+        return ROWS_MAX;
+      end
+      "blocks": begin
+        page[0][38:32] = 7'(blocks + 1);
+      end
+      "falling": begin
+        logic [15:0] offset;
+        if (blocks < 4) begin
+          fail("a page of falling offsets needs four mini-blocks");
+        end
+        offset = page[0][64 + 32 +: 16];
+        page[0][64 + 32 +: 16] = page[0][64 + 48 +: 16];
+        page[0][64 + 48 +: 16] = offset;
+      end
+      "offset0": begin
+        page[0][79:64] = 16'd128;
+      end
+      "end_high": begin
+        page[0][63:48] = 16'd32769;
+      end
+      "end_low": begin
+        if (blocks > 12) begin
+          fail("end_low takes at most 12 mini-blocks");
+        end
+        page[0][63:48] = page[0][64 + 16 * (blocks - 1) +: 16];
+      end
+      default: begin
+        fail({"no header error ", fault});
+      end
+    endcase
+    return rows;
   endfunction
 
   // Expected results, in row order
