@@ -1,4 +1,4 @@
-// Unit testbench of rf_csr: the status snapshot holds while the register side may take it, across core resets
+// rf_csr across core resets: the status payload holds while the register side may take it
 `timescale 1ps / 100fs
 
 module rf_csr_snapshot_hold_tb;

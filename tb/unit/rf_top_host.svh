@@ -1,6 +1,4 @@
-// Host side of rf_top for the body of a top-level unit bench: clocks, register
-// port, pages, egress and a reference model of the filter. The bench sets
-// BENCH, PREDICATES and SEED ahead of the include.
+// Host side of rf_top for the top-level unit benches, which set BENCH, PREDICATES and SEED first
 
   localparam real CLK_HALF = 344.8;
   localparam real REG_CLK_HALF = 2500.0;
