@@ -1,4 +1,5 @@
-// A pass whose pass-end page gives no rows must end when that page's last beat is taken
+// A pass whose pass-end page gives no rows ends when that page's last beat is
+// taken, closed by one beat of 0 rows with page end and pass end
 `timescale 1ps / 100fs
 
 module rf_top_empty_end_tb;
@@ -9,6 +10,8 @@ module rf_top_empty_end_tb;
   localparam int ROWS = 150;
   localparam int HOLD_CYCLES = 300;
   localparam int WATCHDOG = 4000;
+  // 0 rows, page end and pass end
+  localparam logic [127:0] CLOSING_BEAT = {3'b011, 125'd0};
 
 `include "rf_top_host.svh"
 
@@ -72,6 +75,7 @@ module rf_top_empty_end_tb;
       page_send();
       last_beat = queue_end() - 1;
       hold_beat = last_beat;
+      empty_beat_allowed = 1'b1;
 
       // The next pass's first page is offered at once
       table_send(1, chunk + 1);
@@ -100,7 +104,11 @@ module rf_top_empty_end_tb;
         fail($sformatf("%s: pass active still 1 %0d cycles after the pass-end page's last beat was taken",
                        faults[f], cycle - last_beat_cycle));
       end
-      empty_beat_allowed = 1'b1;
+      if (empty_beats != 1 || empty_beat_data !== CLOSING_BEAT || empty_beat_rows != ROWS || beats_after_empty != 0
+          || pass_ends != 1) begin
+        fail($sformatf("%s: %0d closing beats (last %h after %0d rows, %0d beats after it), %0d pass ends",
+                       faults[f], empty_beats, empty_beat_data, empty_beat_rows, beats_after_empty, pass_ends));
+      end
       rows_fallen = out_rows.size();
       if (rows_fallen != ROWS) begin
         fail($sformatf("%s: %0d rows out, expected %0d", faults[f], rows_fallen, ROWS));

@@ -202,18 +202,32 @@
   end
 
   // Egress monitor
-  // A beat of no rows fails unless empty_beat_allowed is set.
-  logic [4:0] out_rows [$];
-  bit         empty_beat_allowed = 1'b0;
-  int         page_ends [$];
-  int         pass_ends = 0;
-  int         last_out_cycle = 0;
+  // A beat of no rows fails unless empty_beat_allowed is set. Such beats are
+  // counted with the rows before them, and beats after the last one too.
+  logic [4:0]   out_rows [$];
+  bit           empty_beat_allowed = 1'b0;
+  int           empty_beats = 0;
+  logic [127:0] empty_beat_data;
+  int           empty_beat_rows = 0;
+  int           beats_after_empty = 0;
+  int           page_ends [$];
+  int           pass_ends = 0;
+  int           last_out_cycle = 0;
 
   always @(posedge clk) begin
     if (out_valid && out_ready) begin
       int count;
       count = int'(out_data[124:120]);
       last_out_cycle = cycle;
+      if (empty_beats > 0) begin
+        beats_after_empty++;
+      end
+      if (count == 0) begin
+        empty_beats++;
+        empty_beat_data = out_data;
+        empty_beat_rows = out_rows.size();
+        beats_after_empty = 0;
+      end
       if ((count < 1 && !empty_beat_allowed) || count > 24 || out_data[127]) begin
         fail($sformatf("egress beat %h", out_data));
       end
@@ -647,6 +661,8 @@
     expect_rows.delete();
     expect_page_ends.delete();
     pass_ends = 0;
+    empty_beats = 0;
+    beats_after_empty = 0;
   endfunction
 
   // Waits until limit cycles have passed or the egress holds rows rows and
