@@ -1,7 +1,9 @@
 // One bound being rebuilt: its remaining bytes, the binary search over the
 // table and the code built so far. The context probes the table only in the
 // cycles where phase equals CONTEXT and compares in the cycle after, so that
-// two contexts share one read port, each probe taking two cycles. A second
+// two contexts share one read port, each probe taking two cycles. A search
+// starts at search_first, the highest power of two below the table's entry
+// count, so a small table takes fewer probes than a full one. A second
 // bound waits in the next-bound buffer and moves up in the cycle after the
 // current result has been handed on. Searches run only while run is high, so
 // bounds can be fetched ahead of their rebuild.
@@ -20,6 +22,8 @@ module rf_rebuild_context
   // Table
   input  logic [9:0]   table_count,
   input  logic [24:0]  table_first_word,
+  input  logic [8:0]   search_first,
+  input  logic         first_in_table,
   output logic         probe_valid,
   output logic [8:0]   probe_index,
   input  logic [127:0] read_data,
@@ -53,7 +57,6 @@ module rf_rebuild_context
 );
 
   localparam int BYTES_BITS = BOUND_BYTES * 8;
-  localparam logic [8:0] FIRST_PROBE = 9'd256;
 
   // Bytes past the bound's length read as zero
   function automatic logic [63:0] byte_mask(input logic [1:0] word, input logic [4:0] length);
@@ -127,7 +130,6 @@ module rf_rebuild_context
   logic       at_finish;
   logic       can_start;
   logic       first_probe;
-  logic       first_range;
   logic [8:0] chosen_candidate;
   logic       chosen_range;
 
@@ -136,14 +138,14 @@ module rf_rebuild_context
   assign at_finish = searching & (probe_bit == 9'd0);
   assign can_start = run & current_valid & ~searching & ~holding & current_words_now[0] & current_words_now[1];
   assign first_probe = at_finish | can_start;
-  assign first_range = table_count > 10'd256;
   assign chosen_candidate = accept ? candidate_accept : candidate_reject;
   assign chosen_range = accept ? range_accept : range_reject;
 
-  // The first probe of a search always reads entry 256, so it is issued in
-  // every finish cycle before we know whether another search follows.
-  assign probe_valid = turn & (probing ? chosen_range : first_probe & first_range);
-  assign probe_index = probing ? chosen_candidate : FIRST_PROBE;
+  // The first probe of a search reads the same entry for every search of a
+  // table, so it is issued in every finish cycle before we know whether
+  // another search follows.
+  assign probe_valid = turn & (probing ? chosen_range : first_probe & first_in_table);
+  assign probe_index = probing ? chosen_candidate : search_first;
 
   // Found entry's code word
   logic [24:0] found;
@@ -326,8 +328,8 @@ module rf_rebuild_context
       in_range <= 1'b0;
     end else if (turn) begin
       if (start_search) begin
-        probe_bit <= FIRST_PROBE >> 1;
-        in_range <= first_range;
+        probe_bit <= search_first >> 1;
+        in_range <= first_in_table;
       end else if (probing) begin
         probe_bit <= probe_bit >> 1;
         in_range <= chosen_range;
@@ -337,13 +339,16 @@ module rf_rebuild_context
     end
   end
 
+  // A search that has ended but waits for its bound's last word keeps its
+  // last compare in best_word, because accept is overwritten in the next
+  // compare cycle.
   always_ff @(posedge clk) begin
     if (turn) begin
       if (start_search) begin
-        candidate <= FIRST_PROBE;
+        candidate <= search_first;
         low <= 9'd0;
         best_word <= table_first_word;
-      end else if (probing) begin
+      end else if (searching) begin
         candidate <= chosen_candidate;
         low <= accept ? candidate : low;
         best_word <= accept ? probe_word : best_word;

@@ -254,6 +254,32 @@ module rf_rebuilder
     end
   end
 
+  // First probe of every search of this table
+  // A search over N entries needs one probe for each bit of N - 1, and one
+  // for a table of one or two entries, so it starts at the top bit of N - 1.
+  // The count holds still through a rebuild, and no search starts before the
+  // cycle after the rebuild's start, so the register is in time.
+  logic [9:0] count_less;
+  logic [8:0] top_bit;
+  logic [8:0] search_first;
+  logic       first_in_table;
+
+  assign count_less = table_count - 10'd1;
+
+  always_comb begin
+    top_bit = 9'd1;
+    for (int k = 1; k < 9; k++) begin
+      if ((count_less >> k) != 10'd0) begin
+        top_bit = 9'd1 << k;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_first <= top_bit;
+    first_in_table <= table_count > 10'd1;
+  end
+
   // Search contexts
   logic [1:0]   probe_valid;
   logic [8:0]   probe_index [2];
@@ -280,6 +306,8 @@ module rf_rebuilder
       .rebuild_end      (finished),
       .table_count      (table_count),
       .table_first_word (table_first_word),
+      .search_first     (search_first),
+      .first_in_table   (first_in_table),
       .probe_valid      (probe_valid[c]),
       .probe_index      (probe_index[c]),
       .read_data        (read_data),
