@@ -203,12 +203,15 @@ costs one macro read.
 
 A rebuild encodes the plain-text bounds of every enabled predicate with
 the chunk's table, the way the host encoded the rows. Each search is a
-binary search of nine probes over the 512 positions, and each probe is
-one macro read and one compare, two cycles, so a search takes 18 cycles
-against a budget of 20. Two bounds are searched interleaved, one reading
-while the other compares. The four slices share the bounds a quarter
-each (slice ``s`` takes bound ``b`` with ``b % 4 = s``), and every
-rebuilt bound is broadcast into all four shadow sets.
+binary search over the table's ``N`` entries that starts at the highest
+power of two below ``N``, so it takes one probe for each bit of
+``N - 1``: one probe for a table of one or two entries, six for 40
+entries and nine above 256. Each probe is one macro read and one
+compare, two cycles, so a search takes ``2p`` cycles for ``p`` probes,
+at most 18 against a budget of 20. Two bounds are searched interleaved,
+one reading while the other compares. The four slices share the bounds a
+quarter each (slice ``s`` takes bound ``b`` with ``b % 4 = s``), and
+every rebuilt bound is broadcast into all four shadow sets.
 
 No lane decodes a chunk's first mini-block until every slice reports
 that chunk's rebuild done and every lane has drained the old chunk. The
@@ -216,6 +219,87 @@ top then sends a chunk marker, at which each slice copies its shadow set
 into its active set, and the parked descriptors follow it (see Chunk
 start). The next chunk's rebuild starts only after that marker, so a
 rebuilt set is never overwritten before it is used.
+
+Rebuild time
+^^^^^^^^^^^^
+
+A slice must end a rebuild of ``S`` searches within ``20 S + 8`` cycles
+of its start (Interface document, Code tables and the bound rebuild).
+The slice asks the top for its bounds one at a time, with at most two
+requests open. The bound memory serves the four slices in turn, one
+bound of three 64-bit words at a time and one word a cycle, so a slice
+that waits for bounds gets one at least every 12 cycles. The first word
+of a bound reaches the search four cycles after the request has left the
+slice, when the memory is free. A search can begin once words 0 and 1
+(the first 12 bytes) are in, in its context's turn at the read port,
+which comes every other cycle. A rebuilt bound is taken by the top three
+cycles after its search ends, and up to three cycles later when the
+other three slices hand one on in the same cycle.
+
+For ``S = 1`` there are two cases. In the first, the bound is already
+in the slice at the start, because the slice fetches the first two
+bounds of a rebuild while the rebuild before it runs, or after a commit
+while the table arrives. The search begins in the first or second cycle
+after the start, so the rebuild ends within ``2 + 18 + 3 + 3 = 26``
+cycles, against a budget of 28.
+
+In the second, the rebuild is the first after a commit. Every
+configuration item drops the bounds that were fetched, since the host
+may have rewritten the bound memory, and each slice asks for its first
+bound in the cycle after the last item reaches it. The four first bounds
+then take 12 cycles of the memory, and the last slice has its words 0
+and 1 at ``L + 16`` and word 2 at ``L + 17``, where ``L`` is the cycle
+of the last item. The pass's first table follows the items on the table
+bus, one header entry and then two entries a beat, so it is complete at
+``L + 3 + h`` at the earliest, with ``h = ceil((N - 1) / 2)``. The last
+slice's search thus begins by ``14 - h`` cycles after the start, ends
+``2p`` cycles later and is taken three cycles after that, with no wait
+at the top since the four slices' bounds come three cycles apart. That
+gives ``17 + 2p - h`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - ``p``
+     - ``h``
+     - cycles
+   * - 1, 2
+     - 1
+     - 0, 1
+     - 19, 18
+   * - 3, 4
+     - 2
+     - 1, 2
+     - 20, 19
+   * - 5 to 8
+     - 3
+     - 2 to 4
+     - 21 to 19
+   * - 9 to 16
+     - 4
+     - 4 to 8
+     - 21 to 17
+   * - 17 to 23
+     - 5
+     - 8 to 11
+     - 19 to 16
+
+From 24 entries the first bounds are in before the search may begin,
+and the first case applies. The worst rebuild of one search is
+therefore 26 cycles, and 21 just after a commit.
+
+For larger ``S`` the worst case is one bound of ``S`` searches on a
+table of more than 256 entries. A context begins a bound's next search
+in the cycle in which the last one ends, so that rebuild takes
+``2 + 18 S + 3 + 3 = 18 S + 8`` cycles. A slice with more bounds
+searches two at a time and fetches each next bound into a context's
+buffer while that context searches. A context moves its next bound up
+two cycles after handing on a result, so a bound of ``s`` searches holds
+it for at most ``18 s + 2`` cycles. When the searches are short the
+slice waits for bounds instead, at most 12 cycles for each further
+bound, and every bound has at least one search. Each further search
+therefore adds at most 20 cycles, and the budget holds for every ``S``.
 
 Sizes and margins
 -----------------
@@ -239,8 +323,11 @@ Sizes and margins
      - 2 x 128 x 64 bits
      - 16 Kbit
    * - rebuild search
-     - 9 probes x 2 cycles
-     - 18 cycles, budget 20
+     - 1 to 9 probes x 2 cycles
+     - 2 to 18 cycles, budget 20
+   * - rebuild of one search
+     - 2 + 18 + 3 + 3 cycles (see Rebuild time)
+     - 26 cycles, budget 28
    * - egress beat
      - 24 rows x 5 bits + count + page end + pass end
      - 127 of 128 bits
