@@ -28,5 +28,9 @@ SCAN_SIM = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 2 --build-threads
 # Unit testbenches in four states; the unit target adds -f LIST and --top
 UNIT_SIM = $(SIM) sim --timescale 1ns/1ps
 
+# Throughput bench, one simulation thread a workload; the script adds the
+# files, --top and the plusargs
+THROUGHPUT_SIM = $(SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1
+
 # Equivalence of the last netlists with the RTL
 include tools/equiv.mk
