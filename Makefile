@@ -149,3 +149,6 @@ include ci.mk
 
 # Whole sign-off of both levels
 include signoff.mk
+
+# Rows a cycle on the throughput workloads, outside CI and sign-off
+include throughput.mk

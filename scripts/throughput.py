@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Rows a cycle of the RTL on the throughput workloads, each checked against the model."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+import throughput_cases as tc
+
+MODEL_FILES = ['model/rf_model.py', 'model/gen_cases.py', 'model/throughput_cases.py']
+
+
+def model_stamp():
+    digest = hashlib.sha256()
+    for name in MODEL_FILES:
+        with open(os.path.join(ROOT, name), 'rb') as source:
+            digest.update(source.read())
+    return digest.hexdigest()
+
+
+def generate(name, folder, stamp, row_width, bad_beat):
+    """Files of one workload, reused while the model and its name are unchanged."""
+    workload = next(w for w in tc.workloads() if w.name == name)
+    stamp_file = os.path.join(folder, 'stamp')
+    figures_file = os.path.join(folder, 'figures')
+    key = '%s %s' % (stamp, workload.name)
+    if row_width is None and bad_beat is None and os.path.exists(figures_file):
+        with open(stamp_file) as text:
+            if text.read() == key:
+                with open(figures_file) as text:
+                    return json.load(text)
+    figures = tc.generate(workload, folder, row_width, bad_beat)
+    with open(figures_file, 'w') as text:
+        json.dump(figures, text)
+    with open(stamp_file, 'w') as text:
+        text.write(key)
+    return figures
+
+
+def simulate(command, files, workload, folder):
+    log = os.path.join(folder, 'sim.log')
+    arguments = shlex.split(command) + files + ['--top', 'rf_throughput_tb',
+                                                '+dir=' + folder, '+seed=%d' % workload.seed]
+    with open(log, 'w') as out:
+        status = subprocess.call(arguments, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
+    with open(log) as text:
+        lines = text.read().splitlines()
+    failure = next((line for line in lines if 'BENCH FAIL' in line), None)
+    figure = next((line for line in lines if line.startswith('WINDOW ')), None)
+    passed = status == 0 and failure is None and figure is not None and 'BENCH PASS' in lines
+    if not passed:
+        return None, failure or 'simulator exit %d, no BENCH PASS (%s)' % (status, log)
+    rows, cycles = map(int, re.findall(r'\d+', figure))
+    pages = [int(line.split()[2]) for line in lines if line.startswith('PAGE ')]
+    return (rows, cycles, pages), None
+
+
+def alignment(workload):
+    if workload.gap is None:
+        return '1 to %d, by page' % tc.GAP_LIMIT
+    return '%d' % workload.gap
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--sim', required=True, help='simulator command, before the files')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('-j', '--jobs', type=int, default=4)
+    parser.add_argument('--only', nargs='*', help='workload names')
+    parser.add_argument('--fault', choices=('rows', 'result'),
+                        help='twelve-gap1 with 14-bit rows, or with one expected beat changed')
+    parser.add_argument('files', nargs='+')
+    args = parser.parse_args()
+    start = time.time()
+
+    workloads = tc.workloads()
+    if args.fault:
+        workloads = [w for w in workloads if w.name == 'twelve-gap1']
+    elif args.only:
+        workloads = [w for w in workloads if w.name in args.only]
+    row_width = 14 if args.fault == 'rows' else None
+    bad_beat = 5000 if args.fault == 'result' else None
+    out = os.path.abspath(args.out)
+    if args.fault:
+        out = os.path.join(out, 'fault_' + args.fault)
+    stamp = model_stamp()
+
+    # Workload files, then one simulation each
+    figures = {}
+    failures = []
+    with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
+        jobs = {w.name: pool.submit(generate, w.name, os.path.join(out, w.name), stamp, row_width, bad_beat)
+                for w in workloads}
+        for w in workloads:
+            try:
+                figures[w.name] = jobs[w.name].result()
+            except ValueError as error:
+                failures.append('REFUSED %s' % error)
+    generated = time.time()
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = {w.name: pool.submit(simulate, args.sim, args.files, w, os.path.join(out, w.name))
+                for w in workloads if w.name in figures}
+        for w in workloads:
+            if w.name in jobs:
+                result, failure = jobs[w.name].result()
+                if failure:
+                    failures.append('FAIL %s: %s' % (w.name, failure))
+                else:
+                    results[w.name] = result
+
+    # Table
+    commit = subprocess.run(['git', 'describe', '--always', '--dirty', '--abbrev=12'], cwd=ROOT,
+                            capture_output=True, text=True).stdout.strip() or 'unknown'
+    lines = ['commit %s' % commit,
+             'simulator %s' % args.sim,
+             'window: first result beat of page %d to that of page %d of the %d-page chunk'
+             % (tc.WINDOW_FIRST, tc.WINDOW_END, tc.LONG_PAGES),
+             '',
+             '%-22s %-20s %-18s %6s %8s %7s %8s %10s' % ('workload', 'mix, bits a row', 'offset 0 after header',
+                                                        'bits', 'rows', 'cycles', 'slowest', 'rows/cycle')]
+    worst = {}
+    for w in workloads:
+        if w.name not in results:
+            continue
+        rows, cycles, pages = results[w.name]
+        rate = rows / cycles
+        window = pages[1 + tc.WINDOW_FIRST:2 + tc.WINDOW_END]
+        slowest = max(b - a for a, b in zip(window, window[1:]))
+        lines.append('%-22s %-20s %-18s %6.2f %8d %7d %8d %10.3f' % (
+            w.name, w.mix, alignment(w), figures[w.name]['bits_a_row'], rows, cycles, slowest, rate))
+        if w.mix not in worst or rate < worst[w.mix][0]:
+            worst[w.mix] = (rate, w.name)
+    lines.append('')
+    for mix, (rate, name) in worst.items():
+        lines.append('WORST %-20s %.3f rows a cycle (%s)' % (mix, rate, name))
+    lines.extend(failures)
+    lines.append('%d workloads, %d measured, %d failed; %.0f s (files %.0f s)'
+                 % (len(workloads), len(results), len(failures), time.time() - start, generated - start))
+    text = '\n'.join(lines)
+    print(text)
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, 'summary.txt'), 'w') as summary:
+        summary.write(text + '\n')
+    print('THROUGHPUT %s' % ('FAIL' if failures else 'PASS'))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
