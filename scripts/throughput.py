@@ -142,7 +142,12 @@ def main():
             worst[w.mix] = (rate, w.name)
     lines.append('')
     for mix, (rate, name) in worst.items():
-        lines.append('WORST %-20s %.3f rows a cycle (%s)' % (mix, rate, name))
+        lines.append('WORST %-22s %.3f rows a cycle (%s)' % (mix, rate, name))
+    twelve = [value for mix, value in worst.items() if mix == '12']
+    mixes = [value for mix, value in worst.items() if mix != '12']
+    for label, values in (('12 bits a row', twelve), ('mixes', mixes)):
+        if values:
+            lines.append('WORST OF %s: %.3f rows a cycle (%s)' % ((label,) + min(values)))
     lines.extend(failures)
     lines.append('%d workloads, %d measured, %d failed; %.0f s (files %.0f s)'
                  % (len(workloads), len(results), len(failures), time.time() - start, generated - start))
