@@ -3,8 +3,10 @@
 
 THROUGHPUT_OUT := $(BUILD)/throughput
 THROUGHPUT_JOBS ?= 4
+# Simulations of each workload, each with its own clock phases and reset release
+THROUGHPUT_SEEDS ?= 4
 THROUGHPUT_FILES = $(SIM_FILES) tb/rf_throughput_tb.sv
-THROUGHPUT = python3 scripts/throughput.py --sim '$(THROUGHPUT_SIM)' -j $(THROUGHPUT_JOBS)
+THROUGHPUT = python3 scripts/throughput.py --sim '$(THROUGHPUT_SIM)' -j $(THROUGHPUT_JOBS) --seeds $(THROUGHPUT_SEEDS)
 
 .PHONY: throughput throughput-fault
 

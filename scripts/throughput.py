@@ -46,10 +46,9 @@ def generate(name, folder, stamp, row_width, bad_beat):
     return figures
 
 
-def simulate(command, files, workload, folder):
-    log = os.path.join(folder, 'sim.log')
-    arguments = shlex.split(command) + files + ['--top', 'rf_throughput_tb',
-                                                '+dir=' + folder, '+seed=%d' % workload.seed]
+def simulate(command, files, folder, seed):
+    log = os.path.join(folder, 'sim_%d.log' % seed)
+    arguments = shlex.split(command) + files + ['--top', 'rf_throughput_tb', '+dir=' + folder, '+seed=%d' % seed]
     with open(log, 'w') as out:
         status = subprocess.call(arguments, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT)
     with open(log) as text:
@@ -75,6 +74,7 @@ def main():
     parser.add_argument('--sim', required=True, help='simulator command, before the files')
     parser.add_argument('--out', required=True)
     parser.add_argument('-j', '--jobs', type=int, default=4)
+    parser.add_argument('--seeds', type=int, default=3, help='simulations of each workload, at other clock phases')
     parser.add_argument('--only', nargs='*', help='workload names')
     parser.add_argument('--fault', choices=('rows', 'result'),
                         help='twelve-gap1 with 14-bit rows, or with one expected beat changed')
@@ -94,7 +94,7 @@ def main():
         out = os.path.join(out, 'fault_' + args.fault)
     stamp = model_stamp()
 
-    # Workload files, then one simulation each
+    # Workload files, then the simulations
     figures = {}
     failures = []
     with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
@@ -107,16 +107,17 @@ def main():
                 failures.append('REFUSED %s' % error)
     generated = time.time()
     results = {}
+    seeds = args.seeds if not args.fault else 1
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        jobs = {w.name: pool.submit(simulate, args.sim, args.files, w, os.path.join(out, w.name))
-                for w in workloads if w.name in figures}
-        for w in workloads:
-            if w.name in jobs:
-                result, failure = jobs[w.name].result()
-                if failure:
-                    failures.append('FAIL %s: %s' % (w.name, failure))
-                else:
-                    results[w.name] = result
+        jobs = {(w.name, seed): pool.submit(simulate, args.sim, args.files, os.path.join(out, w.name), seed)
+                for w in workloads if w.name in figures
+                for seed in range(w.seed, w.seed + 1000 * seeds, 1000)}
+        for (name, seed), job in jobs.items():
+            result, failure = job.result()
+            if failure:
+                failures.append('FAIL %s: %s' % (name, failure))
+            else:
+                results.setdefault(name, []).append(result)
 
     # Table
     commit = subprocess.run(['git', 'describe', '--always', '--dirty', '--abbrev=12'], cwd=ROOT,
@@ -126,18 +127,21 @@ def main():
              'window: first result beat of page %d to that of page %d of the %d-page chunk'
              % (tc.WINDOW_FIRST, tc.WINDOW_END, tc.LONG_PAGES),
              '',
-             '%-22s %-20s %-18s %6s %8s %7s %8s %10s' % ('workload', 'mix, bits a row', 'offset 0 after header',
-                                                        'bits', 'rows', 'cycles', 'slowest', 'rows/cycle')]
+             'rows a cycle: the least over %d seeds, and the greatest' % seeds,
+             '',
+             '%-22s %-20s %-18s %6s %8s %7s %8s %10s %7s' % ('workload', 'mix, bits a row', 'offset 0 after header',
+                                                            'bits', 'rows', 'cycles', 'slowest', 'rows/cycle', 'most')]
     worst = {}
     for w in workloads:
-        if w.name not in results:
+        if len(results.get(w.name, [])) != seeds:
             continue
-        rows, cycles, pages = results[w.name]
+        rows, cycles, pages = max(results[w.name], key=lambda result: result[1])
         rate = rows / cycles
+        most = max(result[0] / result[1] for result in results[w.name])
         window = pages[1 + tc.WINDOW_FIRST:2 + tc.WINDOW_END]
         slowest = max(b - a for a, b in zip(window, window[1:]))
-        lines.append('%-22s %-20s %-18s %6.2f %8d %7d %8d %10.3f' % (
-            w.name, w.mix, alignment(w), figures[w.name]['bits_a_row'], rows, cycles, slowest, rate))
+        lines.append('%-22s %-20s %-18s %6.2f %8d %7d %8d %10.3f %7.3f' % (
+            w.name, w.mix, alignment(w), figures[w.name]['bits_a_row'], rows, cycles, slowest, rate, most))
         if w.mix not in worst or rate < worst[w.mix][0]:
             worst[w.mix] = (rate, w.name)
     lines.append('')
@@ -149,8 +153,9 @@ def main():
         if values:
             lines.append('WORST OF %s: %.3f rows a cycle (%s)' % ((label,) + min(values)))
     lines.extend(failures)
-    lines.append('%d workloads, %d measured, %d failed; %.0f s (files %.0f s)'
-                 % (len(workloads), len(results), len(failures), time.time() - start, generated - start))
+    measured = sum(1 for w in workloads if len(results.get(w.name, [])) == seeds)
+    lines.append('%d workloads, %d measured at %d seeds, %d failed; %.0f s (files %.0f s)'
+                 % (len(workloads), measured, seeds, len(failures), time.time() - start, generated - start))
     text = '\n'.join(lines)
     print(text)
     os.makedirs(out, exist_ok=True)
