@@ -1606,6 +1606,18 @@ typical only.
      - 16,190.1
      - 105,280
      - signoff
+   * - throughput-1
+     - ``rf_top``
+     - ``make throughput THROUGHPUT_JOBS=8`` on 6559406 (release 1.3 RTL): 44 workloads at four seeds, every result as the model's; worst 15.768 rows a cycle at 12 bits a row (offset 0 at 0 to 200 bits), 8.238 over mixes of 15.5 to 16 bits a row with long blocks, 12.927 with every eighth block at 40 bits
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

@@ -389,3 +389,202 @@ reset alone during deferred reads cannot be a case of the locked bench,
 which picks its resets by the case's name, so ``rf_top_reg_reset`` covers
 it. The reference model needed no change, since the change moves only
 cycle timing.
+
+Rows a cycle by alignment and mix (throughput-1)
+------------------------------------------------
+
+The workload run's figure is the worst of three windows of eight pages,
+each close to a chunk boundary, so ``make throughput`` measures the design
+on longer passes, in a window far from any boundary. Each pass is a
+commit, a chunk of one data page, so that the next chunk's rebuild is
+hidden, and then one chunk of 164 data pages. Every page is filled to its
+bit limit, with 64 rows a mini-block, and offset 0 lies 0 to 200 bits
+after the header. The figure is taken at the egress, with
+``out_ready`` held at 1 and every beat offered at once, from the first
+result beat of the long chunk's page 4 to that of its page 160 (pages
+counted from 0, about 26,000 cycles at 12 bits a row). Every egress beat
+of the pass is compared with the reference model's, and a workload whose
+pages are not the shape its name gives (row widths, rows a block, fill,
+offset) is refused before it is simulated. Each workload runs at four
+seeds, which change the clock phases and the reset release, and the
+tables give the least figure.
+
+The run ``throughput-1`` ran on commit 6559406, whose RTL is release 1.3's,
+with ``THROUGHPUT_JOBS=8``. It took 3 minutes 5 seconds, of which the
+model's files took 1 minute 46 seconds. A second run on the same model
+reuses them and takes about 45 seconds. All 176 simulations matched the
+model.
+
+.. code-block:: text
+
+   WORST OF 12 bits a row: 15.768 rows a cycle (twelve-gap200)
+   WORST OF mixes: 8.238 rows a cycle (mix155-32-0-gaps2228)
+   44 workloads, 44 measured at 4 seeds, 0 failed; 185 s (files 106 s)
+   THROUGHPUT PASS
+
+At 12 bits a row every row is a length prefix of 7 and an 8-bit code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset 0 after the header, bits
+     - rows a page
+     - rows a cycle, least of four seeds
+     - greatest
+   * - 0 (every block on a beat boundary)
+     - 2,666
+     - 15.864
+     - 15.872
+   * - 1
+     - 2,666
+     - 15.863
+     - 15.864
+   * - 32
+     - 2,664
+     - 15.851
+     - 15.861
+   * - 64
+     - 2,661
+     - 15.834
+     - 15.844
+   * - 96
+     - 2,658
+     - 15.817
+     - 15.827
+   * - 127
+     - 2,656
+     - 15.805
+     - 15.814
+   * - 128
+     - 2,656
+     - 15.804
+     - 15.805
+   * - 160
+     - 2,653
+     - 15.793
+     - 15.796
+   * - 192
+     - 2,650
+     - 15.778
+     - 15.779
+   * - 200
+     - 2,650
+     - 15.768
+     - 15.768
+   * - 1 to 200, drawn for each page (two workloads)
+     - 2,657.8 and 2,656.9
+     - 15.816 and 15.811
+     - 15.816 and 15.820
+
+The mixes are 12-bit blocks with one long block in every 4, 8, 16 or 32
+blocks of a page, its rows as wide as the average needs. The long block
+is either late in its group or the group's first. Each page starts the
+pattern afresh and ends in a short block, so the 15.5 mixes measured
+15.46 to 15.54 bits a row in the window and the 16 mixes 16.13 to 16.16.
+The seeds moved no mix figure by more than 0.010.
+
+.. list-table::
+   :header-rows: 1
+
+   * - average, long rows (bits), long block
+     - offset 0
+     - offset 150
+     - offsets drawn by page
+     - first of its group, offsets by page
+   * - 15.5, 26, 4th of 4
+     - 13.010
+     - 12.571
+     - 12.601
+     - 12.619
+   * - 15.5, 40, 8th of 8
+     - 13.704
+     - 12.927
+     - 13.056
+     - 13.077
+   * - 15.5, 68, 16th of 16
+     - 9.996
+     - 9.884
+     - 9.730
+     - 9.774
+   * - 15.5, 124, 32nd of 32
+     - 8.842
+     - 8.567
+     - 8.601
+     - 8.238
+   * - 16, 28, 2nd of 4
+     - 14.038
+     - 12.183
+     - 12.064
+     - 12.150
+   * - 16, 44, 4th of 8
+     - 13.495
+     - 12.473
+     - 12.480
+     - 12.589
+   * - 16, 76, 8th of 16
+     - 11.740
+     - 11.099
+     - 11.227
+     - 11.293
+   * - 16, 140, 16th of 32
+     - 8.406
+     - 8.568
+     - 8.481
+     - 8.381
+
+So the design reaches 15.768 rows a cycle at 12 bits a row with offset 0
+anywhere from 0 to 200 bits, and 8.238 over these mixes of 15.5 to 16
+bits a row. Twelve-bit rows with every eighth block at 40 bits give 12.927
+to 13.704.
+
+At 12 bits a row the alignment itself costs nothing. Every page took 168
+cycles in every workload, four cycles for each of its 42 blocks, the short
+last block included, so the figure is the page's rows over 168, and a
+later offset 0 leaves fewer rows in that last block (42 rows at offset 0,
+26 at offset 200). In a scratch copy of the workload with pages cut to 41
+whole blocks (2,624 rows) the same bench read 16.004 at offset 0 and
+16.003 at offset 200.
+
+With long blocks the deferred reader is the limit. A probe in a scratch
+copy of the bench recorded the deferred ranges in the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - ranges
+     - mean cycles a range is open
+     - rows a cycle in the probe's run
+   * - 15.5, 40-bit rows, offset 150
+     - 624
+     - 63.1
+     - 12.927
+   * - 16, 76-bit rows, offset 150
+     - 312
+     - 110.0
+     - 11.102
+   * - 16, 140-bit rows, offset 0
+     - 156
+     - 190.0
+     - 8.406
+
+The reader fed a long block's lane about a third of a word a cycle. It
+reads a pair of beats only once the lane has space for four words, and in
+the 140-bit run that lane's space stood at three words in 77% of the
+cycles with a range open. A block whose rows are wider than about 43 bits
+therefore takes longer than the 64 cycles of its rows, and while its range
+is open the walker deals no block to that lane (Specification, Long
+mini-blocks), so the walker waits there and the other lanes run dry. The
+ingress buffer's read port and the slice links were not the limit: the
+port gave about 125 reads a page, and each link was busy in 30 to 50% of
+the window's cycles.
+
+``make throughput-fault`` was seen to fail as it must. The 12-bit workload
+with 14-bit rows was refused before simulation (``REFUSED twelve-gap1:
+data page 0 block 0 row 0 is 14 bits, not 12; ...``), and with one bit of
+expected beat 5000 changed the bench stopped at that beat (``egress beat
+5000: got 1800...8021, expected 1800...8020``). The bench also runs in
+Verilator 5.046, which gave 15.768 on ``twelve-gap200`` and 8.381 on
+``mix16-32-0-gaps2244``, as the run did. Offsets of 201 to 255 bits, other
+row widths averaging 12 bits, and long blocks at other places in a page
+were not measured.
