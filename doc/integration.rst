@@ -223,8 +223,9 @@ alone or with the other. It must stay low for at least its minimum length.
      - 8 ``reg_clk`` cycles
      - the register-port registers and a commit in progress
 
-From the third edge after ``rst_n`` falls, ``in_ready`` and ``out_valid``
-are 0, and after it rises they stay 0 for at least 4 ``clk`` cycles.
+From the fourth edge after ``rst_n`` falls (the third after the edge that
+samples it low), ``in_ready`` and ``out_valid`` are 0, and after it rises
+they stay 0 for at least 4 ``clk`` cycles.
 ``reg_rst_n`` does the same for ``csr_ack``. Neither reset clears the
 bound memory. The Interface document, Resets, gives what each does alone.
 

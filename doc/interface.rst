@@ -406,14 +406,15 @@ edge.
      - the core and its pass, the bound memory's contents
 
 The synchronizer takes the pin at a rising edge and passes it through
-four flops. From the third edge after ``rst_n`` is taken low, ``in_ready``
-and ``out_valid`` are 0, and the core registers are reset from the fourth
-edge on, so no beat moves at an edge that resets the logic behind it.
-After ``rst_n`` rises they stay 0 until the core has left reset, at least 4
-``clk`` cycles. ``reg_rst_n`` does the same on ``reg_clk`` for ``csr_ack``
-and for writes into the register-port registers and the bound memory.
-Up to the third edge a transfer can still complete, and it is then part
-of the state that the reset clears.
+four flops. From the fourth edge after ``rst_n`` falls (the third after the
+edge that samples it low), ``in_ready`` and ``out_valid`` are 0, and the
+core registers are reset from the fifth edge on, so no beat moves at an
+edge that resets the logic behind it. After ``rst_n`` rises they stay 0
+until the core has left reset, at least 4 ``clk`` cycles. ``reg_rst_n``
+does the same on ``reg_clk`` for ``csr_ack`` and for writes into the
+register-port registers and the bound memory. Up to the fourth edge after
+the pin falls a transfer can still complete, and it is then part of the
+state that the reset clears.
 
 With ``rst_n`` alone, the pass ends without results and the register
 side sees pass active fall within 4 ``reg_clk`` cycles; ``status.core in
