@@ -217,7 +217,7 @@ alone or with the other. It must stay low for at least its minimum length.
      - minimum length
      - clears
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles
      - every core register, the pass and the results in flight
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles

@@ -397,9 +397,9 @@ edge.
      - clears
      - does not clear
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - every core register: pages held, the pass, bound sets, results in flight, core error flags
-     - register-port configuration, the bound memory's contents
+     - the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles
+     - every core register: pages held, the pass, bound sets, results in flight, error events not yet sent to the register side
+     - register-port configuration, ``errors``, the bound memory's contents
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - register-port registers: ``predicate`` registers to 0, a commit in progress, ``errors``
@@ -416,10 +416,14 @@ register-port registers and the bound memory. Up to the fourth edge after
 the pin falls a transfer can still complete, and it is then part of the
 state that the reset clears.
 
-With ``rst_n`` alone, the pass ends without results and the register
-side sees pass active fall within 4 ``reg_clk`` cycles; ``status.core in
-reset`` is 1 meanwhile, and writes that need an idle core are refused.
-With ``reg_rst_n`` alone, the core goes on with its pass, and the
+With ``rst_n`` alone, the pass ends without results. The register side
+follows the core's early reset through a two-flop synchronizer on
+``reg_clk``, so ``status.core in reset`` rises within 3 ``clk`` cycles
+plus 3 ``reg_clk`` cycles after ``rst_n`` falls. It falls 2 ``clk``
+cycles plus 1 to 3 ``reg_clk`` cycles after the ``clk`` edge that samples
+``rst_n`` high. While it is 1, ``status.pass active`` reads 0 and writes
+that need an idle core are refused, and from its fall they are taken
+again. With ``reg_rst_n`` alone, the core goes on with its pass, and the
 register side learns pass active from the core again, so bound writes
 stay refused until the pass ends. A commit whose handshake is cut by
 either reset is either taken whole or not at all, and ``status`` shows

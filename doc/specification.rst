@@ -376,6 +376,19 @@ edge that resets the logic. Every clock gate is enabled while its domain
 is in reset, so that gated flops see their synchronous reset. The slices
 receive the core reset already synchronized and pipelined by the top.
 
+The register side sees a core reset only through a two-flop synchronizer
+of the early reset on ``reg_clk``, and it must see every one. A commit
+request that the reset cuts is withdrawn only then, and after its reset
+the core takes no request until it has seen the request low, so a missed
+reset would leave ``status.pass active`` at 1 for good. The early reset
+is low for the pin's low time less up to one ``clk`` cycle, and the
+synchronizer is sure to catch it once that spans a whole ``reg_clk``
+cycle with the flop's setup and hold. The minimum of ``rst_n`` is
+therefore the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles, which
+leaves at least a third of a ``reg_clk`` cycle to spare with ``clk`` above
+1.5 times the frequency of ``reg_clk``. At the rated clocks the 16 ``clk``
+cycles (11.0 ns) are the longer.
+
 The top's registers are balanced to the insertion delay that the slices'
 views give, about 450 ps at the slow corner, and the port budgets count
 from the mean of that tree. Three groups are clocked apart from it. The
