@@ -425,9 +425,10 @@ cycles plus 1 to 3 ``reg_clk`` cycles after the ``clk`` edge that samples
 that need an idle core are refused, and from its fall they are taken
 again. With ``reg_rst_n`` alone, the core goes on with its pass, and the
 register side learns pass active from the core again, so bound writes
-stay refused until the pass ends. A commit whose handshake is cut by
-either reset is either taken whole or not at all, and ``status`` shows
-which.
+stay refused until the pass ends. With ``clk`` above 1.5 times the
+frequency of ``reg_clk`` (Integration notes, Clocks and port timing), a
+commit whose handshake is cut by either reset is either taken whole or not
+at all, and ``status`` shows which.
 
 Where requests meet
 -------------------

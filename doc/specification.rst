@@ -364,8 +364,9 @@ configuration registers and the bound memory's write port, which run on
 The commit crosses to ``clk`` through a request and acknowledge
 handshake, each direction through a two-flop synchronizer, and the core
 copies the configuration, which the register side holds unchanged until
-the acknowledge. Status crosses back the same way, as a snapshot. Error
-pulses cross as toggles.
+the acknowledge. Only ``reg_rst_n`` can clear it sooner, and the clock
+rule below makes the copy come first. Status crosses back the same way,
+as a snapshot. Error pulses cross as toggles.
 
 Each reset pin is sampled by a four-flop synchronizer, so the domain
 enters and leaves reset at its own clock edge. The third flop gives the
@@ -376,18 +377,34 @@ edge that resets the logic. Every clock gate is enabled while its domain
 is in reset, so that gated flops see their synchronous reset. The slices
 receive the core reset already synchronized and pipelined by the top.
 
+``clk`` must run at more than 1.5 times the frequency of ``reg_clk`` (300
+MHz for ``reg_clk`` at 200 MHz), so that the core copies a commit's
+configuration before a ``reg_rst_n`` can clear it. A ``reg_rst_n`` that is
+first sampled low two ``reg_clk`` edges before a commit's access still
+lets the access through, because the early reset is low only after that
+edge. The commit request then stands for one ``reg_clk`` cycle, and the
+predicate registers are cleared at the second edge after the access. The
+core's synchronizer can miss the request at its first ``clk`` edge and
+catch it at the next, one ``clk`` cycle after the request rises, and the
+copy is made two edges later, at most 3 ``clk`` cycles after the request.
+The copy therefore comes first when 3 ``clk`` cycles are shorter than 2
+``reg_clk`` cycles. A core that misses so short a request does not take
+the commit, which ``status`` shows. A ``reg_rst_n`` that falls after the
+acknowledge clears the registers only at the fifth edge after the access,
+so it alone would need only 0.6 times. At the rated clocks ``clk`` runs
+7.25 times as fast as ``reg_clk``.
+
 The register side sees a core reset only through a two-flop synchronizer
 of the early reset on ``reg_clk``, and it must see every one. A commit
 request that the reset cuts is withdrawn only then, and after its reset
 the core takes no request until it has seen the request low, so a missed
-reset would leave ``status.pass active`` at 1 for good. The early reset
-is low for the pin's low time less up to one ``clk`` cycle, and the
-synchronizer is sure to catch it once that spans a whole ``reg_clk``
-cycle with the flop's setup and hold. The minimum of ``rst_n`` is
-therefore the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles, which
-leaves at least a third of a ``reg_clk`` cycle to spare with ``clk`` above
-1.5 times the frequency of ``reg_clk``. At the rated clocks the 16 ``clk``
-cycles (11.0 ns) are the longer.
+reset would leave ``status.pass active`` at 1 for good. The early reset is
+low for the pin's low time less up to one ``clk`` cycle, and the
+synchronizer is sure to catch it once that spans a whole ``reg_clk`` cycle
+with the flop's setup and hold. The minimum of ``rst_n`` is therefore the
+longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles, which leaves at
+least a third of a ``reg_clk`` cycle to spare under the clock rule above.
+At the rated clocks the 16 ``clk`` cycles (11.0 ns) are the longer.
 
 The top's registers are balanced to the insertion delay that the slices'
 views give, about 450 ps at the slow corner, and the port budgets count

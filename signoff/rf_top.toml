@@ -87,7 +87,7 @@ reason = "the core's synchronized reset tells the register side that the core is
 scheme = "qualified"
 from = ["u_csr.predicate_low_length", "u_csr.predicate_high_length", "u_csr.predicate_group", "u_csr.predicate_enable"]
 to = ["u_csr.u_core.cfg_low_length", "u_csr.u_core.cfg_high_length", "u_csr.u_core.cfg_group", "u_csr.u_core.cfg_enable"]
-reason = "configuration words that the register side holds still from commit until the acknowledge; the core loads them on the synchronized commit request"
+reason = "configuration words that the register side holds still from commit until the acknowledge, except that a reg_rst_n can clear them two reg_clk cycles after the commit's access; the core loads them on the synchronized commit request within three clk cycles of it, so always first while clk runs above 1.5 times the frequency of reg_clk (Specification, Clocks and resets)"
 
 [[crossing]]
 scheme = "qualified"
