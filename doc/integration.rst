@@ -289,8 +289,9 @@ the required 16 rows a cycle. The filter takes a beat in every cycle of a
 data page, so this is the port's limit and not the filter's, and the
 owner of the requirement should know that 16 rows a cycle holds up to an
 average of about 15.6 bits a row. At 12 bits a row the testbench measures
-15.849 rows a cycle, and 13.462 when every eighth mini-block has 40-bit rows
-(the README and ``signoff/pending`` keep the current figures).
+15.849 rows a cycle, and 13.462 with 8-bit rows and every eighth
+mini-block at 40 bits, also 12 bits a row on average (the README and
+``signoff/pending`` keep the current figures).
 
 A mini-block that spans more than five beats of a page (above 16 bits a
 row) keeps its page in the ingress buffer until its lane has read the
@@ -407,7 +408,8 @@ These stand in ``signoff/pending`` with their figures:
   carries it from there through the top's grid, instead of through the
   top's crossings along the whole pin.
 - Throughput is 15.849 rows a cycle against 16 at 12 bits a row, and 13.462
-  in the uneven workload, in which one mini-block in eight has 40-bit rows.
+  in the uneven workload, in which one mini-block in eight has 40-bit rows
+  and the others 8-bit rows.
   Lanes still idle inside a chunk, since each lane buffers only about one
   block, and every chunk boundary waits for the slowest lane (82 cycles in
   the workload run).

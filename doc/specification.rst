@@ -23,11 +23,13 @@ Data flow
 Pages arrive at the ingress port, 128 beats of 256 bits each. The header
 of every page is parsed from the write stream. Code-table pages go
 straight onto the table bus to all four slices, two entries a beat, so
-that a table never waits behind the previous chunk's data. Data pages go
-into the ingress buffer, which holds four pages on eight 256x64 SRAMs as
-two banks, even and odd beats. One beat is written and one read each
-cycle, and a read that meets a write on the same bank waits one cycle,
-after which the two stay out of phase.
+that a table never waits in the ingress buffer behind the previous chunk's
+data. Its header, like a data page's, is taken only while that buffer has
+a free page slot, so with four pages held a table waits at its header
+until one is given back. Data pages go into the ingress buffer, which
+holds four pages on eight 256x64 SRAMs as two banks, even and odd beats.
+One beat is written and one read each cycle, and a read that meets a write
+on the same bank waits one cycle, after which the two stay out of phase.
 
 The dispatch unit reads each stored beat once (a long block's shared
 last beat aside, see below) and hands its 128-bit halves to the lanes
@@ -366,7 +368,7 @@ handshake, each direction through a two-flop synchronizer, and the core
 copies the configuration, which the register side holds unchanged until
 the acknowledge. Only ``reg_rst_n`` can clear it sooner, and the clock
 rule below makes the copy come first. Status crosses back the same way,
-as a snapshot. Error pulses cross as toggles.
+as a snapshot, and error events cross to ``reg_clk`` inside it.
 
 Each reset pin is sampled by a four-flop synchronizer, so the domain
 enters and leaves reset at its own clock edge. The third flop gives the
