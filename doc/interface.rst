@@ -290,11 +290,11 @@ each access within 8 ``reg_clk`` cycles.
    * - ``0x140``
      - ``commit``
      - write
-     - writing 1 to bit 0 starts a pass with the present configuration
+     - writing 1 to bit 0 starts a pass with the present configuration; writing 0 to bit 0 starts nothing, and reads give 0
    * - ``0x141``
      - ``status``
      - read
-     - ``[0]`` pass active, ``[1]`` core in reset, ``[15:8]`` rebuilds done (count mod 256)
+     - ``[0]`` pass active, ``[1]`` core in reset, ``[15:8]`` chunks whose rebuild every slice has finished since ``rst_n`` (mod 256)
    * - ``0x142``
      - ``errors``
      - read, write 1 to clear
@@ -306,12 +306,20 @@ each access within 8 ``reg_clk`` cycles.
    * - ``0x150 + s``
      - ``rebuild_worst[s]``
      - read
-     - slice ``s``'s least margin ``20 S + 8 - cycles`` since reset, signed 16 bits in ``[15:0]``; ``0x7FFF`` before the first rebuild
+     - slice ``s``'s least margin ``20 S + 8 - cycles`` since ``rst_n``, signed 16 bits in ``[15:0]``; ``0x7FFF`` before the first rebuild
 
 Bound ``b`` is the low bound of predicate ``b/2`` for even ``b`` and its
 high bound for odd ``b``. Bound lengths are 1 to 24 bytes. Predicates run
 from 0 to ``PREDICATES - 1``. A read gives 0 from addresses that
-hold nothing and from the write-only bound memory.
+hold nothing and from the write-only bound memory. Register bits that no
+field names read as 0 and are ignored when written.
+
+``status`` bits ``[15:8]``, ``rebuild[s]`` and ``rebuild_worst[s]`` are
+copies of the core's figures, renewed at least every 6 ``reg_clk`` cycles
+plus 6 ``clk`` cycles, so a rebuild shows in them within 9 ``reg_clk``
+cycles plus 10 ``clk`` cycles after its slice's ``sts_rebuild_done``
+rises. After either reset they may read their reset values, or the last
+copy from before the reset, until the first new copy.
 
 Refused accesses (``csr_err`` = 1, nothing changed):
 
