@@ -110,7 +110,7 @@ Data page header:
    * - ``[63:48]``
      - data end: the stream bit after the last row, at most 32768
    * - ``[255:64]``
-     - restart offsets 0 to 11, 16 bits each, offset ``k`` in ``[64+16k+15:64+16k]``
+     - restart offsets 0 to 11, 16 bits each, offset ``k`` in ``[64+16k+15:64+16k]``; offsets from ``B`` on are ignored
    * - beats 1 to 4
      - restart offsets 12 onwards, 16 to a beat, offset ``12+16j+i`` in bits ``[16i+15:16i]`` of beat ``1+j``
 
@@ -376,11 +376,13 @@ meet gives one outcome:
 The page order within a pass is: each column chunk's table, then its
 data pages. The table of chunk ``c + 1`` may also be sent at any point
 after the first data page of chunk ``c``, so that its rebuild runs while
-chunk ``c`` is filtered. Chunk numbers of consecutive chunks differ. A
-data page whose chunk number differs from the last data page's starts a
-new chunk. Every page that is not a code-table page counts as a data
-page in this rule, with or without a header error, and its chunk number
-is the one in its header. The results of a new chunk's first page, the
+chunk ``c`` is filtered, and the pages of one table may have data pages
+of the chunk before between them. Chunk numbers of consecutive chunks
+differ. A data page whose chunk number differs from the last data page's
+starts a new chunk, and a pass's first data page always starts a new
+chunk. Every page that is not a code-table page counts as a data page in
+these rules, with or without a header error, and its chunk number is the
+one in its header. The results of a new chunk's first page, the
 beat that closes a pass included, leave only after the rebuild of that
 chunk's table has ended, so a pass ends only after the rebuilds of all
 its tables. Every table sent in a pass must be followed by at least one
