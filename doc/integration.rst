@@ -288,10 +288,33 @@ its 3-beat header, so the 256-bit port carries 15.6 rows a beat, below
 the required 16 rows a cycle. The filter takes a beat in every cycle of a
 data page, so this is the port's limit and not the filter's, and the
 owner of the requirement should know that 16 rows a cycle holds up to an
-average of about 15.6 bits a row. At 12 bits a row the testbench measures
-15.849 rows a cycle, and 13.462 with 8-bit rows and every eighth
-mini-block at 40 bits, also 12 bits a row on average (the README and
-``signoff/pending`` keep the current figures).
+average of about 15.6 bits a row.
+
+Below that the filter sets the rate, which ``make throughput`` measures
+on chunks of 164 full pages (run throughput-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - rows a cycle
+   * - 12 bits, the first mini-block 0 to 200 bits after the header
+     - 15.768 to 15.864
+   * - 15.5 to 16 bits on average, 12-bit rows with one mini-block in 4,
+       8, 16 or 32 of 26- to 140-bit rows
+     - 8.238 to 14.038
+   * - 15.5 bits, 12-bit rows with every eighth mini-block at 40 bits
+     - 12.928 to 13.704
+   * - 12 bits on average, 8-bit rows with every eighth mini-block at 40
+       bits (the testbench's uneven run)
+     - 13.462
+
+At 12 bits a row a page takes four cycles for each of its mini-blocks,
+the short last one too, so the rate is the page's rows over four times
+its mini-blocks, and a page of whole mini-blocks runs at 16. A mini-block
+too long for its lane's buffer is read in place at about a third of a
+word a cycle, and the other lanes wait for it, so the wider and rarer
+the long blocks, the lower the rate.
 
 A mini-block that spans more than five beats of a page (above 16 bits a
 row) keeps its page in the ingress buffer until its lane has read the
@@ -407,12 +430,11 @@ These stand in ``signoff/pending`` with their figures:
   slice's whole current at the middle of the slice's M5 supply pins and
   carries it from there through the top's grid, instead of through the
   top's crossings along the whole pin.
-- Throughput is 15.849 rows a cycle against 16 at 12 bits a row, and 13.462
-  in the uneven workload, in which one mini-block in eight has 40-bit rows
-  and the others 8-bit rows.
-  Lanes still idle inside a chunk, since each lane buffers only about one
-  block, and every chunk boundary waits for the slowest lane (82 cycles in
-  the workload run).
+- Throughput is 15.768 rows a cycle against 16 at 12 bits a row, wherever
+  the first mini-block starts, and 8.238 at worst with 15.5 to 16 bits a
+  row and long mini-blocks among them (see Throughput, run throughput-2).
+  Every chunk boundary waits for the slowest lane (82 cycles in the
+  testbench's workload run).
 - The top's mutant check catches 25 of its 30 drawn mutants against 26;
   the one that it newly misses changes no result.
 - No whole sign-off run of the top has passed: in the release run of
