@@ -221,7 +221,8 @@ alone or with the other. It must stay low for at least its minimum length.
      - minimum length
      - clears
    * - ``rst_n``
-     - the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles
+     - the longest of 16 ``clk`` cycles, 2 ``reg_clk`` cycles, and 3
+       ``reg_clk`` cycles less 15 ``clk`` cycles
      - every core register, the pass and the results in flight
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles

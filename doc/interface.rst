@@ -407,7 +407,8 @@ edge.
      - clears
      - does not clear
    * - ``rst_n``
-     - the longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles
+     - the longest of 16 ``clk`` cycles, 2 ``reg_clk`` cycles, and 3
+       ``reg_clk`` cycles less 15 ``clk`` cycles
      - every core register: pages held, the pass, bound sets, results in flight, error events not yet sent to the register side
      - register-port configuration, ``errors``, the bound memory's contents
    * - ``reg_rst_n``

@@ -403,10 +403,15 @@ the core takes no request until it has seen the request low, so a missed
 reset would leave ``status.pass active`` at 1 for good. The early reset is
 low for the pin's low time less up to one ``clk`` cycle, and the
 synchronizer is sure to catch it once that spans a whole ``reg_clk`` cycle
-with the flop's setup and hold. The minimum of ``rst_n`` is therefore the
-longer of 16 ``clk`` cycles and 2 ``reg_clk`` cycles, which leaves at
-least a third of a ``reg_clk`` cycle to spare under the clock rule above.
-At the rated clocks the 16 ``clk`` cycles (11.0 ns) are the longer.
+with the flop's setup and hold, so 2 ``reg_clk`` cycles are enough, with
+at least a third of a cycle to spare under the clock rule above. The
+status snapshot needs more where ``reg_clk`` is slow. A snapshot request
+that the reset withdraws can still be taken by the register side up to
+the third ``reg_clk`` edge after it falls, and the core holds the payload
+through the reset and 15 ``clk`` cycles after it. The minimum of ``rst_n``
+is therefore the longest of 16 ``clk`` cycles, 2 ``reg_clk`` cycles, and 3
+``reg_clk`` cycles less 15 ``clk`` cycles. At the rated clocks the 16
+``clk`` cycles (11.0 ns) are the longest.
 
 The top's registers are balanced to the insertion delay that the slices'
 views give, about 450 ps at the slow corner, and the port budgets count

@@ -93,7 +93,7 @@ reason = "configuration words that the register side holds still from commit unt
 scheme = "qualified"
 from = ["u_csr.u_core.snapshot_data"]
 to = ["u_csr.errors", "u_csr.status_rebuild_count", "u_csr.status_slices"]
-reason = "the status snapshot, which the core holds still from its request until the acknowledge; the register side loads it on the synchronized request"
+reason = "the status snapshot, which the core holds still from its request until the acknowledge, and after a core reset that withdraws the request for the reset and 15 cycles more, longer than the register side takes to see the request fall; the register side loads it on the synchronized request"
 
 # In functional mode test_mode is 0 and the core reset pin reaches logic only
 # through the reset bypass of u_core_reset_sync. Synthesis maps that bypass
