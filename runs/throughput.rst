@@ -588,3 +588,14 @@ Verilator 5.046, which gave 15.768 on ``twelve-gap200`` and 8.381 on
 ``mix16-32-0-gaps2244``, as the run did. Offsets of 201 to 255 bits, other
 row widths averaging 12 bits, and long blocks at other places in a page
 were not measured.
+
+The run ``throughput-2`` repeated it on commit 8656803, whose RTL holds
+the five mends of this release (the empty closing block, the chunk order
+of pages with header errors and the shorter searches among them), with
+``THROUGHPUT_JOBS=4`` in 5 minutes 34 seconds. Of the 44 workloads' least
+figures 25 equal throughput-1's and 19 moved, by at most 0.042
+(mix155-4-3-gap150, 12.571 before and 12.613 after), and both worst
+figures are the same, 15.768 at 12 bits a row (twelve-gap200, with
+twelve-gap192 now equal to it) and 8.238 over the mixes. All 176
+simulations matched the model. The README, the Integration notes and the
+pending list give these figures.
