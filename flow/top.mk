@@ -70,6 +70,8 @@ TOP_ROUTE_TIME_LIMIT ?= 900
 TOP_LAYER_ADJUSTMENT ?= 0.1
 # Cells moved by the ECO stage on the routed layout, with their reasons
 TOP_ECO_CELLS ?= flow/top/eco_cells.txt
+# Signal nets of the cells this near a moved cell (um) are routed again too
+TOP_ECO_CLEAR ?= 2.0
 
 # The final database: the routed layout after the ECO stage. GDS, views,
 # flat timing, hand-off and sign-off read it.
@@ -178,7 +180,7 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(TOP_LAYOUT_HOOKS) flow/top
 # again, and fill, parasitics and the reports follow as after routing
 $(TOP_FINAL).odb: $(TOP)/route.odb flow/top/eco.tcl $(TOP_ECO_CELLS) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
   flow/top/clock_report.tcl flow/top/corner_summary.tcl flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
+	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_ECO_CLEAR=$(TOP_ECO_CLEAR) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(LAYOUT) $(TOP)/eco.log flow/top/eco.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP_FINAL).def

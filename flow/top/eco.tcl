@@ -74,6 +74,7 @@ proc eco_free_place {inst} {
 remove_fillers
 global_route -start_incremental -allow_congestion
 set moved {}
+set moved_insts {}
 set names {}
 set handle [open $::env(TOP_ECO_CELLS)]
 foreach line [split [read $handle] "\n"] {
@@ -103,7 +104,41 @@ foreach name $names {
   }
   lappend moved "$name [format %.3f [expr {$shift / 1000.0}]]"
   puts "eco: $name moved [format %.3f [expr {$shift / 1000.0}]] um"
+  lappend moved_insts $inst
 }
+
+# Room for the moved cells' nets
+# Where the cells stand in crowded rows, the router left their nets open at
+# the pins with more nets than tracks, since every other wire stays. The
+# signal nets of the cells within TOP_ECO_CLEAR um of a moved cell lose
+# their wires too, so that the router can lay the tracks there again. Clock
+# nets keep theirs.
+set clear [expr {int($::env(TOP_ECO_CLEAR) * 1000)}]
+set cleared 0
+if {$clear > 0} {
+  foreach inst $moved_insts {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $clear || [$other_box xMin] > [$box xMax] + $clear
+          || [$other_box yMax] < [$box yMin] - $clear || [$other_box yMin] > [$box yMax] + $clear} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+    }
+  }
+}
+puts "eco: $cleared nets beside the moved cells lose their wires"
 global_route -end_incremental -allow_congestion
 
 set drc $::env(OUT)/eco_drc.rpt
