@@ -1618,6 +1618,138 @@ typical only.
      -
      -
      - throughput
+   * - throughput-2
+     - ``rf_top``
+     - ``make throughput THROUGHPUT_JOBS=4`` on 8656803 (the mended RTL): 44 workloads at four seeds, every result as the model's; worst 15.768 at 12 bits a row and 8.238 over the mixes, as throughput-1; 19 workloads moved by at most 0.042
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput
+   * - top-28
+     - ``rf_top``
+     - detailed route on release 1.3's slice, with the mends of faults 1 and 5 (5730639); the ECO stage stopped on release 1.3's list
+     - -68.4
+     - -103
+     - +4.5
+     - 28
+     - 0
+     - 153,844
+     - 16,002.6
+     - 101,282
+     - rtl_mends
+   * - top-29
+     - ``rf_top``
+     - detailed route on release 1.3's slice, with the mends of faults 1, 3, 4 and 5 (1427744)
+     - -19.8
+     - -280
+     - +7.4
+     - 16
+     - 0
+     - 153,844
+     - 15,992.7
+     - 101,303
+     - rtl_mends
+   * - slice-7
+     - ``rf_slice``
+     - detailed route, GDS, views, with the mended rebuilder (6b7ad20)
+     - +11.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 26,425
+     - 11,445.4
+     - 72,379
+     - rtl_mends
+   * - top-30
+     - ``rf_top``
+     - detailed route over slice-7, every mend (6b7ad20)
+     - +8.3
+     - 0
+     - +5.3
+     - 142
+     - 0
+     - 153,844
+     - 16,400.9
+     - 104,828
+     - rtl_mends
+   * - top-31
+     - ``rf_top``
+     - top-30 with the bound memory's readies and response registers a leaf buffer early; stopped before routing, not needed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - rule-scan-8
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on top-30's whole GDS: 2 markers, in ``_082446_`` and ``_094449_``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - eco-7
+     - ``rf_top``
+     - ECO stage on top-30 moving the two cells: 6 opens on M1 at their pins, more nets than tracks; extraction refused, so the timing is on global-route parasitics
+     - -47.4
+     -
+     - +6.3
+     -
+     - 8
+     -
+     -
+     -
+     - rtl_mends
+   * - eco-8
+     - ``rf_top``
+     - ECO stage with the nets within 2 um of the moved cells routed again (297 nets): no marker
+     - +8.3
+     - 0
+     - +5.3
+     -
+     - 0
+     - 153,844
+     -
+     -
+     - rtl_mends
+   * - rule-scan-9
+     - ``rf_top``
+     - the same scan on eco-8's GDS: no marker
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - mutants-1
+     - ``rf_top``
+     - sign-off's mutant check alone on the mended RTL (61db6bb's RTL): 26 of 30 caught, 17 of 20 of the control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -1666,6 +1798,10 @@ The rows open-1 to open-20 read copies of files of the release 1.1 build,
 some changed to hold one miss, and files of the checkout. They ran no
 layout, synthesis or sign-off.
 
-RTL freeze: the RTL was frozen at commit a2e3d2f. The one change since is
-the end of a pass (``runs/pass_end.rst``), whose reason was a failing
-testbench run; the RTL last changed at commit 0e5a0c1.
+RTL freeze: the RTL was frozen at commit a2e3d2f. The README lists every
+change since, with its commit.
+
+The rows top-28 and top-29 come from builds of main on this machine as the
+mends landed. The rows throughput-2, slice-7, top-30, top-31, rule-scan-8,
+eco-7, eco-8, rule-scan-9 and mutants-1 come from builds of the mended RTL
+(eco-8 with the ECO stage of commit 03578c0 and the list of f408f7a).
