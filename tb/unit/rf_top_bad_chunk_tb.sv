@@ -1,4 +1,5 @@
-// Chunks whose only data page has a header error: later chunks and passes must still run
+// Chunks whose first or only data page has a header error: later pages, chunks
+// and passes must still run
 `timescale 1ps / 100fs
 
 module rf_top_bad_chunk_tb;
@@ -67,13 +68,20 @@ module rf_top_bad_chunk_tb;
     table_make(1, 64, 4, 7);
     table_make(2, 32, 8, 5);
 
-    // Input A: three chunks in a pass, the middle one's only page in error
-    foreach (faults[f]) begin
+    // Input A: three chunks in a pass, the middle one's first page in error,
+    // alone or followed by a good page of its chunk
+    for (int run = 0; run < 2 * $size(faults); run++) begin
+      int f;
+      bit follow;
       int chunk;
       int bad_rows;
       int differ;
       int expected_rows;
-      chunk = 3 * f + 'h40;
+      string label;
+      f = run % $size(faults);
+      follow = run >= $size(faults);
+      label = follow ? {faults[f], " then a good page"} : faults[f];
+      chunk = 3 * run + 'h40;
       egress_clear();
       configure(1, 3);
       write(ADDR_COMMIT, 64'd1);
@@ -90,6 +98,12 @@ module rf_top_bad_chunk_tb;
       bad_rows = header_error_make(faults[f]);
       page_send();
       rows_expect_recheck(bad_rows);
+      if (follow) begin
+        rows_random(1, ROWS, 1, 3);
+        data_page_make(chunk + 1, ROWS, 1'b0);
+        page_send();
+        rows_expect(1, ROWS);
+      end
 
       table_send(2, chunk + 2);
       rows_random(2, ROWS, 1, 3);
@@ -108,19 +122,19 @@ module rf_top_bad_chunk_tb;
       wait_egress(expected_rows, 1, WATCHDOG, done);
       if (!done) begin
         fail($sformatf("A, %s: %0d of %0d rows and %0d pass ends after %0d cycles, %0d of %0d beats taken",
-                       faults[f], out_rows.size(), expected_rows, pass_ends, WATCHDOG, beats_taken,
+                       label, out_rows.size(), expected_rows, pass_ends, WATCHDOG, beats_taken,
                        beats_taken + in_queue.size()));
         recover();
         continue;
       end
-      egress_check($sformatf("A, %s", faults[f]));
+      egress_check($sformatf("A, %s", label));
       wait_idle(40, idle);
       if (!idle) begin
-        fail($sformatf("A, %s: pass still active after its results", faults[f]));
+        fail($sformatf("A, %s: pass still active after its results", label));
         recover();
         continue;
       end
-      expect_header_error($sformatf("A, %s", faults[f]));
+      expect_header_error($sformatf("A, %s", label));
       passed_a++;
     end
 
@@ -184,7 +198,7 @@ module rf_top_bad_chunk_tb;
       passed_b++;
     end
 
-    finish($sformatf("input_a=%0d/%0d input_b=%0d/%0d late_reads=%0d", passed_a, $size(faults), passed_b,
+    finish($sformatf("input_a=%0d/%0d input_b=%0d/%0d late_reads=%0d", passed_a, 2 * $size(faults), passed_b,
                      $size(faults_with_rows), late_reads));
   end
 
