@@ -115,7 +115,8 @@ From a chunk's first block the walker goes on dealing blocks before the
 marker, as long as each block can be parked: it is among the chunk's
 first sixteen blocks (one per lane), it is not malformed, and its words
 fit the lane's eight-word buffer. The first block that cannot be parked
-waits for the marker. So does the first block of any later chunk, since
+waits for the marker. A first page with a header error, or one that gives
+no rows, has nothing to park, so the walker waits at that page. So does the first block of any later chunk, since
 only the chunk whose marker is due next may park; that later chunk parks
 its own blocks once the marker has gone. A parked block goes into its slice queue as usual,
 flagged as parked. When it reaches the head of the queue before the
@@ -126,7 +127,7 @@ The lane holds those words behind the previous chunk's words and
 decodes nothing of them until a descriptor comes.
 
 The marker goes out in cycle M once the walker has reached the chunk's
-first block, every slice has finished the chunk's rebuild, every lane has given the last result of the previous
+first page, whatever that page gives, every slice has finished the chunk's rebuild, every lane has given the last result of the previous
 chunk, every slice queue holds only parked entries, no step of an
 ordinary block is in the read pipeline, and the rebuilt-bound broadcast
 has been quiet for four cycles. The walker deals nothing in that cycle. The marker goes to every slice through the configuration
@@ -230,11 +231,12 @@ top then sends a chunk marker, at which each slice copies its shadow set
 into its active set, and the parked descriptors follow it (see Chunk
 start). The next chunk's rebuild starts only after that marker, so a
 rebuilt set is never overwritten before it is used. A page with a header
-error starts a chunk as any data page does, and the walker deals its
-recheck rows, or passes it by when it gives none, only after the chunk's
-marker. A chunk whose data pages are all in error therefore still gets
-its marker, the following chunk's rebuild can start, and a pass cannot
-end while one of its rebuilds still reads the bound memory.
+error starts a chunk as any data page does. When it is the chunk's first
+page the marker is sent at it, even when it gives no rows, and the walker
+deals its recheck rows, or passes it by when it gives none, only after
+that marker. A chunk whose data pages are all in error therefore still
+gets its marker, the following chunk's rebuild can start, and a pass
+cannot end while one of its rebuilds still reads the bound memory.
 
 Rebuild time
 ^^^^^^^^^^^^
