@@ -350,8 +350,8 @@ the page that carries it. When the pass-end page gives no rows (kind 0
 with ``R`` = 0, or kind 2 or 3), the filter closes the pass with a beat of
 its own, after every result beat of the earlier pages: 0 rows, page end
 and pass end set, all other bits 0. That beat counts as the page's last
-result beat in the rule above. A pass that no reset cuts therefore gives
-one beat with pass end, and it is the pass's last beat.
+result beat in the rule above. A pass that ends without a reset
+therefore gives one beat with pass end, and it is the pass's last beat.
 
 The beats after the pass-end page's data carry nothing, but the host may
 send them with gaps, so its results can leave first. The pass then stays
@@ -388,9 +388,44 @@ chunk's table has ended, so a pass ends only after the rebuilds of all
 its tables. Every table sent in a pass must be followed by at least one
 data page of its chunk, the pass-end page at the latest: a table sent for
 a chunk that gets no data page leaves its rebuild waiting, and the next
-pass's first rebuild never starts. A data page whose chunk number breaks
-this order, for example by naming no table of the pass, stops the filter
-until ``rst_n``, with or without a header error.
+pass's first rebuild never starts.
+
+The filter trusts the chunk number of every page, a page with a header
+error included. A page that starts a new chunk must name the next table
+of the pass: its first table for the pass's first page, and otherwise the
+table sent after the current chunk's. A page that starts a new chunk under any
+other number waits for a chunk marker that never comes, and the filter
+stops until ``rst_n``. Such a number names no table of the pass, or an
+older one, and can come from a corrupt header (kind 3 and chunk ``0x84``
+after the table of chunk 4, for example). A pass whose only page is a
+pass-end page that gives no rows stops the same way, since it has no
+table. The stop shows at the ports and registers as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - while the filter is stopped
+   * - results
+     - every page before the stopped one gives its results as usual, and
+       ``out_valid`` then stays 0; no beat with pass end is sent
+   * - ``in_ready``
+     - the stopped page is taken whole, later pages of the pass while a
+       page slot (three more data pages at most) and, for a table, a table
+       buffer is free; then ``in_ready`` stays 0 at the next header beat
+   * - ``errors``
+     - ``header_error`` is set if the page has a header error; no bit
+       shows the stop itself
+   * - ``status``
+     - pass active stays 1
+   * - writes
+     - bound memory, ``predicate`` and ``commit`` writes are refused;
+       ``errors`` and every read are answered as usual
+   * - ``reg_rst_n``
+     - changes none of the above
+   * - ``rst_n``
+     - ends the pass without results, as Resets says; the next pass runs
+       normally
 
 Resets
 ------
