@@ -270,7 +270,9 @@ raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds
 them until ``csr_ack`` is 1. It then lowers ``csr_req``, and ``csr_ack``
 falls after it. ``csr_err`` and ``csr_rdata`` are valid while ``csr_ack``
 is 1. An access with ``csr_err`` = 1 changed nothing. The block answers
-each access within 8 ``reg_clk`` cycles.
+each access within 8 ``reg_clk`` cycles. A request raised while
+``reg_rst_n`` is low is answered at the fifth ``reg_clk`` edge after the
+pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +471,12 @@ plus 3 ``reg_clk`` cycles after ``rst_n`` falls. It falls 2 ``clk``
 cycles plus 1 to 3 ``reg_clk`` cycles after the ``clk`` edge that samples
 ``rst_n`` high. While it is 1, ``status.pass active`` reads 0 and writes
 that need an idle core are refused, and from its fall they are taken
-again. With ``reg_rst_n`` alone, the core goes on with its pass, and the
-register side learns pass active from the core again, so bound writes
-stay refused until the pass ends. With ``clk`` above 1.5 times the
+again. With ``reg_rst_n`` alone, the core goes on with its pass. Pass active
+and the core's reset reach the register side through synchronizers that
+``reg_rst_n`` does not reset, so ``status`` bits ``[1:0]`` and the
+refusals follow the core from the first access after the reset. A bound
+write in that access is taken if the core is idle and refused while its
+pass goes on. With ``clk`` above 1.5 times the
 frequency of ``reg_clk`` (Integration notes, Clocks and port timing), a
 commit whose handshake is cut by either reset is either taken whole or not
 at all, and ``status`` shows which.
