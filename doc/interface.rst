@@ -312,9 +312,11 @@ pin rises.
 
 Bound ``b`` is the low bound of predicate ``b/2`` for even ``b`` and its
 high bound for odd ``b``. Bound lengths are 1 to 24 bytes. Predicates run
-from 0 to ``PREDICATES - 1``. A read gives 0 from addresses that
-hold nothing and from the write-only bound memory. Register bits that no
-field names read as 0 and are ignored when written.
+from 0 to ``PREDICATES - 1``. Every word from ``0x000`` to ``0x07F`` is
+bound memory and is written, also past the last bound, word
+``6 PREDICATES - 1``, but no rebuild reads those words. A read gives 0
+from addresses that hold nothing and from the write-only bound memory.
+Register bits that no field names read as 0 and are ignored when written.
 
 ``status`` bits ``[15:8]``, ``rebuild[s]`` and ``rebuild_worst[s]`` are
 copies of the core's figures, renewed at least every 6 ``reg_clk`` cycles
@@ -329,7 +331,10 @@ Refused accesses (``csr_err`` = 1, nothing changed):
   a pass is active or while the core is in reset;
 - a ``predicate`` write that sets enable with a bound length of 0 or above
   24;
-- an address that names nothing, a write to a read-only register;
+- a write to an address outside the map (``0x080`` to ``0x0FF``,
+  ``predicate`` addresses from ``0x100 + PREDICATES`` to ``0x13F``,
+  ``0x143`` to ``0x147``, ``0x14C`` to ``0x14F`` and ``0x154`` to
+  ``0x1FF``) or to a read-only register;
 - a commit while a pass is active or the core is in reset.
 
 A write to ``errors`` and every read are never refused.
