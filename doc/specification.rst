@@ -215,13 +215,19 @@ costs one macro read.
 
 A rebuild encodes the plain-text bounds of every enabled predicate with
 the chunk's table, the way the host encoded the rows. Each search is a
-binary search over the table's ``N`` entries that starts at the highest
-power of two below ``N``, so it takes one probe for each bit of
-``N - 1``: one probe for a table of one or two entries, six for 40
-entries and nine above 256. Each probe is one macro read and one
-compare, two cycles, so a search takes ``2p`` cycles for ``p`` probes,
-at most 18 against a budget of 20. Two bounds are searched interleaved,
-one reading while the other compares. The four slices share the bounds a
+binary search over the table's ``N`` entries. Entry 0 is never probed:
+the table loader copies its code, code length and consumed count into a
+register as the table arrives, and every search starts with that entry
+as its answer. The search then probes from the highest power of two below
+``N``, one probe for each bit of ``N - 1`` (one for two entries, six for
+40 and nine above 256), and each probe whose boundary key is at most the
+bound's next 12 bytes makes the probed entry the answer. A search that
+finds no such key gives entry 0. Each probe is one macro read and one
+compare, two cycles, so a search takes ``2p`` cycles for ``p`` probes, at
+most 18 against a budget of 20. A table of one entry needs no probe, but
+its search still takes the two cycles of one, with no macro read, so
+``p`` is 1 for it below. Two bounds are searched interleaved, one reading
+while the other compares. The four slices share the bounds a
 quarter each (slice ``s`` takes bound ``b`` with ``b % 4 = s``), and
 every rebuilt bound is broadcast into all four shadow sets.
 
@@ -341,7 +347,7 @@ Sizes and margins
      - 2 x 128 x 64 bits
      - 16 Kbit
    * - rebuild search
-     - 1 to 9 probes x 2 cycles
+     - 1 to 9 probes x 2 cycles, ``N`` = 1 counting as one
      - 2 to 18 cycles, budget 20
    * - rebuild of one search
      - 2 + 18 + 3 + 3 cycles (see Rebuild time)
