@@ -277,9 +277,15 @@ of the last item. The pass's first table follows the items on the table
 bus, one header entry and then two entries a beat, so it is complete at
 ``L + 3 + h`` at the earliest, with ``h = ceil((N - 1) / 2)``. The last
 slice's search thus begins by ``14 - h`` cycles after the start, ends
-``2p`` cycles later and is taken three cycles after that, with no wait
-at the top since the four slices' bounds come three cycles apart. That
-gives ``17 + 2p - h`` cycles:
+``2p`` cycles later and is taken three cycles after that. The four first
+bounds arrive three cycles apart, the third at ``L + 13``. Up to 19
+entries the table is complete before that, so the other slices' searches
+begin ahead of the last one's and their bounds have been taken when the
+last one's arrives at the top. That gives ``17 + 2p - h`` cycles. From 20
+entries the other slices begin with the table, and their searches can end
+together with the last one's. The top takes one rebuilt bound a cycle, so
+the last slice's bound then waits up to three cycles, and the rebuild
+takes 18 cycles, as many as the first case gives for five probes:
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +310,14 @@ gives ``17 + 2p - h`` cycles:
      - 4
      - 4 to 8
      - 21 to 17
-   * - 17 to 23
+   * - 17 to 19
      - 5
-     - 8 to 11
-     - 19 to 16
+     - 8, 9
+     - 19, 18
+   * - 20 to 23
+     - 5
+     - 10, 11
+     - 18
 
 From 24 entries the first bounds are in before the search may begin,
 and the first case applies. The worst rebuild of one search is
