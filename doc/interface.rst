@@ -252,7 +252,7 @@ Every row of every data page gives one 5-bit result, in row order:
    * - ``[124:120]``
      - rows in the beat, 1 to 24, or 0 in the beat that closes a pass whose last page gives no rows
    * - ``[125]``
-     - page end: the beat holds its page's last row
+     - page end: the last beat of its page, which holds the page's last row, or no row in the beat that closes a pass
    * - ``[126]``
      - pass end: the page end of the pass's last page
    * - ``[127]``
