@@ -113,11 +113,9 @@ Clocks and port timing
 ----------------------
 
 ``clk`` runs at up to 1.45 GHz (689.6 ps) and ``reg_clk`` at up to
-200 MHz, with no phase relation between them. ``clk`` must run at more
-than 1.5 times the frequency of ``reg_clk`` (above 300 MHz with
-``reg_clk`` at 200 MHz), so that the core copies a commit's configuration
-before a ``reg_rst_n`` can clear it (Specification, Clocks and resets).
-Both enter on the west edge.
+200 MHz, with no phase relation between them. Their frequencies must
+meet the clock rule of the Specification, Clocks and resets. Both enter
+on the west edge.
 The port budgets of the constraints count from the mean clock arrival at
 the block's registers, not from the clock pin, so the chip's tree must
 clock the scan engine's port registers at about that arrival. The Liberty

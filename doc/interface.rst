@@ -476,15 +476,16 @@ plus 3 ``reg_clk`` cycles after ``rst_n`` falls. It falls 2 ``clk``
 cycles plus 1 to 3 ``reg_clk`` cycles after the ``clk`` edge that samples
 ``rst_n`` high. While it is 1, ``status.pass active`` reads 0 and writes
 that need an idle core are refused, and from its fall they are taken
-again. With ``reg_rst_n`` alone, the core goes on with its pass. Pass active
-and the core's reset reach the register side through synchronizers that
+again.
+
+With ``reg_rst_n`` alone, the core goes on with its pass. Pass active and
+the core's reset reach the register side through synchronizers that
 ``reg_rst_n`` does not reset, so ``status`` bits ``[1:0]`` and the
 refusals follow the core from the first access after the reset. A bound
 write in that access is taken if the core is idle and refused while its
-pass goes on. With ``clk`` above 1.5 times the
-frequency of ``reg_clk`` (Integration notes, Clocks and port timing), a
-commit whose handshake is cut by either reset is either taken whole or not
-at all, and ``status`` shows which.
+pass goes on. Under the clock rule of the Specification, Clocks and
+resets, a commit whose handshake is cut by either reset is either taken
+whole or not at all, and ``status`` shows which.
 
 Where requests meet
 -------------------
