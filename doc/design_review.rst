@@ -155,7 +155,10 @@ the specification and the Interface document alone, by working cases
 through the stated rules, with a short model of them for the read-port
 counts. The review found one serious fault and three minor ones, all
 fixed in the specification before the RTL was committed, except the read
-port's time (C2), which is only partly fixed.
+port's time (C2), which is only partly fixed. The documents as changed for
+the mends of release 1.4 were reviewed in the same way and gave cases D1
+to D8. The RTL was not changed for them, and the documents now state what
+it does.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +189,46 @@ port's time (C2), which is only partly fixed.
      - minor
      - The boundary is the cycle in which the marker is loaded into the link register: a descriptor kept before it is sent in the four cycles after the marker, a later one as an ordinary block.
      - ``park_chunks`` and every chunk boundary of the fifteen runs, with the dispatch checker
+   * - D1
+     - A chunk whose first page gives no rows (a kind 2 page after the table of chunk 6), or whose data pages are all in error, waits for a marker that Chunk start sends only at the chunk's first block, so the filter would hang.
+     - serious
+     - None in the RTL, which sends the marker at the chunk's first page, whatever it gives. The Specification, Chunk start and Code tables and the bound rebuild, now says so.
+     - ``rf_top_bad_chunk``, input A with a good page after the page in error, for all nine header errors
+   * - D2
+     - A pass-end page whose header arrives as kind 3 with chunk byte ``0x84`` after the table and data of chunk 4 names no table, and stops the filter with no port state given. A pass whose only page is a pass-end page without rows meets the same rule.
+     - serious
+     - The Interface document, Passes, now states what the design does: a corrupt chunk number stops the filter until ``rst_n``, after the earlier results, with ``in_ready`` and ``out_valid`` at 0, pass active 1 and bound, ``predicate`` and ``commit`` writes refused, and a pass of one page without rows stops too. Not changed, because the design trusts every page's chunk number, as it does a good page's, and a change would need a new layout. Listed in the README under Open items.
+     - documents only
+   * - D3
+     - A bound write in the first ``reg_clk`` cycle after ``reg_rst_n``: no value of pass active was given for the register side before its first status copy, so the write could be refused, held past 8 cycles, or taken during a pass.
+     - minor
+     - None in the RTL: pass active and the core's reset cross on synchronizers that ``reg_rst_n`` does not reset, so the write is taken on an idle core and refused during a pass, and a request raised during the reset is answered at the fifth ``reg_clk`` edge after it. The Interface document, Register port and Resets, says so.
+     - ``rf_csr_port`` (the write during a pass is refused)
+   * - D4
+     - At ``PREDICATES`` = 6 a write to ``0x024`` (bound 12), or at 20 to ``0x078`` to ``0x07F``, fell both in the bound memory and under addresses that name nothing.
+     - minor
+     - The Interface document, Register port: every word of ``0x000`` to ``0x07F`` is written on an idle core, past the last bound too, and no rebuild reads those words. The refused addresses are listed.
+     - ``rf_csr_port`` (``0x080`` and ``0x0FF`` refused); the words past the last bound by documents only
+   * - D5
+     - The probe rule gave no probe for ``N`` = 1 against one in the rebuild-time table, and did not say where entry 0, which no probe reads, comes from when every probe fails.
+     - minor
+     - The Specification, Code tables and the bound rebuild: every search starts with entry 0 from a register copy made as the table is loaded, and a one-entry table reads nothing but takes one probe's two cycles.
+     - ``tables`` (bounds at entry 0), ``rf_top_rebuild_time`` (tables of 1 to 40 entries)
+   * - D6
+     - For ``N`` = 20 to 23 the first rebuild after a commit takes 18 cycles, not 17 or 16: the table is complete after three slices' bounds, their searches end with the last slice's, and the top takes one rebuilt bound a cycle.
+     - minor
+     - The Specification, Rebuild time, gives the top's wait and 18 cycles for 20 to 23 entries. The worst cases of 21 cycles after a commit and 26 overall stand.
+     - ``rf_top_rebuild_time`` (budget 28)
+   * - D7
+     - Page end was defined as the beat that holds its page's last row, but the beat that closes a pass whose last page gives no rows holds no row and sets page end.
+     - minor
+     - The Interface document, Results and the egress beat: page end marks the page's last beat.
+     - ``rf_top_empty_end``
+   * - D8
+     - The Interface cited the clock rule from the integration notes as the condition of one outcome, while the Specification states and derives it as a requirement.
+     - minor
+     - The rule is stated once, in the Specification, Clocks and resets, and the Interface document and the integration notes refer to it.
+     - documents only
 
 The review also worked these cases and found no fault in them: buffer
 occupancy with a long block at a page's end (``in_ready`` falls only at a
