@@ -6,9 +6,10 @@ SHELL := /bin/bash
 BUILD := build
 KIT := $(BUILD)/kit
 THREADS ?= 4
-# Predicates a pass (6 to 20), the top's default in the RTL. Both levels are
-# synthesized at this value, and the top refuses a slice built at another.
-PREDICATES ?= $(shell sed -n 's/^ *parameter int PREDICATES = \([0-9]*\).*/\1/p' rtl/rf_top.sv)
+# Predicates a pass (6 to 20), RF_PREDICATES in rtl/rf_pkg.sv, which both
+# levels read. The slice's build records it, and the top refuses a slice
+# built at another value.
+PREDICATES := $(shell sed -n 's/^`define RF_PREDICATES \([0-9]*\).*/\1/p' rtl/rf_pkg.sv)
 
 include tools/tools.mk
 
@@ -71,7 +72,7 @@ $(SLICE)/sources.sum: FORCE
 	$(call update_sum,$(SLICE)/files.f $(SLICE)/parameters.txt $(SLICE_FILES))
 
 $(SLICE)/rf_slice.v: $(SLICE)/sources.sum $(KIT).sum tools/synth.tcl constraints/rf_slice_func.sdc
-	$(SYNTHESIZE) -top rf_slice -files $(SLICE)/files.f -kit $(KIT) -param PREDICATES=$(PREDICATES) \
+	$(SYNTHESIZE) -top rf_slice -files $(SLICE)/files.f -kit $(KIT) \
 	  -sdc constraints/rf_slice_func.sdc -effort high -threads $(THREADS) \
 	  -out $@.new -stat $(SLICE)/synth_cells.rpt > $(SLICE)/synth.log 2>&1 || (tail -20 $(SLICE)/synth.log; rm -f $@.new; exit 1)
 	python3 scripts/check_withdrawn.py $@.new

@@ -1,4 +1,14 @@
+// Predicates a pass, 6 to 20. The build may set it with RF_PREDICATES.
+`ifndef RF_PREDICATES
+`define RF_PREDICATES 13
+`endif
+
 package rf_pkg;
+
+  // Size
+  // The top and the hardened slices both take it from here, so that no top
+  // stands on slices of another size.
+  localparam int PREDICATE_COUNT = `RF_PREDICATES;
 
   // Page and stream
   localparam int BEAT_BITS = 256;

@@ -2,7 +2,7 @@
 module rf_slice
   import rf_pkg::*;
 #(
-  parameter int PREDICATES = 13
+  parameter int PREDICATES = PREDICATE_COUNT
 ) (
   input  logic         clk,
   input  logic         rst_n,

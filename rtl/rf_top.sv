@@ -3,9 +3,7 @@
 // slices two cycles after the top's own late reset, through two registers here.
 module rf_top
   import rf_pkg::*;
-#(
-  parameter int PREDICATES = 13
-) (
+(
   // Clocks and resets
   input  logic         clk,
   input  logic         rst_n,
@@ -37,6 +35,8 @@ module rf_top
   input  logic [4:0]   scan_in,
   output logic [4:0]   scan_out
 );
+
+  localparam int PREDICATES = PREDICATE_COUNT;
 
   // Scan chains are stitched in the netlist
   // Scan chains 0 to 3 run through the four slices; the flow stitches the
@@ -440,11 +440,7 @@ module rf_top
   );
 
   // Slices
-  // The build synthesizes the hardened slice at the top's PREDICATES and
-  // refuses a slice built at another value.
-  rf_slice #(
-    .PREDICATES(PREDICATES)
-  ) u_slice0 (
+  rf_slice u_slice0 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[0]),
     .slice_id            (2'd0),
@@ -491,9 +487,7 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[0])
   );
 
-  rf_slice #(
-    .PREDICATES(PREDICATES)
-  ) u_slice1 (
+  rf_slice u_slice1 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[1]),
     .slice_id            (2'd1),
@@ -540,9 +534,7 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[1])
   );
 
-  rf_slice #(
-    .PREDICATES(PREDICATES)
-  ) u_slice2 (
+  rf_slice u_slice2 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[2]),
     .slice_id            (2'd2),
@@ -589,9 +581,7 @@ module rf_top
     .sts_block_overrun   (slice_sts_block_overrun[2])
   );
 
-  rf_slice #(
-    .PREDICATES(PREDICATES)
-  ) u_slice3 (
+  rf_slice u_slice3 (
     .clk                 (clk),
     .rst_n               (slice_rst_n[3]),
     .slice_id            (2'd3),

@@ -65,9 +65,7 @@
   logic [63:0]  csr_rdata;
   logic [4:0]   scan_out;
 
-  rf_top #(
-    .PREDICATES(PREDICATES)
-  ) dut (
+  rf_top dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .reg_clk  (reg_clk),

@@ -1,4 +1,5 @@
 +incdir+tb/unit
++define+RF_PREDICATES=20
 models/fakeram_256x64.sv
 models/fakeregfile_128x64.sv
 models/icg_model.sv

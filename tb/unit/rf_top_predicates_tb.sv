@@ -24,7 +24,10 @@ module rf_top_predicates_tb;
   initial begin
     reset_all();
 
-    // Every slice must be built for the top's predicates
+    // The top and every slice must be built for the bench's predicates
+    if (dut.PREDICATES != PREDICATES) begin
+      fail($sformatf("top built for %0d predicates, the bench for %0d", dut.PREDICATES, PREDICATES));
+    end
     if (dut.u_slice0.PREDICATES != PREDICATES || dut.u_slice1.PREDICATES != PREDICATES ||
         dut.u_slice2.PREDICATES != PREDICATES || dut.u_slice3.PREDICATES != PREDICATES) begin
       fail($sformatf("slices built for %0d, %0d, %0d and %0d predicates, the top for %0d",
