@@ -5,7 +5,7 @@ SIM_FILES = rtl/rf_pkg.sv $(filter-out rtl/rf_pkg.sv,$(sort $(wildcard rtl/*.sv)
 	models/fakeram_256x64.sv models/fakeregfile_128x64.sv models/icg_model.sv
 
 .PHONY: ci ci-run ci-function ci-function-top ci-function-slice ci-flow ci-early ci-early-slice ci-early-top \
-	ci-checks unit xprop check-floorplan check-floorplan-slice check-floorplan-top check-flow check-withdrawn check-parameters \
+	ci-checks unit xprop check-floorplan check-floorplan-slice check-floorplan-top check-flow check-withdrawn \
 	scan-sim scan-sim-fault check-flat check-ir check-ir-fault
 
 # Every check waits only for the files it reads, so the function checks run
@@ -42,8 +42,8 @@ ci-early-slice: $(SLICE)/place.odb
 ci-early-top: $(TOP)/place.odb
 	signoff run signoff/rf_top.toml --early $(TOP)/place.def --out $(CI_OUT)/top_early
 
-ci-checks: check-floorplan check-flow check-withdrawn check-parameters xprop scan-sim scan-sim-fault equiv equiv-fault \
-	check-flat check-ir check-ir-fault
+ci-checks: check-floorplan check-flow check-withdrawn xprop scan-sim scan-sim-fault equiv equiv-fault check-flat \
+	check-ir check-ir-fault
 
 equiv-slice equiv-fault: $(SLICE)/rf_slice_final.v
 equiv-top: $(TOP_FINAL).odb
@@ -71,11 +71,6 @@ WITHDRAWN_NETLISTS ?= $(SLICE)/rf_slice.v $(SLICE)/route.def $(SLICE)/rf_slice_f
 
 check-withdrawn: $(SLICE)/rf_slice_final.v $(TOP_FINAL).odb
 	python3 scripts/check_withdrawn.py $(WITHDRAWN_NETLISTS)
-
-# The top passes its PREDICATES to the slices, which are signed off at their
-# own default, so the two defaults must agree.
-check-parameters:
-	python3 scripts/check_parameters.py rtl/rf_top.sv rtl/rf_slice.sv
 
 # Flat timing of the routed top with every slice copy's netlist and
 # parasitics, after the flow

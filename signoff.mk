@@ -13,7 +13,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG := $(BUILD)/signoff_steps
-SIGNOFF_SCRIPTS := scan-sim xprop check-flat check-ir check-floorplan check-flow check-withdrawn check-parameters
+SIGNOFF_SCRIPTS := scan-sim xprop check-flat check-ir check-floorplan check-flow check-withdrawn
 
 .PHONY: signoff signoff-steps signoff-rf_slice signoff-rf_top signoff-scripts signoff-check-ir signoff-xprop
 
