@@ -504,7 +504,9 @@ Slice pins
 ----------
 
 ``rf_slice`` has parameter ``PREDICATES`` and these pins, every one
-registered inside the slice except where said. The top registers every
+registered inside the slice except where said. The parameter's default
+and the top's own size are both ``RF_PREDICATES`` of ``rf_pkg`` (13), so
+the top takes no parameter and builds its slices at its own size. The top registers every
 slice output that it uses in its own logic.
 
 .. list-table::

@@ -25,9 +25,10 @@ Faults, tests and mends
      - ``rf_top_predicates``: ``slices built for 13, 13, 13 and 13
        predicates, the top for 20``, then row 0 ``00`` where ``02`` is due
        and 73 rows wrong
-     - d070d58: ``rf_top`` passes ``PREDICATES`` to the slices; the build
-       synthesizes both levels at ``rf_top``'s default and the top's
-       synthesis refuses a slice built at another value
+     - 07f0224 (after d070d58, see below): the top and the slice's
+       default take ``PREDICATES`` from one constant, ``RF_PREDICATES`` of
+       ``rf_pkg``; the top's synthesis refuses a slice built at another
+       value
    * - 2: a rebuild of one search just after a commit ran to 35 cycles
        against 28
      - ``rf_top_rebuild_time``: ``pass 5, 9 entries: slice 2 took 30
@@ -92,13 +93,29 @@ window of that run starts at a page end that now comes earlier while its
 port-limited end stays where it was. Every page's results leave at the
 same cycle or earlier. The rebuild tables' least margin stays at 78.
 
-Fault 1's mend brought one check of the sign-off command to the slice:
-its design check counts the four slice instances in ``rtl/rf_top.sv``,
-which the slice's testbench holds, as overrides of the slice's parameter,
-without reading their value, which is 13 in every run. It stands in
-``signoff/pending`` as a tool row, and the project's ``check-parameters``
-(``scripts/check_parameters.py``) holds the two defaults equal. It was
-seen to fail on a copy of ``rf_slice.sv`` at 16.
+Fault 1 was first mended as the fault report proposed, by passing the
+top's ``PREDICATES`` to the four slice instances (d070d58). The slice's
+sign-off runs the top's testbench with ``rtl/rf_top.sv`` among its bench
+files, so its design check read the four instances as bench overrides of
+the slice's parameter (``bench/parameters``), and every run that puts the
+slice's netlist or its flat mutant copy under that ``rf_top`` failed to
+build, since a netlist has no parameter::
+
+    ERROR gatesim      0 of 2 items passed, 548 s
+    ERROR mutants      1 of 2 items passed, 842 s
+            error run: the bench does not build: %Error-PINNOTFOUND:
+            rtl/rf_top.sv:446:6: Parameter not found: 'PREDICATES'
+
+(the slice's step of run make-signoff-9, with power and ir in ERROR for
+the same reason; the run was stopped there). The mend now gives the size
+one place: ``rf_pkg`` defines ``PREDICATE_COUNT`` from ``RF_PREDICATES``
+(13 unless the build defines it), the top takes it as a local constant and
+has no size parameter, and the slice's parameter takes it as its default,
+so the top passes nothing to its slices and no top stands on slices of
+another size (07f0224). ``rf_top_predicates`` defines ``RF_PREDICATES`` as
+20 and checks the top and all four slices at 20; on release 1.3's RTL it
+fails (``top built for 13 predicates, the bench for 20``). Both levels'
+design checks pass again.
 
 Layout
 ------
