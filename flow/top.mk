@@ -72,6 +72,8 @@ TOP_LAYER_ADJUSTMENT ?= 0.1
 TOP_ECO_CELLS ?= flow/top/eco_cells.txt
 # Signal nets of the cells this near a moved cell (um) are routed again too
 TOP_ECO_CLEAR ?= 2.0
+# Buffers in front of load pins for hold, with their reasons
+TOP_ECO_HOLD ?= flow/top/eco_hold.txt
 
 # The final database: the routed layout after the ECO stage. GDS, views,
 # flat timing, hand-off and sign-off read it.
@@ -101,14 +103,13 @@ $(TOP)/sources.sum: FORCE $(SLICE_LIB)
 	$(call update_sum,$(TOP)/files.f $(TOP)/parameters.txt $(TOP_FILES) $(SLICE_LIB))
 
 # The slice views carry no parameter, so the slice build's record of its
-# PREDICATES must equal the top's, also where SLICE_LIB names a slice built
-# elsewhere.
+# PREDICATES must equal the top's.
 SLICE_PARAMETERS ?= $(SLICE)/rf_slice.parameters
 
 $(TOP)/rf_top.v: $(TOP)/sources.sum $(KIT).sum tools/synth.tcl $(TOP_SDC)
 	@grep -qx 'PREDICATES=$(PREDICATES)' $(SLICE_PARAMETERS) \
 	  || (echo "slice built at $$(cat $(SLICE_PARAMETERS)), top at PREDICATES=$(PREDICATES)"; exit 1)
-	$(SYNTHESIZE) -top rf_top -files $(TOP)/files.f -kit $(KIT) -sdc $(TOP_SDC) \
+	$(SYNTHESIZE) -top rf_top -files $(TOP)/files.f -kit $(KIT) -sdc $(TOP_SDC) -param PREDICATES=$(PREDICATES) \
 	  -blackbox rf_slice -extra_lib $(KIT)/lib/fakeregfile_128x64.lib -extra_lib $(SLICE_LIB) \
 	  -threads $(THREADS) -out $@.new -stat $(TOP)/synth_cells.rpt > $(TOP)/synth.log 2>&1 \
 	  || (tail -20 $(TOP)/synth.log; rm -f $@.new; exit 1)
@@ -179,9 +180,9 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(TOP_LAYOUT_HOOKS) flow/top
 
 # ECO on the routed layout: the listed cells move, their nets are routed
 # again, and fill, parasitics and the reports follow as after routing
-$(TOP_FINAL).odb: $(TOP)/route.odb flow/top/eco.tcl $(TOP_ECO_CELLS) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
+$(TOP_FINAL).odb: $(TOP)/route.odb flow/top/eco.tcl $(TOP_ECO_CELLS) $(TOP_ECO_HOLD) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
   flow/top/clock_report.tcl flow/top/corner_summary.tcl flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_ECO_CLEAR=$(TOP_ECO_CLEAR) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
+	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_ECO_CLEAR=$(TOP_ECO_CLEAR) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(LAYOUT) $(TOP)/eco.log flow/top/eco.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP_FINAL).def

@@ -107,6 +107,51 @@ foreach name $names {
   lappend moved_insts $inst
 }
 
+# Hold buffers
+# Each line of TOP_ECO_HOLD names a load pin, a buffer cell and a count, with
+# its reason: that many buffers go in series in front of the pin, only the
+# new buffers move to legal places, and the pin's old net is routed again.
+set held {}
+set handle [open $::env(TOP_ECO_HOLD)]
+foreach line [split [read $handle] "\n"] {
+  regsub {#.*$} $line "" line
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line pin_name cell count
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL" || [$inst findITerm [file tail $pin_name]] eq "NULL"} {
+    error "eco: no pin $pin_name"
+  }
+  set pin [get_pins $pin_name]
+  set old_net [[$inst findITerm [file tail $pin_name]] getNet]
+  set wire [$old_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  for {set k 1} {$k <= $count} {incr k} {
+    set index [expr {[llength $held] + 1}]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend held $index
+  }
+  puts "eco: $count $cell before $pin_name"
+}
+close $handle
+if {[llength $held]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    # insert_buffer appends a number to the names it is given
+    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Room for the moved cells' nets
 # Where the cells stand in crowded rows, the router left their nets open at
 # the pins with more nets than tracks, since every other wire stays. The
