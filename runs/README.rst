@@ -1738,9 +1738,81 @@ typical only.
      -
      -
      - rtl_mends
-   * - mutants-1
+   * - mutants-4
      - ``rf_top``
-     - sign-off's mutant check alone on the mended RTL (61db6bb's RTL): 26 of 30 caught, 17 of 20 of the control logic
+     - sign-off's mutant check alone on the mended RTL (6b7ad20's): 26 of 30 caught, 17 of 20 of the control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - make-signoff-9
+     - both
+     - ``make -j2 signoff`` on a clean clone of 61db6bb, stopped in the slice's sign-off: design failed on the four PREDICATES overrides in rf_top, and gatesim, power, ir and mutants could not build the bench over the slice's netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - ci-12
+     - both
+     - ``.ci/run`` on a clean clone of 61db6bb, stopped with make-signoff-9
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - make-signoff-10
+     - both
+     - ``make -j2 signoff`` on a clean clone of 89999aa, stopped during the slice's sign-off (every slice check that had ended passed); route and ECO summaries equal top-30's and eco-8's; flat timing failed shift-mode hold at the fast corner by 5.7 ps
+     - +8.3
+     - 0
+     - +5.3
+     -
+     - 0
+     - 153,844
+     -
+     -
+     - rtl_mends
+   * - ci-13
+     - both
+     - ``.ci/run`` on a clean clone of 89999aa, stopped after its flat timing failed as make-signoff-10's did; the mutant, coverage and bench checks at the top had passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - eco-9
+     - ``rf_top``
+     - eco-8 with two BUFx2 in front of the reset side of the bound memory's read-enable gate: no marker; flat timing passes in every mode and corner
+     - +8.3
+     - 0
+     - +5.3
+     -
+     - 0
+     - 153,844
+     -
+     -
+     - rtl_mends
+   * - rule-scan-10
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on eco-9's GDS: no marker
      -
      -
      -
@@ -1803,5 +1875,5 @@ change since, with its commit.
 
 The rows top-28 and top-29 come from builds of main on this machine as the
 mends landed. The rows throughput-2, slice-7, top-30, top-31, rule-scan-8,
-eco-7, eco-8, rule-scan-9 and mutants-1 come from builds of the mended RTL
+eco-7, eco-8, rule-scan-9 and mutants-4 come from builds of the mended RTL
 (eco-8 with the ECO stage of commit 03578c0 and the list of f408f7a).

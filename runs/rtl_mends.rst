@@ -203,11 +203,35 @@ routed again, the router ended with no marker, timing stayed at +8.3 ps
 setup and +5.3 ps hold, and the same scan of its GDS (rule-scan-9, 5
 minutes on twelve threads) found no site.
 
+Flat timing of that layout in make-signoff-10 (and in the CI run ci-13 on
+the same commit) failed one endpoint in shift mode at the fast corner::
+
+    FAIL  flat-rf_top-shift-fast-hold: -5.7 ps worst, 1 endpoints below 0
+
+The path runs from ``rst_n`` through the core reset's bypass, which
+``test_mode`` selects in shift mode, and the bound memory's read-enable
+gate to the macro's ``ren_in``, whose 50 ps hold time and late read clock
+(one leaf buffer after the tree, since release 1.3) leave little room.
+Flat timing counts the input from the mean clock arrival of every
+register, the slices' too, which stands earlier than the top's own, so the
+top's timing read +18.7 ps on the same path. The gate's reset input
+(``_092500_/A``) has over 330 ps of setup to spare in mode ``func``, so
+the ECO stage now puts buffers in front of the load pins that
+``flow/top/eco_hold.txt`` lists: two BUFx2 there, legalized with every
+other cell locked (they moved at most 0.3 um). With them (eco-9) the stage
+kept +8.3 ps setup, +5.3 ps hold and no router marker, flat timing passed
+in every mode and corner (shift fast hold 4.7 ps, at another endpoint),
+and the tiled scan of the GDS found no V0.M1.AUX.3 site (rule-scan-10).
+The first try left the two buffers on top of other cells, since
+``insert_buffer`` appends a number to the names it is given and the stage
+then locked them too; the stage now picks them by their name's prefix.
+
 Mutants
 -------
 
-The sign-off command's mutant check on the mended RTL (mutants-1, alone,
-17 minutes) caught 26 of 30 over all modules and 17 of 20 of the control
+The sign-off command's mutant check on the mended RTL (run mutants-4,
+which the commit that removed the pending row calls mutants-1; alone, 17
+minutes) caught 26 of 30 over all modules and 17 of 20 of the control
 logic, so the top's pending row for it was removed. The survivors are 1
 (``u_dispatch.a_done`` stuck at 0 as the condition of ``a_valid <= 0``),
 3 (an aligner's reset stuck inactive), 7 (one bit of the merge unit's
