@@ -103,13 +103,14 @@ $(TOP)/sources.sum: FORCE $(SLICE_LIB)
 	$(call update_sum,$(TOP)/files.f $(TOP)/parameters.txt $(TOP_FILES) $(SLICE_LIB))
 
 # The slice views carry no parameter, so the slice build's record of its
-# PREDICATES must equal the top's.
+# PREDICATES must equal the top's, also where SLICE_LIB names a slice built
+# elsewhere.
 SLICE_PARAMETERS ?= $(SLICE)/rf_slice.parameters
 
 $(TOP)/rf_top.v: $(TOP)/sources.sum $(KIT).sum tools/synth.tcl $(TOP_SDC)
 	@grep -qx 'PREDICATES=$(PREDICATES)' $(SLICE_PARAMETERS) \
 	  || (echo "slice built at $$(cat $(SLICE_PARAMETERS)), top at PREDICATES=$(PREDICATES)"; exit 1)
-	$(SYNTHESIZE) -top rf_top -files $(TOP)/files.f -kit $(KIT) -sdc $(TOP_SDC) -param PREDICATES=$(PREDICATES) \
+	$(SYNTHESIZE) -top rf_top -files $(TOP)/files.f -kit $(KIT) -sdc $(TOP_SDC) \
 	  -blackbox rf_slice -extra_lib $(KIT)/lib/fakeregfile_128x64.lib -extra_lib $(SLICE_LIB) \
 	  -threads $(THREADS) -out $@.new -stat $(TOP)/synth_cells.rpt > $(TOP)/synth.log 2>&1 \
 	  || (tail -20 $(TOP)/synth.log; rm -f $@.new; exit 1)
