@@ -8,8 +8,8 @@ nothing. A copy is 511.488 by 300.780 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release 1.3 build, which are those of runs slice-6 and top-27, the top's
-after its ECO stage.
+release 1.4 build, which are those of runs slice-7 and top-30, the top's
+after its ECO stage (eco-9).
 
 Hand-off files
 --------------
@@ -18,11 +18,11 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-6 (``runs/handoff.rst``) and from the build it was
+come from run handoff-7 (``runs/handoff.rst``) and from the build it was
 made from, unless another run is named. The clock arrivals of the view
 sessions and the insertion arcs quoted below were read in run handoff-4
-on the release 1.1 layout and were not read again for releases 1.2 and
-1.3.
+on the release 1.1 layout and were not read again for releases 1.2 to
+1.4.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +143,11 @@ These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
 451.0 ps and 113.8 ps at the slow corner.
 
-The 130 port registers along the south edge are clocked close together,
+The 126 port registers along the south edge are clocked close together,
 and their mean lies about 10 to 16 ps after the mean of every ``clk``
-register. The figures below are from the routed top's clock report of the
-release 1.3 build (run top-27, whose layout make-signoff-7 built again),
-with the driver of the constraints.
+register. The figures below are from the ECO stage's clock report of the
+release 1.4 build (run top-30 after eco-8, whose layout make-signoff-10
+built again), with the driver of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -157,22 +157,22 @@ with the driver of the constraints.
      - largest distance from that mean (ps)
      - mean of every ``clk`` register (ps)
    * - slow
-     - 498.3
-     - 8.9
-     - 482.3
+     - 494.4
+     - 9.1
+     - 478.0
    * - typical
-     - 377.8
-     - 5.6
-     - 365.5
+     - 374.5
+     - 6.9
+     - 361.9
    * - fast
-     - 309.1
-     - 5.0
-     - 299.1
+     - 306.3
+     - 5.2
+     - 295.9
 
 The egress and ``in_ready`` registers are clocked one buffer late for
-``out_ready``'s fan-out. Sign-off's port skew check found at most 23.9 ps
+``out_ready``'s fan-out. Sign-off's port skew check found at most 27.6 ps
 in mode ``func`` against its limit of 34.5 ps, 5% of the period (run
-make-signoff-8).
+make-signoff-11).
 
 The constraints give each port this much of the period outside the block.
 
@@ -373,8 +373,8 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-443.6 mW a copy, 81.2 mW in each slice and about 119 mW in the top's own
-logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-8).
+439.5 mW a copy, 79.9 mW in each slice and about 120 mW in the top's
+own logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-11).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -382,12 +382,12 @@ estimates.
 The static IR-drop limit is 3% a rail, and the specification shares it as
 1% within a slice and 2% at the top. The drops add, so the chip's own drop
 to the M9 straps comes on top of the block's, and the chip may use only
-what the block's measured drop leaves of the 3%. The slice has 0.37% on
-VDD and 0.35% on VSS (run signoff-slice-4, the same slice layout). The
+what the block's measured drop leaves of the 3%. The slice has 0.31% at
+worst (the slice's step of run make-signoff-11). The
 slices' M5 supply pins between the top's crossings added at most 0.20% in
 release 1.2's grid, an estimate that neither level's analysis makes and
 that was not made again for the slices' new height (``runs/ir_grid.rst``).
-The project's IR check of the top (the check-ir step of run make-signoff-8)
+The project's IR check of the top (the check-ir step of run make-signoff-11)
 takes cell power from the top's sign-off power table and puts each
 slice's current on its join vias.
 
@@ -399,19 +399,21 @@ slice's current on its join vias.
      - place
      - at the slice joins
    * - ``VDD``
-     - 1.895%
-     - ``remap22033`` (176.69, 53.73)
-     - 0.198%
+     - 2.426%, over the 2% limit
+     - ``u_dispatch.g_queue[2].u_queue.g_entry[1].u_gate.u_icg`` (182.52, 53.73)
+     - 0.199%
    * - ``VSS``
-     - 1.698%
-     - ``_093853_`` (472.66, 18.36)
+     - 1.586%
+     - ``rebuffer8807`` (374.57, 54.00)
      - 0.213%
 
-That leaves the chip about 0.5% on VDD and 0.75% on VSS, taking the pins'
-0.20% of release 1.2. Sign-off's own IR analysis read 3.75% on VDD and
-2.93% on VSS at the slices' pin nodes on the release layout (run
-make-signoff-8), and its figure stands open as a fault of its model (see
-Open items).
+VDD misses the top's 2% (README, Open items), which leaves the chip less
+than 0.4% on VDD and about 1.0% on VSS, taking the pins' 0.20% of
+release 1.2. Each slice counts in the check at 81.2 mW, release 1.3's
+figure, above this release's 79.9 mW.
+Sign-off's own IR analysis read 3.69% on VDD and 2.88% on VSS at the
+slices' pin nodes on the release layout (run make-signoff-11), and its
+figure stands open as a fault of its model (see Open items).
 
 SRAM views
 ----------

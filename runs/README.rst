@@ -1822,6 +1822,54 @@ typical only.
      -
      -
      - rtl_mends
+   * - handoff-7
+     - both
+     - ``make handoff`` and ``make handoff-compare`` in make-signoff-11's clone: 27 files, every comparison passed (largest Liberty difference 1.1 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
+   * - ci-14
+     - both
+     - ``.ci/run`` on a clean clone of 366391e, stopped after the top's synthesis failed on the stale ``-param PREDICATES``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - ci-15
+     - both
+     - ``.ci/run`` with an empty HOME on a clean clone of e2a07ad, beside make-signoff-11: CI PASS in 50.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_mends
+   * - make-signoff-11
+     - both
+     - ``make -j2 signoff`` on a clean clone of 366391e, pulled to e2a07ad after the top's synthesis stopped, and the top's step, the scripts and check-ir run again in the clone: slice SIGNOFF PASS 27; top SIGNOFF OPEN 26 passed (ir tool row and goals open); scripts PASS but check-ir (VDD 2.426%, now listed)
+     - +1.1 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     -
+     - 0
+     - 153,844
+     - 16,401.1
+     - 104,830
+     - signoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -1876,4 +1924,7 @@ change since, with its commit.
 The rows top-28 and top-29 come from builds of main on this machine as the
 mends landed. The rows throughput-2, slice-7, top-30, top-31, rule-scan-8,
 eco-7, eco-8, rule-scan-9 and mutants-4 come from builds of the mended RTL
-(eco-8 with the ECO stage of commit 03578c0 and the list of f408f7a).
+(eco-8 with the ECO stage of commit 03578c0 and the list of f408f7a;
+eco-9 with the hold list of 366391e). The rows make-signoff-11, handoff-7
+and ci-15, and the README's figures, come from the release 1.4 build at
+e2a07ad.

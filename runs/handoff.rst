@@ -281,3 +281,15 @@ comparison passed, with the largest difference between the top's Liberty
 and its routed timing 2.9 ps against 5.0 ps. The die is 511.488 x
 300.780 um. The sections above still give handoff-4's figures, and the
 integration notes give release 1.3's port and clock figures.
+
+Release 1.4 (run handoff-7)
+---------------------------
+
+Run handoff-7 ran ``make handoff`` and ``make handoff-compare`` in the
+clone of make-signoff-11, on its layouts (slice-7, and top-30 after
+eco-9). It wrote the same 27 files, the withdrawn-macro and GDS checks
+passed, and every comparison passed, with the largest difference between
+the top's Liberty and its routed timing 1.1 ps against 5.0 ps. The die is
+511.488 x 300.780 um, as in release 1.3. The manifest names the commit as
+e2a07ad with uncommitted changes, which are the figures that the level
+runs' ``--record`` wrote into ``runs/signoff.csv`` of that clone.

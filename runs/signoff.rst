@@ -576,3 +576,78 @@ release-top-5 ended with Python tracebacks when the disk filled. No
 release figure of the top exists for release 1.3. Its bars allow no
 listed item, so the listed ir, goals and mutants rows would fail it; what
 else it would find was not measured.
+
+Release 1.4 build (make-signoff-11)
+-----------------------------------
+
+``make -j2 signoff`` ran on a clean clone of 366391e. The slice's step
+ran whole, but the top's synthesis stopped on an option that no longer
+applies (``-param PREDICATES``, ``SV-001``), so the top's step and every
+script were not run. The clone was pulled to e2a07ad, which changes only
+that line of ``flow/top.mk``, and the top was built; its synthesized
+netlist, route and ECO summaries equal those of the development build
+(top-30, eco-9), and the slice's netlist equals slice-7's. The top's
+sign-off, the scripts and the IR check then ran as ``make -j2 signoff``
+runs them, in the same clone, with ``--record``. The slice's step stands
+from the first commit, whose slice files are the same::
+
+    SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 26 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  ir-rf_top-VDD: 2.426% (at most 2.0%) at the cell u_dispatch.g_queue[2].u_queue.g_entry[1].u_gate.u_icg at (182.5200, 53.7300)
+    PASS  ir-rf_top-VSS: 1.586% (at most 2.0%) at the cell rebuffer8807 at (374.5710, 54.0000)
+    make signoff: FAIL, not signed off; failed: check-ir; open: rf_top
+
+The top's open items are the listed ones: sign-off's IR figure (3.6906%
+VDD and 2.8821% VSS, the tool row, tried again) and the two throughput
+goals (15.849 and 13.462 in the sign-off bench). Drc passed on its 323
+windows, mutants caught 26 of 30 and 17 of 20 of the control logic, and
+electrical, slack, clocks, levels, lvs, routing, gate-level runs and power
+passed. Scan shift, four-state, flat timing, floorplan, flow and
+withdrawn-macro checks passed. The project's IR check failed on VDD, at
+2.426% against 2%, with the top's sign-off power table: the worst cell is
+a clock gate of the dispatch unit on the spine's top edge, whose own power
+is 0.86 uW, so the drop is the grid's there. It was not listed when the
+run was made and is now listed in ``signoff/pending``; CI's run of the same
+check on its own power reads 1.826% (ci-15). The figures against
+make-signoff-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-8 (release 1.3)
+     - make-signoff-11 (release 1.4)
+   * - setup slack, slow corner (ps)
+     - +4.6
+     - +1.1
+   * - hold slack, fast corner (ps)
+     - +6.5
+     - +5.7
+   * - flat timing, setup / fast hold (ps)
+     - +8.6 / +4.5
+     - +11.2 / +4.7
+   * - port skew (ps, at most 34.5)
+     - 23.9
+     - 27.6
+   * - clock slew (ps, at most 60)
+     - 26.3
+     - 30.0
+   * - power (mW)
+     - 443.6
+     - 439.5
+   * - cell area (um2)
+     - 16,190.1
+     - 16,401.1
+   * - ir, VDD and VSS (the tool row)
+     - 3.75%, 2.93%
+     - 3.69%, 2.88%
+   * - the project's IR check, sign-off power, VDD and VSS
+     - 1.90%, 1.70%
+     - 2.43%, 1.59%
+
+Both levels' figures were recorded in ``runs/signoff.csv``, copied from
+this run's clone.
+
+The slice's sign-off figures: setup +12.8 ps and fast hold +4.5 ps, IR
+0.31%, 79.9 mW, port skew 12.8 ps, clock slew 29.6 ps, 26 of 30 mutants
+and 20 of 20 of the control logic.
