@@ -393,6 +393,7 @@ def run_pass(predicates, words, beats):
     complete = {}
     current = None
     current_number = None
+    table_number = None
     assert len(beats) % PAGE_BEATS == 0
     for first in range(0, len(beats), PAGE_BEATS):
         page = beats[first:first + PAGE_BEATS]
@@ -400,6 +401,7 @@ def run_pass(predicates, words, beats):
         kind = page_bits & 3
         number = (page_bits >> 8) & 0xFF
         if kind == 1:
+            table_number = number
             size = (page_bits >> 16) & 0xFF
             start = (page_bits >> 32) & 0x1FF
             count = (page_bits >> 48) & 0x3FF
@@ -420,7 +422,11 @@ def run_pass(predicates, words, beats):
             continue
         kind, rows, blocks, data_end, offsets, error = parse_data_header(page_bits)
         pass_end = bool((page_bits >> 2) & 1)
-        if number != current_number:
+        # A page with a header error opens a chunk only under the number of
+        # the last table header of the pass; otherwise it stays in the
+        # current chunk.
+        opens = number != current_number and (not error or number == table_number)
+        if opens:
             current_number = number
             current = complete.get(number)
             assert current is not None, 'data page before its table'

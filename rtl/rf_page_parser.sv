@@ -163,9 +163,13 @@ module rf_page_parser
   end
 
   // Page records per slot
-  // Every page but a table counts for the chunk order, a page with a header
-  // error too, so that a chunk whose pages are all in error still gets its
-  // marker.
+  // A page starts a new chunk when its chunk number differs from the current
+  // chunk's, or when it is the pass's first page to count. A good page always
+  // counts. A page with a header error counts only when its chunk number is
+  // that of the last code-table header taken in the pass, since that is the
+  // one chunk that such a page can open: a chunk whose pages are all in error
+  // still gets its marker. Any other page in error stays in the current chunk
+  // and leaves it unchanged.
   logic [3:0]  page_parsed;
   logic [3:0]  page_bad;
   logic [3:0]  page_skip;
@@ -177,15 +181,21 @@ module rf_page_parser
   logic [15:0] page_end [4];
   logic        last_chunk_valid;
   logic [7:0]  last_chunk;
+  logic        table_header;
+  logic        table_chunk_valid;
+  logic [7:0]  table_chunk;
   logic        publish;
   logic        publish_bad;
+  logic        publish_counts;
   logic        publish_new;
   logic        sequence_release;
   logic [1:0]  sequence_slot;
 
   assign publish = check_valid & check_last;
   assign publish_bad = parse_bad | check_bad;
-  assign publish_new = ~last_chunk_valid | (page_chunk[check_slot] != last_chunk);
+  assign table_header = beat_valid & (beat_index == 7'd0) & (beat_data[1:0] == KIND_TABLE);
+  assign publish_counts = ~publish_bad | (table_chunk_valid & (page_chunk[check_slot] == table_chunk));
+  assign publish_new = publish_counts & (~last_chunk_valid | (page_chunk[check_slot] != last_chunk));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -197,6 +207,8 @@ module rf_page_parser
       page_new_chunk <= 4'd0;
       last_chunk_valid <= 1'b0;
       last_chunk <= 8'd0;
+      table_chunk_valid <= 1'b0;
+      table_chunk <= 8'd0;
     end else begin
       err_header <= publish & publish_bad;
       if (check_valid) begin
@@ -210,9 +222,15 @@ module rf_page_parser
       end
       if (cfg_commit) begin
         last_chunk_valid <= 1'b0;
-      end else if (publish) begin
+      end else if (publish & publish_counts) begin
         last_chunk_valid <= 1'b1;
         last_chunk <= page_chunk[check_slot];
+      end
+      if (cfg_commit) begin
+        table_chunk_valid <= 1'b0;
+      end else if (table_header) begin
+        table_chunk_valid <= 1'b1;
+        table_chunk <= beat_data[15:8];
       end
       if (sequence_release) begin
         page_parsed[sequence_slot] <= 1'b0;
