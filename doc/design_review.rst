@@ -197,8 +197,8 @@ it does.
    * - D2
      - A pass-end page whose header arrives as kind 3 with chunk byte ``0x84`` after the table and data of chunk 4 names no table, and stops the filter with no port state given. A pass whose only page is a pass-end page without rows meets the same rule.
      - serious
-     - The Interface document, Passes, now states what the design does: a corrupt chunk number stops the filter until ``rst_n``, after the earlier results, with ``in_ready`` and ``out_valid`` at 0, pass active 1 and bound, ``predicate`` and ``commit`` writes refused, and a pass of one page without rows stops too. Not changed, because the design trusts every page's chunk number, as it does a good page's, and a change would need a new layout. Listed in the README under Open items.
-     - documents only
+     - The page parser (``rf_page_parser``) lets a page with a header error start a chunk only under the chunk number of the last code-table page taken in the pass; under any other number the page stays in the current chunk, gives its recheck rows, and the pass goes on and ends. A pass whose only data page has a header error ends too, with or without a table. The Interface document, Passes, says so; a page without a header error that starts a chunk under a number naming no table stays a host error, and the stop that it gives is specified there.
+     - ``rf_top_error_chunk``: every header error between good pages, as the first data page, after a later table under the older chunk's number, and as the pass-end page, each under a number that names no table, and alone in a pass without a table
    * - D3
      - A bound write in the first ``reg_clk`` cycle after ``reg_rst_n``: no value of pass active was given for the register side before its first status copy, so the write could be refused, held past 8 cycles, or taken during a pass.
      - minor

@@ -385,28 +385,35 @@ data pages. The table of chunk ``c + 1`` may also be sent at any point
 after the first data page of chunk ``c``, so that its rebuild runs while
 chunk ``c`` is filtered, and the pages of one table may have data pages
 of the chunk before between them. Chunk numbers of consecutive chunks
-differ. A data page whose chunk number differs from the last data page's
-starts a new chunk, and a pass's first data page always starts a new
-chunk. Every page that is not a code-table page counts as a data page in
-these rules, with or without a header error, and its chunk number is the
-one in its header. The results of a new chunk's first page, the
-beat that closes a pass included, leave only after the rebuild of that
-chunk's table has ended, so a pass ends only after the rebuilds of all
-its tables. Every table sent in a pass must be followed by at least one
-data page of its chunk, the pass-end page at the latest: a table sent for
-a chunk that gets no data page leaves its rebuild waiting, and the next
-pass's first rebuild never starts.
+differ. Every page that is not a code-table page is a data page in these
+rules, with or without a header error. A data page without a header
+error starts a new chunk when its chunk number differs from the current
+chunk's, and the pass's first such page always starts one. A data page
+with a header error starts a new chunk in the same way only when its
+chunk number is that of the last code-table page taken in the pass, the
+one chunk that such a page can open, so that a chunk whose data pages all
+have header errors still starts. Under any other chunk number, a corrupt
+one for example, the page stays in the current chunk (in none before the
+pass's first chunk) and the current chunk does not change: the page's
+rows are recheck rows, which need no table, and the pages after it are
+filtered with the current chunk's table. A pass whose only data page has
+a header error therefore ends, with that page's rows or the closing
+beat, whether or not a table was sent. The results of a new chunk's
+first page, the beat that closes a pass included, leave only after the
+rebuild of that chunk's table has ended, so a pass ends only after the
+rebuilds of all its tables. Every table sent in a pass must be followed
+by at least one data page of its chunk, the pass-end page at the latest:
+a table sent for a chunk that gets no data page leaves its rebuild
+waiting, and the next pass's first rebuild never starts.
 
-The filter trusts the chunk number of every page, a page with a header
-error included. A page that starts a new chunk must name the next table
-of the pass: its first table for the pass's first page, and otherwise the
-table sent after the current chunk's. A page that starts a new chunk under any
-other number waits for a chunk marker that never comes, and the filter
-stops until ``rst_n``. Such a number names no table of the pass, or an
-older one, and can come from a corrupt header (kind 3 and chunk ``0x84``
-after the table of chunk 4, for example). A pass whose only page is a
-pass-end page that gives no rows stops the same way, since it has no
-table. The stop shows at the ports and registers as follows:
+The filter trusts the chunk number of a data page without a header
+error. Such a page that starts a new chunk must name the next table of
+the pass: its first table for the pass's first chunk, and otherwise the
+table sent after the current chunk's. A page without a header error that
+starts a new chunk under any other number, one that names no table of
+the pass or an older one, waits for a chunk marker that never comes, and
+the filter stops until ``rst_n``. This is a host error, which the filter
+does not detect. The stop shows at the ports and registers as follows:
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +428,7 @@ table. The stop shows at the ports and registers as follows:
        page slot (three more data pages at most) and, for a table, a table
        buffer is free; then ``in_ready`` stays 0 at the next header beat
    * - ``errors``
-     - ``header_error`` is set if the page has a header error; no bit
-       shows the stop itself
+     - no bit shows the stop
    * - ``status``
      - pass active stays 1
    * - writes

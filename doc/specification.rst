@@ -115,8 +115,11 @@ From a chunk's first block the walker goes on dealing blocks before the
 marker, as long as each block can be parked: it is among the chunk's
 first sixteen blocks (one per lane), it is not malformed, and its words
 fit the lane's eight-word buffer. The first block that cannot be parked
-waits for the marker. A first page with a header error, or one that gives
-no rows, has nothing to park, so the walker waits at that page. So does the first block of any later chunk, since
+waits for the marker. A chunk's first page with a header error (one
+under the chunk number of the last table taken, Interface document,
+Passes), or one that gives no rows, has nothing to park, so the walker
+waits at that page. A page with a header error under any other chunk
+number starts no chunk and needs no marker. So does the first block of any later chunk, since
 only the chunk whose marker is due next may park; that later chunk parks
 its own blocks once the marker has gone. A parked block goes into its slice queue as usual,
 flagged as parked. When it reaches the head of the queue before the
