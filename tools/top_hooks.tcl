@@ -22,3 +22,11 @@ proc hook_finish {} {
 proc hook_routed {} {
   repair_routed_timing -setup_margin 10 -hold_margin 3 -extract_args [list -ext_model_file $::kit/rc/rcx_patterns.rules]
 }
+
+# After the ECO stage's detailed routing
+# As after routing, with the ends that miss most worked on too: the ECO
+# stage comes after the routing stage's repair has left them.
+proc hook_eco_routed {} {
+  set_opt_config -close_reachable 0
+  repair_routed_timing -setup_margin 10 -hold_margin 3 -all_gains -extract_args [list -ext_model_file $::kit/rc/rcx_patterns.rules]
+}
