@@ -74,6 +74,14 @@ TOP_ECO_CELLS ?= flow/top/eco_cells.txt
 TOP_ECO_CLEAR ?= 2.0
 # Buffers in front of load pins for hold, with their reasons
 TOP_ECO_HOLD ?= flow/top/eco_hold.txt
+# Hold buffers taken out where setup misses this target (ps) and hold keeps
+# this much (ps) without them, at most this many (flow/top/eco_unbuffer.tcl).
+# At a target of 10 ps the ECO stage ended at +3.9 ps after its routing and
+# repair, and sign-off's own extraction read the egress ready's paths 4 ps
+# below the flow's, at -0.25 ps.
+TOP_ECO_SETUP_TARGET ?= 25
+TOP_ECO_HOLD_SPARE ?= 5
+TOP_ECO_UNBUFFER_LIMIT ?= 400
 
 # The final database: the routed layout after the ECO stage. GDS, views,
 # flat timing, hand-off and sign-off read it.
@@ -179,11 +187,19 @@ $(TOP)/route.odb: $(TOP)/cts.odb flow/top/route.tcl $(TOP_LAYOUT_HOOKS) flow/top
 	python3 scripts/check_withdrawn.py $(TOP)/route.def
 	@cat $(TOP)/route_summary.rpt
 
+# The ECO stage's settings, kept in a file that changes only with them, so
+# that a new setting redoes the stage
+$(TOP)/eco_settings.txt: FORCE
+	@mkdir -p $(TOP)
+	@echo "clear=$(TOP_ECO_CLEAR) setup_target=$(TOP_ECO_SETUP_TARGET) hold_spare=$(TOP_ECO_HOLD_SPARE) unbuffer_limit=$(TOP_ECO_UNBUFFER_LIMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ECO on the routed layout: the listed cells move, their nets are routed
 # again, and fill, parasitics and the reports follow as after routing
-$(TOP_FINAL).odb: $(TOP)/route.odb flow/top/eco.tcl $(TOP_ECO_CELLS) $(TOP_ECO_HOLD) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
+$(TOP_FINAL).odb: $(TOP)/route.odb $(TOP)/eco_settings.txt flow/top/eco.tcl flow/top/eco_unbuffer.tcl $(TOP_ECO_CELLS) $(TOP_ECO_HOLD) $(TOP_LAYOUT_HOOKS) flow/top/corners.tcl \
   flow/top/clock_report.tcl flow/top/corner_summary.tcl flow/top/port_paths.tcl flow/common/report.tcl
-	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_ECO_CLEAR=$(TOP_ECO_CLEAR) TOP_ECO_HOLD=$(TOP_ECO_HOLD) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
+	$(TOP_ENV) STAGE=eco LAYOUT_HOOKS='$(TOP_LAYOUT_HOOKS)' TOP_ECO_CELLS=$(TOP_ECO_CELLS) TOP_ECO_CLEAR=$(TOP_ECO_CLEAR) TOP_ECO_HOLD=$(TOP_ECO_HOLD) \
+	  TOP_ECO_SETUP_TARGET=$(TOP_ECO_SETUP_TARGET) TOP_ECO_HOLD_SPARE=$(TOP_ECO_HOLD_SPARE) TOP_ECO_UNBUFFER_LIMIT=$(TOP_ECO_UNBUFFER_LIMIT) TOP_PORT_REGISTERS='$(TOP_PORT_REGISTERS)' \
 	  TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) TOP_ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(LAYOUT) $(TOP)/eco.log flow/top/eco.tcl > /dev/null
 	python3 scripts/check_withdrawn.py $(TOP_FINAL).def

@@ -1,11 +1,19 @@
 # rf_top ECO on the routed database: the cells that TOP_ECO_CELLS lists (a
 # file of names, each with its reason) move to the nearest free place in their
-# row, their nets lose their wires and are routed
-# again, and fill, parasitics and the routed reports follow as after routing.
-# The netlist is not changed.
+# row, buffers go in front of the load pins that TOP_ECO_HOLD lists, hold
+# buffers that setup can't afford are taken out (flow/top/eco_unbuffer.tcl),
+# the changed nets lose their wires and are routed again, the routed repair
+# runs as after routing, and fill, parasitics and the routed reports follow.
+# The design's function does not change.
 
 source $::env(FLOW)/top/corners.tcl
+source $::env(FLOW)/top/eco_unbuffer.tcl
 load_stage $::env(OUT)/route.odb
+# The routed layout's own parasitics, for the hold buffers that setup can't
+# afford (flow/top/eco_unbuffer.tcl)
+foreach scene $corners {
+  read_spef -corner $scene $::env(OUT)/route.spef
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
@@ -152,6 +160,10 @@ if {[llength $held]} {
   }
 }
 
+# Hold buffers that setup can't afford
+set unbuffered [eco_unbuffer $::env(TOP_ECO_SETUP_TARGET) $::env(TOP_ECO_HOLD_SPARE) $::env(TOP_ECO_UNBUFFER_LIMIT)]
+puts "eco: [llength $unbuffered] hold buffers taken out"
+
 # Room for the moved cells' nets
 # Where the cells stand in crowded rows, the router left their nets open at
 # the pins with more nets than tracks, since every other wire stays. The
@@ -195,6 +207,11 @@ if {[drt::detailed_route_num_drvs] > 0} {
   hook finish
   detailed_route -check_only -output_drc $drc -verbose 0
 }
+
+# Setup and hold repair on the extracted layout, as after routing, now with
+# the worst ends among those worked on
+hook eco_routed
+detailed_route -check_only -output_drc $drc -verbose 0
 set_thread_count $::env(THREADS)
 if {![file exists $drc]} {
   close [open $drc w]
@@ -249,5 +266,6 @@ puts $summary "drc_markers $markers"
 foreach entry $moved {
   puts $summary "moved [lindex $entry 0] [lindex $entry 1]"
 }
+puts $summary "hold_buffers_taken_out [llength $unbuffered]"
 close $summary
 puts [exec cat $::env(OUT)/eco_summary.rpt]
