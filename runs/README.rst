@@ -1870,6 +1870,78 @@ typical only.
      - 16,401.1
      - 104,830
      - signoff
+   * - top-32
+     - ``rf_top``
+     - detailed route with the page parser's mend (962e336) over slice-7's layout; hold buffers from global route on the port paths
+     - -37.5
+     - -218
+     - +7.1
+     - 18
+     - 0
+     - 153,844
+     - 16,520.6
+     - 105,143
+     - error_chunk
+   * - eco-10
+     - ``rf_top``
+     - ECO stage on top-32: 43 hold buffers that setup can't afford taken out (target 10 ps), routed repair with the worst ends; sign-off's slack check -0.25 ps (``out_ready`` to ``out_data[5]``), flat timing +6.8 / +4.7 ps
+     - +3.9
+     - 0
+     - +7.8
+     -
+     - 0
+     - 153,844
+     - 16,762.1
+     - 107,188
+     - error_chunk
+   * - eco-11
+     - ``rf_top``
+     - ECO stage at a 25 ps target: 91 hold buffers out; sign-off's slack check +4.5 / +7.2 ps, flat timing +10.2 / +4.7 ps
+     - +10.2
+     - 0
+     - +7.7
+     -
+     - 0
+     - 153,844
+     - 16,530.3
+     - 105,273
+     - error_chunk
+   * - rule-scan-11
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on eco-11's GDS: 1 marker, in ``_083338_``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - error_chunk
+   * - eco-12
+     - ``rf_top``
+     - eco-11 with ``_083338_`` moved 1.836 um and 149 nets within 2 um routed again; sign-off's slack check +6.5 / +7.2 ps, flat timing +10.0 / +4.7 ps (shift mode the same)
+     - +10.0
+     - 0
+     - +7.7
+     -
+     - 0
+     - 153,844
+     - 16,531.8
+     - 105,289
+     - error_chunk
+   * - rule-scan-12
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on eco-12's GDS: no marker
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - error_chunk
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -1928,3 +2000,10 @@ eco-7, eco-8, rule-scan-9 and mutants-4 come from builds of the mended RTL
 eco-9 with the hold list of 366391e). The rows make-signoff-11, handoff-7
 and ci-15, and the README's figures, come from the release 1.4 build at
 e2a07ad.
+
+The rows top-32, eco-10, eco-11, rule-scan-11, eco-12 and rule-scan-12
+come from one build folder on this machine, over the slice of slice-7
+built again with equal summaries: top-32 at 962e336, eco-10 and eco-11
+with the ECO stage of 525c894 at targets of 10 and 25 ps, and eco-12 with
+the list of 1cde070. Their sign-off figures are from runs of the sign-off
+command's slack check alone on those builds.
