@@ -8,8 +8,8 @@ nothing. A copy is 511.488 by 300.780 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release 1.4 build, which are those of runs slice-7 and top-30, the top's
-after its ECO stage (eco-9).
+release 1.5 build, which are those of runs slice-7 and top-32, the top's
+after its ECO stage (eco-12).
 
 Hand-off files
 --------------
@@ -18,11 +18,11 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-7 (``runs/handoff.rst``) and from the build it was
+come from run handoff-8 (``runs/handoff.rst``) and from the build it was
 made from, unless another run is named. The clock arrivals of the view
 sessions and the insertion arcs quoted below were read in run handoff-4
 on the release 1.1 layout and were not read again for releases 1.2 to
-1.4.
+1.5.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ on the release 1.1 layout and were not read again for releases 1.2 to
      - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
 
 ``make handoff-compare`` held the top's LEF to its routed DEF, its
-Liberty's port timing to the routed timing (within 2.9 ps at every
+Liberty's port timing to the routed timing (within 2.5 ps at every
 corner) and each SDC for the chip to the full SDC. Every Liberty file
 carries a header comment that its SRAM arcs are estimates.
 
@@ -143,11 +143,11 @@ These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
 451.0 ps and 113.8 ps at the slow corner.
 
-The 126 port registers along the south edge are clocked close together,
-and their mean lies about 10 to 16 ps after the mean of every ``clk``
+The 127 port registers along the south edge are clocked close together,
+and their mean lies about 9 to 16 ps after the mean of every ``clk``
 register. The figures below are from the ECO stage's clock report of the
-release 1.4 build (run top-30 after eco-8, whose layout make-signoff-10
-built again), with the driver of the constraints.
+release 1.5 build (run top-32 after eco-12), with the driver of the
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -157,22 +157,22 @@ built again), with the driver of the constraints.
      - largest distance from that mean (ps)
      - mean of every ``clk`` register (ps)
    * - slow
-     - 494.4
-     - 9.1
-     - 478.0
+     - 520.6
+     - 8.7
+     - 504.7
    * - typical
-     - 374.5
-     - 6.9
-     - 361.9
+     - 394.4
+     - 8.9
+     - 383.1
    * - fast
-     - 306.3
-     - 5.2
-     - 295.9
+     - 322.6
+     - 8.2
+     - 314.0
 
 The egress and ``in_ready`` registers are clocked one buffer late for
-``out_ready``'s fan-out. Sign-off's port skew check found at most 27.6 ps
+``out_ready``'s fan-out. Sign-off's port skew check found at most 22.9 ps
 in mode ``func`` against its limit of 34.5 ps, 5% of the period (run
-make-signoff-11).
+make-signoff-12).
 
 The constraints give each port this much of the period outside the block.
 
@@ -373,8 +373,8 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-439.5 mW a copy, 79.9 mW in each slice and about 120 mW in the top's
-own logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-11).
+439.6 mW a copy, 79.9 mW in each slice and about 120 mW in the top's
+own logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-12).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -383,11 +383,11 @@ The static IR-drop limit is 3% a rail, and the specification shares it as
 1% within a slice and 2% at the top. The drops add, so the chip's own drop
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.31% at
-worst (the slice's step of run make-signoff-11). The
+worst (the slice's step of run make-signoff-12). The
 slices' M5 supply pins between the top's crossings added at most 0.20% in
 release 1.2's grid, an estimate that neither level's analysis makes and
 that was not made again for the slices' new height (``runs/ir_grid.rst``).
-The project's IR check of the top (the check-ir step of run make-signoff-11)
+The project's IR check of the top (the check-ir step of run make-signoff-12)
 takes cell power from the top's sign-off power table and puts each
 slice's current on its join vias.
 
@@ -399,21 +399,23 @@ slice's current on its join vias.
      - place
      - at the slice joins
    * - ``VDD``
-     - 2.426%, over the 2% limit
-     - ``u_dispatch.g_queue[2].u_queue.g_entry[1].u_gate.u_icg`` (182.52, 53.73)
+     - 1.682%
+     - ``clkbuf_leaf_7_clk`` (186.25, 53.73)
      - 0.199%
    * - ``VSS``
-     - 1.586%
-     - ``rebuffer8807`` (374.57, 54.00)
+     - 1.649%
+     - ``_109961_`` (96.82, 17.82)
      - 0.213%
 
-VDD misses the top's 2% (README, Open items), which leaves the chip less
-than 0.4% on VDD and about 1.0% on VSS, taking the pins' 0.20% of
-release 1.2. Each slice counts in the check at 81.2 mW, release 1.3's
-figure, above this release's 79.9 mW.
-Sign-off's own IR analysis read 3.69% on VDD and 2.88% on VSS at the
-slices' pin nodes on the release layout (run make-signoff-11), and its
-figure stands open as a fault of its model (see Open items).
+Both rails meet the top's 2%. Taking the top's worst node, the pins'
+0.20% of release 1.2 and the slice's 0.31% together, a bound that no one
+node reaches, the block uses at most 2.19% of VDD and 2.16% of VSS,
+which leaves the chip at least 0.81% and 0.84% of the 3%. Each slice
+counts in the check at 81.2 mW, release 1.3's figure, above this
+release's 79.9 mW. Sign-off's own IR analysis read 3.69% on VDD and
+2.88% on VSS at the slices' pin nodes on the release layout (run
+make-signoff-12), and its figure stands open as a fault of its model
+(see Open items).
 
 SRAM views
 ----------
@@ -436,8 +438,9 @@ These stand in ``signoff/pending`` with their figures:
   row and long mini-blocks among them (see Throughput, run throughput-2).
   Every chunk boundary waits for the slowest lane (82 cycles in the
   testbench's workload run).
-- The top's mutant check catches 25 of its 30 drawn mutants against 26;
-  the one that it newly misses changes no result.
+- The top's mutant check catches 26 of its 30 drawn mutants and 16 of 20
+  of the control logic, which meet its bars; the survivors are listed in
+  the README.
 - No whole sign-off run of the top has passed: in the release run of
   ``make signoff`` these items stay open, and every other check, drc
   among them, passes.

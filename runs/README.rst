@@ -1942,6 +1942,42 @@ typical only.
      -
      -
      - error_chunk
+   * - ci-16
+     - both
+     - ``.ci/run`` with an empty HOME on a clean clone of 1cde070, beside make-signoff-12: CI PASS in 46.3 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - error_chunk
+   * - make-signoff-12
+     - both
+     - ``make -j2 signoff`` on a clean clone of 1cde070 (142 minutes): slice SIGNOFF PASS 27; top SIGNOFF OPEN 26 passed (ir tool row and goals open); every script PASS, check-ir 1.682% VDD and 1.649% VSS
+     - +6.5 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     -
+     - 0
+     - 153,844
+     - 16,531.8
+     - 105,289
+     - signoff
+   * - handoff-8
+     - both
+     - ``make handoff`` and ``make handoff-compare`` in make-signoff-12's clone: 27 files, every comparison passed (largest Liberty difference 2.5 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -1998,12 +2034,13 @@ mends landed. The rows throughput-2, slice-7, top-30, top-31, rule-scan-8,
 eco-7, eco-8, rule-scan-9 and mutants-4 come from builds of the mended RTL
 (eco-8 with the ECO stage of commit 03578c0 and the list of f408f7a;
 eco-9 with the hold list of 366391e). The rows make-signoff-11, handoff-7
-and ci-15, and the README's figures, come from the release 1.4 build at
-e2a07ad.
+and ci-15 come from the release 1.4 build at e2a07ad.
 
 The rows top-32, eco-10, eco-11, rule-scan-11, eco-12 and rule-scan-12
 come from one build folder on this machine, over the slice of slice-7
 built again with equal summaries: top-32 at 962e336, eco-10 and eco-11
 with the ECO stage of 525c894 at targets of 10 and 25 ps, and eco-12 with
 the list of 1cde070. Their sign-off figures are from runs of the sign-off
-command's slack check alone on those builds.
+command's slack check alone on those builds. The rows make-signoff-12,
+handoff-8 and ci-16, and the README's figures, come from the release 1.5
+build at 1cde070.

@@ -121,3 +121,39 @@ buffer of the kind that release 1.4's list put in front of the bound
 memory's read-enable gate: flat timing's shift mode holds +4.7 ps at the
 fast corner without it.
 
+
+Sign-off
+--------
+
+The release run make-signoff-12 (a clean clone of 1cde070, 142 minutes,
+``runs/signoff.rst``) built the same layouts (route and ECO summaries
+equal to slice-7, top-32 and eco-12) and gave SIGNOFF PASS at the slice
+and SIGNOFF OPEN at the top with 26 checks passed, open only the listed
+ir tool row (3.6906% VDD, 2.8821% VSS, the same as release 1.4) and the
+throughput goals. The top's timing in sign-off's own extraction is +6.5
+ps setup and +7.2 ps hold, against +1.1 and +5.7 in release 1.4. Every
+project script passed; the project's IR check read 1.682% VDD and 1.649%
+VSS with the sign-off power table, so release 1.4's VDD miss (2.426%) is
+gone and its pending row was removed. CI's run of the same commit, ci-16,
+passed in 46.3 minutes beside it (its IR check, on the timer's power,
+1.321% VDD and 1.459% VSS). handoff-8 passed in the same clone.
+
+The mutant check caught 26 of 30 over all modules (survivors 1, 3, 7
+and 27, as in release 1.4) and 16 of 20 of the control logic, against 17
+in release 1.4. The new survivor, 108, is the mend's own register: the
+clear of ``table_chunk_valid`` stuck on, so that no page in error opens a
+chunk. The sign-off benches do not see it, since none of their cases has
+a chunk whose data pages are all in error. Written into a scratch copy of
+the RTL, the mutant fails ``rf_top_bad_chunk`` (18 failures: input A 9 of
+18, input B 0 of 6, 150 bound reads after a pass) and passes
+``rf_top_error_chunk`` and ``rf_top_empty_end``; the unit testbenches run
+in CI, not in the sign-off command's mutant check. Survivors 99, 103 and
+104 of the control draw, as in release 1.4, have no new test.
+
+The model's rule was probed once outside the repository, on passes of a
+table, good pages and one page with each of three header errors under a
+number that names no table, between good pages, first and as the
+pass-end page: the model of release 1.4 stops on its assertion ``data
+page before its table``, and the mended model gives every page's rows.
+No case of the sign-off testbench holds such a page, so no project test
+runs that part of the model.

@@ -293,3 +293,15 @@ the top's Liberty and its routed timing 1.1 ps against 5.0 ps. The die is
 511.488 x 300.780 um, as in release 1.3. The manifest names the commit as
 e2a07ad with uncommitted changes, which are the figures that the level
 runs' ``--record`` wrote into ``runs/signoff.csv`` of that clone.
+
+Release 1.5 (run handoff-8)
+---------------------------
+
+Run handoff-8 ran ``make handoff`` and ``make handoff-compare`` in the
+clone of make-signoff-12, on its layouts (slice-7, and top-32 after
+eco-12). It wrote the same 27 files, the withdrawn-macro and GDS checks
+passed, and every comparison passed, with the largest difference between
+the top's Liberty and its routed timing 2.5 ps against 5.0 ps. The die is
+511.488 x 300.780 um, as in release 1.4. The manifest names the commit as
+1cde070 with uncommitted changes, which are the figures that the level
+runs' ``--record`` wrote into ``runs/signoff.csv`` of that clone.

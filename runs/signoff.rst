@@ -651,3 +651,73 @@ this run's clone.
 The slice's sign-off figures: setup +12.8 ps and fast hold +4.5 ps, IR
 0.31%, 79.9 mW, port skew 12.8 ps, clock slew 29.6 ps, 26 of 30 mutants
 and 20 of 20 of the control logic.
+
+Release 1.5 build (make-signoff-12)
+-----------------------------------
+
+``make -j2 signoff`` ran on a clean clone of 1cde070, with ``--record``,
+beside CI's run ci-16 on another clone of the same commit, and took 142
+minutes. The slice's netlist and route summary equal slice-7's, and the
+top's route and ECO summaries equal those of the development build
+(top-32, eco-12)::
+
+    SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 26 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  ir-rf_top-VDD: 1.682% (at most 2.0%) at the cell clkbuf_leaf_7_clk at (186.2460, 53.7300)
+    PASS  ir-rf_top-VSS: 1.649% (at most 2.0%) at the cell _109961_ at (96.8220, 17.8200)
+    make signoff: OPEN, not signed off; open: rf_top
+
+The top's open items are the listed ones: sign-off's IR figure (3.6906%
+VDD and 2.8821% VSS, the tool row, tried again with the same figures as
+release 1.4) and the two throughput goals (15.849 and 13.462 in the
+sign-off bench). Drc passed on its 323 windows, mutants caught 26 of 30
+and 16 of 20 of the control logic, and electrical, slack, clocks, levels,
+lvs, routing, gate-level runs and power passed. Scan shift, four-state,
+flat timing, floorplan, flow, withdrawn-macro and IR checks passed. The
+project's IR check, which missed VDD by 0.43% in release 1.4, passes with
+0.32% to spare on VDD, so its pending row was removed. The figures
+against make-signoff-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-11 (release 1.4)
+     - make-signoff-12 (release 1.5)
+   * - setup slack, slow corner (ps)
+     - +1.1
+     - +6.5
+   * - hold slack, fast corner (ps)
+     - +5.7
+     - +7.2
+   * - flat timing, setup / fast hold (ps)
+     - +11.2 / +4.7
+     - +10.0 / +4.7
+   * - port skew (ps, at most 34.5)
+     - 27.6
+     - 22.9
+   * - clock slew (ps, at most 60)
+     - 30.0
+     - 29.7
+   * - power (mW)
+     - 439.5
+     - 439.6
+   * - cell area (um2)
+     - 16,401.1
+     - 16,531.8
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 16 of 20
+   * - ir, VDD and VSS (the tool row)
+     - 3.69%, 2.88%
+     - 3.69%, 2.88%
+   * - the project's IR check, sign-off power, VDD and VSS
+     - 2.43%, 1.59%
+     - 1.68%, 1.65%
+
+The new control survivor, 108, is the page parser's new register with its
+clear stuck on (``runs/error_chunk.rst``). Both levels' figures were
+recorded in ``runs/signoff.csv``, copied from this run's clone. The
+slice's figures: setup +12.8 ps and fast hold +4.5 ps, IR 0.31%, 79.9 mW,
+port skew 12.8 ps, clock slew 29.6 ps, 26 of 30 mutants and 20 of 20 of
+the control logic.
