@@ -398,7 +398,10 @@ pass's first chunk) and the current chunk does not change: the page's
 rows are recheck rows, which need no table, and the pages after it are
 filtered with the current chunk's table. A pass whose only data page has
 a header error therefore ends, with that page's rows or the closing
-beat, whether or not a table was sent. The results of a new chunk's
+beat. Where a table was sent and that page does not carry the table's
+chunk number, the table has no data page in the pass, which the next
+rule forbids: the pass still ends, and the next pass's first rebuild
+never starts. The results of a new chunk's
 first page, the beat that closes a pass included, leave only after the
 rebuild of that chunk's table has ended, so a pass ends only after the
 rebuilds of all its tables. Every table sent in a pass must be followed

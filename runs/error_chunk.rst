@@ -157,3 +157,14 @@ pass-end page: the model of release 1.4 stops on its assertion ``data
 page before its table``, and the mended model gives every page's rows.
 No case of the sign-off testbench holds such a page, so no project test
 runs that part of the model.
+
+A weakness found after the sign-off run, by reasoning and then a scratch
+run: a pass of one table and one page with a header error under another
+chunk number sends a table whose chunk gets no data page, the page order
+that the Interface document forbids (design review case T7). A copy of
+``rf_top_error_chunk`` with that input alone (kinds 2 and 3 and ``R`` = 0)
+passed the three passes themselves, and its last pass then gave 0 of 300
+rows. Release 1.4 stopped in the pass itself on the same input. The
+Interface document (Passes) and the README's open items say so; the RTL
+was not changed for it, and the bench in the tree has no such case.
+
