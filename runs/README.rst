@@ -1978,6 +1978,18 @@ typical only.
      -
      -
      - handoff
+   * - ci-17
+     - both
+     - ``.ci/run`` with an empty HOME on a clean clone of 0925c9c, alone: CI PASS in 41.9 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - error_chunk
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
@@ -2043,4 +2055,5 @@ with the ECO stage of 525c894 at targets of 10 and 25 ps, and eco-12 with
 the list of 1cde070. Their sign-off figures are from runs of the sign-off
 command's slack check alone on those builds. The rows make-signoff-12,
 handoff-8 and ci-16, and the README's figures, come from the release 1.5
-build at 1cde070.
+build at 1cde070; ci-17 ran on 0925c9c, which changes only records and
+documents after it.
