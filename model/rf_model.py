@@ -394,6 +394,7 @@ def run_pass(predicates, words, beats):
     current = None
     current_number = None
     table_number = None
+    table_open = False
     assert len(beats) % PAGE_BEATS == 0
     for first in range(0, len(beats), PAGE_BEATS):
         page = beats[first:first + PAGE_BEATS]
@@ -401,7 +402,14 @@ def run_pass(predicates, words, beats):
         kind = page_bits & 3
         number = (page_bits >> 8) & 0xFF
         if kind == 1:
-            table_number = number
+            if number != table_number:
+                # The last table's chunk, if no page has opened it, becomes
+                # the current chunk here.
+                if table_number is not None and not table_open:
+                    current_number = table_number
+                    current = complete.get(table_number)
+                table_number = number
+                table_open = False
             size = (page_bits >> 16) & 0xFF
             start = (page_bits >> 32) & 0x1FF
             count = (page_bits >> 48) & 0x3FF
@@ -423,12 +431,18 @@ def run_pass(predicates, words, beats):
         kind, rows, blocks, data_end, offsets, error = parse_data_header(page_bits)
         pass_end = bool((page_bits >> 2) & 1)
         # A page with a header error opens a chunk only under the number of
-        # the last table header of the pass; otherwise it stays in the
-        # current chunk.
-        opens = number != current_number and (not error or number == table_number)
-        if opens:
-            current_number = number
-            current = complete.get(number)
+        # the last table header of the pass, or as the pass-end page while
+        # no page has opened the last table's chunk; otherwise it stays in
+        # the current chunk.
+        chunk_number = number
+        if error and pass_end and table_number is not None and not table_open:
+            chunk_number = table_number
+        counts = not error or chunk_number == table_number
+        if counts and chunk_number == table_number:
+            table_open = True
+        if counts and chunk_number != current_number:
+            current_number = chunk_number
+            current = complete.get(chunk_number)
             assert current is not None, 'data page before its table'
         page_results = []
         page_rows = []

@@ -567,7 +567,9 @@ module rf_dispatch
 
   // A page that gives no rows deals nothing, except at a pass end. There it
   // becomes an empty block, which only the merge unit sees, so that the egress
-  // still closes the pass with a beat.
+  // still closes the pass with a beat. The parser's marker record is a skip
+  // record without page end: it waits for its chunk's marker, deals nothing
+  // and releases no slot.
   always_comb begin
     if (!a_valid || marker_wait || marker_fire || deferred_fire) begin
       walker_ready = 1'b0;
@@ -607,7 +609,7 @@ module rf_dispatch
       step_next.read = ~a_skip & ~a_bad & read_needed;
       step_next.slot = a_slot;
       step_next.beat = a_beat;
-      step_next.release_slot = a_skip | (a_page_end & a_done) | (dual & b_ends & record_page_end);
+      step_next.release_slot = (a_skip & a_page_end) | (a_page_end & a_done) | (dual & b_ends & record_page_end);
       step_next.first.valid = ~a_skip | a_pass_end;
       step_next.first.slice = a_lane[1:0];
       step_next.first.park = step_park;

@@ -2,7 +2,8 @@
 // taken from the ingress write stream and kept per page slot, so nothing is
 // read back from the buffer. A second process walks the parsed pages in slot
 // order and hands out one mini-block record every other cycle: start and end
-// bit, rows and bad flag, or a single skip record for a page with no rows.
+// bit, rows and bad flag, or a single skip record for a page with no rows. A
+// page may be preceded by a marker record, which opens a chunk for it.
 module rf_page_parser
   import rf_pkg::*;
 (
@@ -169,13 +170,20 @@ module rf_page_parser
   // that of the last code-table header taken in the pass, since that is the
   // one chunk that such a page can open: a chunk whose pages are all in error
   // still gets its marker. Any other page in error stays in the current chunk
-  // and leaves it unchanged.
+  // and leaves it unchanged, with two exceptions for a last table whose chunk
+  // no page has opened. When the next table's header is taken, that chunk
+  // becomes the current chunk there: the next page to be published carries
+  // its marker ahead of its own records (pre_open). When the pass-end page
+  // has a header error, that page opens the chunk. So every table of the pass
+  // gets its marker, and its bound set never stays in the way of the next.
   logic [3:0]  page_parsed;
   logic [3:0]  page_bad;
   logic [3:0]  page_skip;
   logic [3:0]  page_new_chunk;
   logic [3:0]  page_pass_end;
+  logic [3:0]  page_pre_open;
   logic [7:0]  page_chunk [4];
+  logic [7:0]  page_pre_chunk [4];
   logic [11:0] page_rows [4];
   logic [6:0]  page_blocks [4];
   logic [15:0] page_end [4];
@@ -184,18 +192,30 @@ module rf_page_parser
   logic        table_header;
   logic        table_chunk_valid;
   logic [7:0]  table_chunk;
+  logic        table_new;
+  logic        table_open;
+  logic        table_pending;
+  logic        open_owed;
+  logic [7:0]  open_owed_chunk;
   logic        publish;
   logic        publish_bad;
+  logic        publish_takes_table;
   logic        publish_counts;
+  logic [7:0]  publish_chunk;
   logic        publish_new;
+  logic        pre_emit;
   logic        sequence_release;
   logic [1:0]  sequence_slot;
 
   assign publish = check_valid & check_last;
   assign publish_bad = parse_bad | check_bad;
   assign table_header = beat_valid & (beat_index == 7'd0) & (beat_data[1:0] == KIND_TABLE);
-  assign publish_counts = ~publish_bad | (table_chunk_valid & (page_chunk[check_slot] == table_chunk));
-  assign publish_new = publish_counts & (~last_chunk_valid | (page_chunk[check_slot] != last_chunk));
+  assign table_new = table_header & (~table_chunk_valid | (beat_data[15:8] != table_chunk));
+  assign table_pending = table_chunk_valid & ~table_open;
+  assign publish_takes_table = publish_bad & page_pass_end[check_slot] & table_pending;
+  assign publish_counts = ~publish_bad | (table_chunk_valid & (page_chunk[check_slot] == table_chunk)) | publish_takes_table;
+  assign publish_chunk = publish_takes_table ? table_chunk : page_chunk[check_slot];
+  assign publish_new = publish_counts & (~last_chunk_valid | (publish_chunk != last_chunk));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,10 +225,14 @@ module rf_page_parser
       page_bad <= 4'd0;
       page_skip <= 4'd0;
       page_new_chunk <= 4'd0;
+      page_pre_open <= 4'd0;
       last_chunk_valid <= 1'b0;
       last_chunk <= 8'd0;
       table_chunk_valid <= 1'b0;
       table_chunk <= 8'd0;
+      table_open <= 1'b0;
+      open_owed <= 1'b0;
+      open_owed_chunk <= 8'd0;
     end else begin
       err_header <= publish & publish_bad;
       if (check_valid) begin
@@ -219,18 +243,41 @@ module rf_page_parser
         page_bad[check_slot] <= publish_bad;
         page_skip[check_slot] <= check_skip;
         page_new_chunk[check_slot] <= publish_new;
+        page_pre_open[check_slot] <= open_owed;
       end
+      if (pre_emit) begin
+        page_pre_open[sequence_slot] <= 1'b0;
+      end
+      // A table header and a page's publish never meet: a publish comes one
+      // cycle after a header beat of a data page, which is at most its fifth.
       if (cfg_commit) begin
         last_chunk_valid <= 1'b0;
+      end else if (table_new & table_pending & ~open_owed) begin
+        last_chunk_valid <= 1'b1;
+        last_chunk <= table_chunk;
       end else if (publish & publish_counts) begin
         last_chunk_valid <= 1'b1;
-        last_chunk <= page_chunk[check_slot];
+        last_chunk <= publish_chunk;
+      end
+      if (cfg_commit) begin
+        open_owed <= 1'b0;
+      end else if (table_new & table_pending) begin
+        open_owed <= 1'b1;
+        if (!open_owed) begin
+          open_owed_chunk <= table_chunk;
+        end
+      end else if (publish) begin
+        open_owed <= 1'b0;
       end
       if (cfg_commit) begin
         table_chunk_valid <= 1'b0;
-      end else if (table_header) begin
+        table_open <= 1'b0;
+      end else if (table_new) begin
         table_chunk_valid <= 1'b1;
         table_chunk <= beat_data[15:8];
+        table_open <= 1'b0;
+      end else if (publish & publish_counts & (publish_chunk == table_chunk)) begin
+        table_open <= 1'b1;
       end
       if (sequence_release) begin
         page_parsed[sequence_slot] <= 1'b0;
@@ -245,6 +292,11 @@ module rf_page_parser
       page_blocks[beat_slot] <= blocks_field;
       page_end[beat_slot] <= end_field;
       page_pass_end[beat_slot] <= beat_data[2];
+    end else if (publish & publish_takes_table) begin
+      page_chunk[check_slot] <= table_chunk;
+    end
+    if (publish) begin
+      page_pre_chunk[check_slot] <= open_owed_chunk;
     end
   end
 
@@ -308,6 +360,10 @@ module rf_page_parser
 
   assign clipped_rows = page_rows[sequence_slot] > 12'(MAX_ROWS) ? 12'(MAX_ROWS) : page_rows[sequence_slot];
   assign record_free = ~record_valid | record_ready;
+  // A page that carries a chunk's marker ahead of its own records first gives
+  // a marker record: a skip record of that chunk without page end, which
+  // deals nothing and releases no slot.
+  assign pre_emit = (sequence_state == SEQ_IDLE) & page_parsed[sequence_slot] & page_pre_open[sequence_slot] & record_free;
   assign emit = (sequence_state == SEQ_EMIT) & record_free;
   assign emit_last = page_skip[sequence_slot] | (sequence_block == sequence_count - 7'd1);
   assign sequence_release = emit & emit_last;
@@ -329,7 +385,7 @@ module rf_page_parser
     end else begin
       case (sequence_state)
         SEQ_IDLE: begin
-          if (page_parsed[sequence_slot]) begin
+          if (page_parsed[sequence_slot] && !page_pre_open[sequence_slot]) begin
             sequence_block <= 7'd0;
             read_block <= 6'd0;
             if (page_skip[sequence_slot]) begin
@@ -387,7 +443,7 @@ module rf_page_parser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-    end else if (emit) begin
+    end else if (emit | pre_emit) begin
       record_valid <= 1'b1;
     end else if (record_ready) begin
       record_valid <= 1'b0;
@@ -395,7 +451,18 @@ module rf_page_parser
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (pre_emit) begin
+      record_slot <= sequence_slot;
+      record_start <= 15'd0;
+      record_end <= 16'd0;
+      record_rows <= 7'd0;
+      record_bad <= 1'b0;
+      record_skip <= 1'b1;
+      record_page_end <= 1'b0;
+      record_pass_end <= 1'b0;
+      record_new_chunk <= 1'b1;
+      record_chunk <= page_pre_chunk[sequence_slot];
+    end else if (emit) begin
       record_slot <= sequence_slot;
       record_start <= sequence_start;
       record_end <= block_last ? page_end[sequence_slot] : {1'b0, read_offset};
