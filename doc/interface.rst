@@ -389,25 +389,29 @@ differ. Every page that is not a code-table page is a data page in these
 rules, with or without a header error. A data page without a header
 error starts a new chunk when its chunk number differs from the current
 chunk's, and the pass's first such page always starts one. A data page
-with a header error starts a new chunk in the same way only when its
-chunk number is that of the last code-table page taken in the pass, the
-one chunk that such a page can open, so that a chunk whose data pages all
-have header errors still starts. Under any other chunk number, a corrupt
-one for example, the page stays in the current chunk (in none before the
-pass's first chunk) and the current chunk does not change: the page's
-rows are recheck rows, which need no table, and the pages after it are
-filtered with the current chunk's table. A pass whose only data page has
-a header error therefore ends, with that page's rows or the closing
-beat. Where a table was sent and that page does not carry the table's
-chunk number, the table has no data page in the pass, which the next
-rule forbids: the pass still ends, and the next pass's first rebuild
-never starts. The results of a new chunk's
-first page, the beat that closes a pass included, leave only after the
-rebuild of that chunk's table has ended, so a pass ends only after the
-rebuilds of all its tables. Every table sent in a pass must be followed
-by at least one data page of its chunk, the pass-end page at the latest:
-a table sent for a chunk that gets no data page leaves its rebuild
-waiting, and the next pass's first rebuild never starts.
+with a header error counts for the chunk order as follows: under the
+chunk number of the last code-table page taken in the pass it starts a
+new chunk in the same way, so that a chunk whose data pages all have
+header errors still starts; under any other number, a corrupt one for
+example, it stays in the current chunk (in none before the pass's first
+chunk) and the current chunk does not change, since its rows are recheck
+rows, which need no table; and where no data page has yet started the
+last table's chunk, that chunk starts at the next code-table page of
+another chunk, ahead of the pages after it, or at the pass-end page when
+that page has a header error. So a chunk whose only data pages have
+header errors under other numbers starts too, and a pass whose only data
+pages have header errors ends, with their rows or the closing beat. The
+results of a new chunk's first page, the beat that closes a pass
+included, leave only after the rebuild of that chunk's table has ended,
+and where a chunk starts at a code-table page, so do the results of the
+pages after it; so a pass ends only after the rebuilds of all its
+tables. Every table sent in a pass must be followed by at least one data
+page of its chunk, the pass-end page at the latest. A table leaves the
+rebuild after it waiting, and the filter stops at the next chunk, in the
+same pass or the next, as described below, where its chunk has not
+started by the pass's end (the pass-end page then has no header error
+and another chunk's number) or where two more code-table pages of other
+chunks follow it with no data page between them.
 
 The filter trusts the chunk number of a data page without a header
 error. Such a page that starts a new chunk must name the next table of

@@ -119,7 +119,14 @@ waits for the marker. A chunk's first page with a header error (one
 under the chunk number of the last table taken, Interface document,
 Passes), or one that gives no rows, has nothing to park, so the walker
 waits at that page. A page with a header error under any other chunk
-number starts no chunk and needs no marker. So does the first block of any later chunk, since
+number starts no chunk and needs no marker. Where a chunk starts at a
+code-table page instead (Interface document, Passes), the page parser
+puts a marker record of that chunk ahead of the next page's records: a
+skip record without page end, at which the walker waits for the marker
+as at a page that gives no rows, and which deals nothing and releases no
+buffer slot. The next page then starts its own chunk, if it does, with
+a second marker. The first block of any later chunk needs no marker
+either, since
 only the chunk whose marker is due next may park; that later chunk parks
 its own blocks once the marker has gone. A parked block goes into its slice queue as usual,
 flagged as parked. When it reaches the head of the queue before the
