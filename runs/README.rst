@@ -1990,6 +1990,42 @@ typical only.
      -
      -
      - error_chunk
+   * - top-33
+     - ``rf_top``
+     - detailed route with the page parser's mend (c728d86) over the unchanged slice (its netlist and route summary equal slice-7's), in make-signoff-13's clone
+     - +7.8
+     - 0
+     - +3.8
+     - 17 (21 at global route)
+     - 0
+     - 153,844
+     - 16,642.6
+     - 107,417
+     - pending_chunk
+   * - eco-13
+     - ``rf_top``
+     - ECO stage on top-33 with no cell listed: 1 hold buffer that setup can't afford taken out, routed repair with the worst ends; port registers' spread 6.4 / 5.5 / 5.4 ps (slow, typical, fast)
+     - +11.2
+     - 0
+     - +8.5
+     -
+     - 0
+     - 153,844
+     - 16,698.0
+     - 108,131
+     - pending_chunk
+   * - rule-scan-13
+     - ``rf_top``
+     - the tiled V0.M1.AUX.3 scan on eco-13's GDS, 16 minutes on four threads beside the sign-off: no marker
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - pending_chunk
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

@@ -104,3 +104,41 @@ and a table followed by two more tables with no data page between them,
 were run once in a scratch copy of the bench on the mended RTL: the first
 ended its pass and the next pass gave 0 of 1102 rows; the second gave 0
 of 300 rows in the same pass. The Interface document (Passes) gives both.
+
+Layout
+------
+
+The mend is in the top's RTL alone (the page parser and the dispatch
+unit), so the slice was not changed: in make-signoff-13's clean clone of
+1f02f9d its netlist and route summary came out equal to slice-7's. The
+top was laid out again in that clone, which is the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - setup / hold (ps)
+   * - top-33
+     - detailed route with the mend; 107,417 cells, 0 router markers,
+       overflow 21 at global route and 17 after repair, each edge with
+       free tracks
+     - +7.8 / +3.8 (fast)
+   * - eco-13
+     - the ECO stage with no cell listed: one hold buffer that setup can't
+       afford taken out, then the routed repair; 108,131 cells, 0 router
+       markers; port registers' spread 6.4, 5.5 and 5.4 ps (slow,
+       typical, fast)
+     - +11.2 / +8.5 (fast)
+   * - rule-scan-13
+     - the kit deck's rule V0.M1.AUX.3 alone over eco-13's whole GDS, in
+       40 um tiles: no marker
+     -
+
+So the ECO stage needs no cell list for this layout:
+``flow/top/eco_cells.txt`` lists none, and release 1.5's list, which
+named a cell of its own layout, stays in ``eco/release_1.5_cells.txt``
+for its commit (1cde070), outside the build and CI. The layout's routing
+stage alone already meets setup, so the margin no longer rests on the
+ECO stage's hold-buffer removal as it did in release 1.5 (top-32, -37.5
+ps before its ECO stage).
