@@ -8,8 +8,8 @@ nothing. A copy is 511.488 by 300.780 um, holds four hardened
 ``rf_slice`` partitions and 11 SRAMs of its own, routes signals on M1 to
 M7 and brings its supply pins out on M9. The block is not signed off
 (see the README), so these files come from the routed layouts of the
-release 1.5 build, which are those of runs slice-7 and top-32, the top's
-after its ECO stage (eco-12).
+release 1.6 build, which are those of runs slice-7 and top-33, the top's
+after its ECO stage (eco-13).
 
 Hand-off files
 --------------
@@ -18,11 +18,11 @@ Hand-off files
 ``make`` into ``build/handoff``. Each level has its own folder with the
 same set, and ``manifest.json`` lists every file with its source, the
 session log that wrote it, the commit and its sha256. The figures below
-come from run handoff-8 (``runs/handoff.rst``) and from the build it was
+come from run handoff-9 (``runs/handoff.rst``) and from the build it was
 made from, unless another run is named. The clock arrivals of the view
 sessions and the insertion arcs quoted below were read in run handoff-4
 on the release 1.1 layout and were not read again for releases 1.2 to
-1.5.
+1.6.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,10 @@ These arrivals are from the view sessions, without a driver on the clock
 pin. With the ``BUFx4_ASAP7_75t_L`` driver of the constraints they are
 451.0 ps and 113.8 ps at the slow corner.
 
-The 127 port registers along the south edge are clocked close together,
-and their mean lies about 9 to 16 ps after the mean of every ``clk``
+The 128 port registers along the south edge are clocked close together,
+and their mean lies about 7 to 15 ps after the mean of every ``clk``
 register. The figures below are from the ECO stage's clock report of the
-release 1.5 build (run top-32 after eco-12), with the driver of the
+release 1.6 build (run top-33 after eco-13), with the driver of the
 constraints.
 
 .. list-table::
@@ -157,22 +157,22 @@ constraints.
      - largest distance from that mean (ps)
      - mean of every ``clk`` register (ps)
    * - slow
-     - 520.6
-     - 8.7
-     - 504.7
+     - 488.1
+     - 6.4
+     - 473.1
    * - typical
-     - 394.4
-     - 8.9
-     - 383.1
+     - 364.8
+     - 5.5
+     - 355.0
    * - fast
-     - 322.6
-     - 8.2
-     - 314.0
+     - 294.9
+     - 5.4
+     - 288.2
 
 The egress and ``in_ready`` registers are clocked one buffer late for
-``out_ready``'s fan-out. Sign-off's port skew check found at most 22.9 ps
+``out_ready``'s fan-out. Sign-off's port skew check found at most 19.5 ps
 in mode ``func`` against its limit of 34.5 ps, 5% of the period (run
-make-signoff-12).
+make-signoff-13).
 
 The constraints give each port this much of the period outside the block.
 
@@ -373,8 +373,8 @@ strap 3.2 um west of its VDD strap. The block's IR-drop figures assume that
 the chip feeds every strap along its whole length, as the sign-off
 command does for block pins. A chip that feeds the block from bumps
 should place each rail's bumps on these straps. Sign-off's workload gave
-439.6 mW a copy, 79.9 mW in each slice and about 120 mW in the top's
-own logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-12).
+439.4 mW a copy, 79.9 mW in each slice and about 120 mW in the top's
+own logic and SRAMs, or about 3.5 W for eight copies (run make-signoff-13).
 These figures take the specification's
 SRAM power (1.5 mW a 256x64 and 1.0 mW a 128x64, all active) and are
 estimates.
@@ -383,11 +383,11 @@ The static IR-drop limit is 3% a rail, and the specification shares it as
 1% within a slice and 2% at the top. The drops add, so the chip's own drop
 to the M9 straps comes on top of the block's, and the chip may use only
 what the block's measured drop leaves of the 3%. The slice has 0.31% at
-worst (the slice's step of run make-signoff-12). The
+worst (the slice's step of run make-signoff-13). The
 slices' M5 supply pins between the top's crossings added at most 0.20% in
 release 1.2's grid, an estimate that neither level's analysis makes and
 that was not made again for the slices' new height (``runs/ir_grid.rst``).
-The project's IR check of the top (the check-ir step of run make-signoff-12)
+The project's IR check of the top (the check-ir step of run make-signoff-13)
 takes cell power from the top's sign-off power table and puts each
 slice's current on its join vias.
 
@@ -399,22 +399,22 @@ slice's current on its join vias.
      - place
      - at the slice joins
    * - ``VDD``
-     - 1.682%
-     - ``clkbuf_leaf_7_clk`` (186.25, 53.73)
-     - 0.199%
+     - 1.829%
+     - ``clkbuf_leaf_18_clk`` (187.54, 53.73)
+     - 0.198%
    * - ``VSS``
-     - 1.649%
-     - ``_109961_`` (96.82, 17.82)
+     - 1.751%
+     - ``_108068_`` (111.43, 8.10)
      - 0.213%
 
 Both rails meet the top's 2%. Taking the top's worst node, the pins'
 0.20% of release 1.2 and the slice's 0.31% together, a bound that no one
-node reaches, the block uses at most 2.19% of VDD and 2.16% of VSS,
-which leaves the chip at least 0.81% and 0.84% of the 3%. Each slice
+node reaches, the block uses at most 2.34% of VDD and 2.26% of VSS,
+which leaves the chip at least 0.66% and 0.74% of the 3%. Each slice
 counts in the check at 81.2 mW, release 1.3's figure, above this
 release's 79.9 mW. Sign-off's own IR analysis read 3.69% on VDD and
 2.88% on VSS at the slices' pin nodes on the release layout (run
-make-signoff-12), and its figure stands open as a fault of its model
+make-signoff-13), and its figure stands open as a fault of its model
 (see Open items).
 
 SRAM views
@@ -438,12 +438,13 @@ These stand in ``signoff/pending`` with their figures:
   row and long mini-blocks among them (see Throughput, run throughput-2).
   Every chunk boundary waits for the slowest lane (82 cycles in the
   testbench's workload run).
-- The top's mutant check catches 26 of its 30 drawn mutants and 16 of 20
+- The top's mutant check catches 26 of its 30 drawn mutants and 17 of 20
   of the control logic, which meet its bars; the survivors are listed in
   the README.
 - No whole sign-off run of the top has passed: in the release run of
   ``make signoff`` these items stay open, and every other check, drc
   among them, passes.
 
-A table should not be sent for a chunk that has no data page before the
-pass end (README, Open items).
+Every table must be followed by a data page of its chunk before the
+pass end; a data page with a header error counts for it as the
+Interface document (Passes) gives (README, Open items).

@@ -2026,6 +2026,42 @@ typical only.
      -
      -
      - pending_chunk
+   * - ci-18
+     - both
+     - ``.ci/run`` with an empty HOME on a clean clone of 1f02f9d, beside make-signoff-13 and rule-scan-13: CI PASS in 78.6 minutes (``rf_top_pending_chunk`` 63 of 63)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - pending_chunk
+   * - make-signoff-13
+     - both
+     - ``make -j2 signoff`` on a clean clone of 1f02f9d (199 minutes): slice SIGNOFF PASS 27; top SIGNOFF OPEN 26 passed (ir tool row and goals open); every script PASS, check-ir 1.829% VDD and 1.751% VSS
+     - +2.0 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0
+     - 153,844
+     - 16,698.0
+     - 108,131
+     - signoff
+   * - handoff-9
+     - both
+     - ``make handoff`` and ``make handoff-compare`` in make-signoff-13's clone: 27 files, every comparison passed (largest Liberty difference 2.4 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and

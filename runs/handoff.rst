@@ -305,3 +305,16 @@ the top's Liberty and its routed timing 2.5 ps against 5.0 ps. The die is
 511.488 x 300.780 um, as in release 1.4. The manifest names the commit as
 1cde070 with uncommitted changes, which are the figures that the level
 runs' ``--record`` wrote into ``runs/signoff.csv`` of that clone.
+
+Release 1.6 (run handoff-9)
+---------------------------
+
+Run handoff-9 ran ``make handoff`` and ``make handoff-compare`` in the
+clone of make-signoff-13, on its layouts (slice-7, and top-33 after
+eco-13). It wrote the same 27 files, the withdrawn-macro and GDS checks
+passed, and every comparison passed, with the largest difference between
+the top's Liberty and its routed timing 2.4 ps against 5.0 ps. The die is
+511.488 x 300.780 um, as in release 1.5. The manifest names the commit as
+1f02f9d with uncommitted changes, which are the figures that the level
+runs' ``--record`` wrote into ``runs/signoff.csv`` of that clone and the
+layout picture that ``make doc-picture`` drew there.

@@ -21,16 +21,16 @@ rf_top,bench_port16_rows_per_cycle,13.119
 rf_top,bench_rebuild_slack_cycles,85
 rf_top,bench_rows_per_cycle,15.849
 rf_top,bench_uneven_rows_per_cycle,13.462
-rf_top,cell_area_um2,16531.8
+rf_top,cell_area_um2,16698
 rf_top,core_area_um2,39880.4
 rf_top,die_area_um2,153845
-rf_top,excepted_endpoints,2862
+rf_top,excepted_endpoints,2860
 rf_top,exceptions,18
-rf_top,hold_slack_ns,0.007178
+rf_top,hold_slack_ns,0.008158
 rf_top,max_delays_ns,15.6896
 rf_top,period_ns,0.6896
-rf_top,power_mw,439.583
-rf_top,setup_slack_ns,0.0065
-rf_top,synth_cells,65412
-rf_top,timed_endpoints,95117
-rf_top,wire_length_um,1.38852e+06
+rf_top,power_mw,439.43
+rf_top,setup_slack_ns,0.002021
+rf_top,synth_cells,64999
+rf_top,timed_endpoints,95300
+rf_top,wire_length_um,1.39453e+06

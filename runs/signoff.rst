@@ -721,3 +721,87 @@ recorded in ``runs/signoff.csv``, copied from this run's clone. The
 slice's figures: setup +12.8 ps and fast hold +4.5 ps, IR 0.31%, 79.9 mW,
 port skew 12.8 ps, clock slew 29.6 ps, 26 of 30 mutants and 20 of 20 of
 the control logic.
+
+Release 1.6 build (make-signoff-13)
+-----------------------------------
+
+``make -j2 signoff`` ran on a clean clone of 1f02f9d, with ``--record``,
+beside CI's run ci-18 on another clone of the same commit and the tiled
+rule scan rule-scan-13, and took 199 minutes. The slice's netlist and
+route summary equal slice-7's; the top's layout is top-33 after its ECO
+stage eco-13 (``runs/pending_chunk.rst``)::
+
+    SIGNOFF PASS rf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rf_top (not signed off): 26 passed; open: ir, goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  ir-rf_top-VDD: 1.829% (at most 2.0%) at the cell clkbuf_leaf_18_clk at (187.5420, 53.7300)
+    PASS  ir-rf_top-VSS: 1.751% (at most 2.0%) at the cell _108068_ at (111.4290, 8.1000)
+    make signoff: OPEN, not signed off; open: rf_top
+
+The top's open items are the listed ones: sign-off's IR figure (3.6906%
+VDD and 2.8821% VSS, the tool row, tried again with the same figures as
+releases 1.4 and 1.5) and the two throughput goals (15.849 and 13.462 in
+the sign-off bench, as before). Drc passed on its 323 windows, and
+electrical, slack, clocks, levels, lvs, routing, gate-level runs, power,
+coverage and mutants passed. Scan shift, four-state, flat timing,
+floorplan, flow, withdrawn-macro and IR checks passed. The figures
+against make-signoff-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-12 (release 1.5)
+     - make-signoff-13 (release 1.6)
+   * - setup slack, slow corner (ps)
+     - +6.5
+     - +2.0 (``out_ready`` to ``out_data[12]``)
+   * - hold slack, fast corner (ps)
+     - +7.2
+     - +8.2
+   * - flat timing, setup / fast hold (ps)
+     - +10.0 / +4.7
+     - +10.3 / +4.7
+   * - port skew in mode ``func`` (ps, at most 34.5)
+     - 22.9
+     - 19.5
+   * - clock slew (ps, at most 60)
+     - 29.7
+     - 29.8
+   * - power (mW)
+     - 439.6
+     - 439.4
+   * - cell area (um2)
+     - 16,531.8
+     - 16,698.0
+   * - coverage by the sign-off bench, lines and branches
+     - 99.59%, 99.03%
+     - 98.62%, 98.20%
+   * - mutants, all and control
+     - 26 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+   * - ir, VDD and VSS (the tool row)
+     - 3.69%, 2.88%
+     - 3.69%, 2.88%
+   * - the project's IR check, sign-off power, VDD and VSS
+     - 1.68%, 1.65%
+     - 1.83%, 1.75%
+
+Coverage fell because the sign-off bench sends no table whose only data
+pages are in error under other numbers: eight branches of the page
+parser's mend (c728d86) are not reached by it, among them the marker
+record and the start of a chunk at a table. By a reading of the bench
+against the RTL (the simulator counts no coverage), ``rf_top_pending_chunk``
+reaches all but one of them; the branch in which a table is taken while
+a chunk started at the previous table still waits for its page (three
+tables in a row, a forbidden order) was reached only by the scratch run
+of ``runs/pending_chunk.rst``. The survivors over all modules are 1, 3,
+7 and 27, and of the control draw 99, 103 and 104, as in release 1.5;
+release 1.5's control survivor 108 (the clear of the parser's
+table-number register stuck on) was not drawn this time, and number 108
+is now another mutant, proved equivalent. The sign-off
+setup figure (+2.0 ps) is 9 ps below the flow's own after the ECO stage
+(+11.2 ps) on the same ``out_ready`` fan-out to the egress registers.
+Both levels' figures were recorded in ``runs/signoff.csv``, copied from
+this run's clone. The slice's figures: setup +12.8 ps and fast hold +4.5
+ps, IR 0.31%, 79.9 mW, port skew 12.8 ps, clock slew 29.6 ps, 26 of 30
+mutants and 20 of 20 of the control logic.
