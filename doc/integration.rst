@@ -59,7 +59,7 @@ on the release 1.1 layout and were not read again for releases 1.2 to
      - no ``fakeram_256x128`` in either final netlist or routed DEF, and four copies of ``rf_slice`` with shapes in the top's GDS
 
 ``make handoff-compare`` held the top's LEF to its routed DEF, its
-Liberty's port timing to the routed timing (within 2.5 ps at every
+Liberty's port timing to the routed timing (within 2.4 ps at every
 corner) and each SDC for the chip to the full SDC. Every Liberty file
 carries a header comment that its SRAM arcs are estimates.
 
