@@ -116,8 +116,9 @@ marker, as long as each block can be parked: it is among the chunk's
 first sixteen blocks (one per lane), it is not malformed, and its words
 fit the lane's eight-word buffer. The first block that cannot be parked
 waits for the marker. A chunk's first page with a header error (one
-under the chunk number of the last table taken, Interface document,
-Passes), or one that gives no rows, has nothing to park, so the walker
+under the chunk number of the last table taken, or a pass-end page that
+starts the last table's chunk, Interface document, Passes), or one that
+gives no rows, has nothing to park, so the walker
 waits at that page. A page with a header error under any other chunk
 number starts no chunk and needs no marker. Where a chunk starts at a
 code-table page instead (Interface document, Passes), the page parser
