@@ -198,7 +198,7 @@ it does.
      - A pass-end page whose header arrives as kind 3 with chunk byte ``0x84`` after the table and data of chunk 4 names no table, and stops the filter with no port state given. A pass whose only page is a pass-end page without rows meets the same rule.
      - serious
      - The page parser (``rf_page_parser``) lets a page with a header error start a chunk under the chunk number of the last code-table page taken in the pass; under any other number the page stays in the current chunk, gives its recheck rows, and the pass goes on. Where no data page has started the last table's chunk, that chunk starts at the next code-table page of another chunk (a marker record ahead of the next page) or at a pass-end page with a header error, so a chunk whose only data pages are in error under other numbers gets its marker, and the pass ends after every rebuild of its tables. The Interface document, Passes, says so; a page without a header error that starts a chunk under a number naming no table stays a host error, and the stop that it gives is specified there.
-     - ``rf_top_error_chunk``: every header error between good pages, as the first data page, after a later table under the older chunk's number, and as the pass-end page, each under a number that names no table, and alone in a pass without a table. ``rf_top_pending_chunk``: every header error in the only data pages after a table, as the pass-end page (one and two pages) and before the next table (one and two pages, and then a pass-end page in error), as a chunk's first page before the next table with its good pages after it, and as the chunk before's page after the next table; each case then a pass of its own
+     - ``rf_top_error_chunk``: every header error between good pages, as the first data page, after a later table under the older chunk's number, and as the pass-end page, each under a number that names no table, and alone in a pass without a table. ``rf_top_pending_chunk`` (and ``rf_top_pending_chunk20`` at ``PREDICATES`` 20): every header error in the only data pages after a table, as the pass-end page (one and two pages) and before the next table (one and two pages, and then a pass-end page in error), as a chunk's first page before the next table with its good pages after it, and as the chunk before's page after the next table; each case then a pass of its own
    * - D3
      - A bound write in the first ``reg_clk`` cycle after ``reg_rst_n``: no value of pass active was given for the register side before its first status copy, so the write could be refused, held past 8 cycles, or taken during a pass.
      - minor

@@ -69,8 +69,15 @@ copy of the bench's file list) 18 of the 63 cases passed, the
     FAIL ... next, kind2: 2434 of 3691 rows and 0 pass ends after 60000 cycles, 14208 of 14208 beats taken
     FAIL rf_top_pending_chunk_tb failures=70 passes=18/63 next_passes=18/63
 
-With the mend it passes (``PASS rf_top_pending_chunk_tb passes=63/63
-next_passes=63/63``), and so do the other 23 unit testbenches,
+The same cases run at ``PREDICATES`` 20, the most that a build takes, in
+``tb/unit/rf_top_pending_chunk20_tb.sv`` (the bench's body is
+``tb/unit/rf_top_pending_chunk.svh``, and each copy fails when the top is
+built for another size, seen once on a build at 13). On release 1.5's
+RTL at 20 it also passed 18 of 63 (``FAIL rf_top_pending_chunk20_tb
+failures=71 passes=18/63``).
+
+With the mend both pass (``PASS rf_top_pending_chunk_tb passes=63/63
+next_passes=63/63``, and the same at 20), and so do the other 23 unit testbenches,
 ``rf_top_error_chunk`` (release 1.5's cases, 39 of 39) and
 ``rf_top_bad_chunk`` among them.
 
