@@ -2062,6 +2062,18 @@ typical only.
      -
      -
      - handoff
+   * - ci-20
+     - both
+     - ``.ci/run`` with an empty HOME on a clean clone of 5e57172, alone: CI PASS in 36.3 minutes (``rf_top_pending_chunk`` and ``rf_top_pending_chunk20`` 63 of 63)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - pending_chunk
 
 Die areas are the outline sizes that the records give (slice-1 100 x 262
 um, slice-2 116.2 x 241.9 um, top-1 and top-2 494.2 x 303.2 um, top-4 and
